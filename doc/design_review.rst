@@ -1,0 +1,141 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Review of the block plan and its fixes
+.. ----------------------------------------------------------------------
+
+==============================
+Orbetello-TRU design review
+==============================
+
+1. Scope
+========
+
+The plan was reviewed by reading, against the requirements and the ASAP7 kit,
+before any design work. The reviewers worked concrete cases through the plan
+and reported only faults that they could show. A second reading added S1 and
+S2. Each row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. Bench runs are named by
+their ``+test`` argument.
+
+2. Faults and fixes
+===================
+
+The faults are listed below in the order in which they were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - At power-up the register file's clock gate opens only on a write, and
+       no write is accepted in reset, so the delay, seed and table come up
+       unknown and sticky bits behind a gate never clear.
+     - High
+     - Every gate's enable includes its domain's reset. ``eq_valid``, sticky
+       bits and state machines are never gated (specification 2.3).
+     - Four-state reset simulation; bench ``resets`` and ``axi`` read every
+       reset value.
+   * - R2
+     - With PRBS-7 on the X lanes during a long training the integrator
+       drifts far outside pull-in, and the last variance window picks a
+       setting from noise.
+     - High
+     - The loop holds during training and X-lane errors: the integral keeps
+       its value, the proportional and residual terms are zero, the window
+       freezes, and the integral saturates (specification 4.5, 4.7).
+     - Bench ``loop``: 10,000 cycles of training, then lock, and integral
+       saturation.
+   * - R3
+     - A lane clock stopped during ``rst_core_n`` never samples the reset;
+       the core restarts at read pointer 0 against a stale write pointer.
+     - Medium
+     - Lane clocks must run for the whole reset; a synchronized reset
+       acknowledge gates the buffer start; a lane-clock-present status bit
+       (specification 2.2, 3.1, 3.2).
+     - Bench ``stopped_clock``.
+   * - R4
+     - With lane 0 at -3 and lane 3 at +3 cycles the lanes are 7 cycles
+       apart with the buffer start, beyond 9 taps.
+     - Medium
+     - 15 taps, lane 0 at tap 7 (specification 3.3).
+     - Bench ``skew_a`` and ``skew_b``.
+   * - R5
+     - A word delayed by the line was rotated by the tone phase of now, not
+       of its sampling, and no unit produced the seed-free phase.
+     - High
+     - A tracked-phase accumulator and a delay correction in the NCO
+       (specification 4.1, 5.2).
+     - Bench ``delay`` with cases ``delay_short`` (d = 8) and ``delay_long``
+       (d = 1,024), bit-exact against the model.
+   * - R6
+     - A constant equalizer residual settled half at the tone loop with
+       ``Kr = Ki``, and its static error counted as variance.
+     - High
+     - Residual gain set above the integral gain (``kr = ki - 3`` by default,
+       split ``r0 / 9``); variance is the mean square less the squared mean
+       (specification 4.6, 4.9).
+     - Bench ``residual``; model test of the split.
+   * - R7
+     - One delay register can't match eight automatically switched
+       bandwidths, and rewriting it drops ``eq_valid`` for up to 1,024
+       cycles in every window.
+     - Medium
+     - The delay stays one register. The group delay of each setting is
+       tabulated, and a new setting needs two agreeing windows and then holds
+       for four (specification 4.9, 4.10).
+     - Bench ``bandwidth``.
+   * - R8
+     - Lane inputs change 120 ps after the clock at the pin; at SS the
+       capture clock arrives after that, so hold fails at SS although it
+       passes at FF.
+     - High
+     - Hold is repaired at SS and FF in both modes.
+     - Flow repair at both corners; sign-off timing at every corner.
+   * - R9
+     - The AXI input and output budgets of 889 ps fill the whole clk_axi
+       period, so any path from port to port, or through a core register,
+       fails.
+     - Medium
+     - Every AXI input and output is registered on ``clk_axi`` in
+       ``tru_axi_slave``.
+     - Sign-off timing with the specified budgets.
+   * - R10
+     - IR drop was planned at TT, where a 20 mV drop passes, against the SS
+       limit of 18.9 mV.
+     - Medium
+     - Power and static IR are analysed at SS with each SRAM at 4 mW.
+     - Sign-off ``ir`` at SS.
+   * - R11
+     - From a west entry the farthest clk_core register was 246 um away and
+       the insertion delay reached 332 to 372 ps at SS, against 350 ps.
+     - Medium
+     - ``clk_core`` and ``clk_axi`` enter at the middle of the north edge,
+       trunks on M6 and M7 at double width, gates sized to their loads.
+     - The project's clock report on the routed design.
+   * - S1
+     - With the delay correction taken from the integral state alone, a
+       residual ``r0`` held by the loop as a static phase error ``e`` leaves
+       the integral ``Kp e`` above the true frequency, so the correction at a
+       long delay turns the residual feedback positive (at d = 512 and
+       ``Kr = 8 Ki`` the residual grows until lock is lost). An open-loop
+       bench does not see it.
+     - High
+     - The correction multiplies the delay by the low-pass filtered total
+       advance of the tracked-phase accumulator, integral and proportional
+       term together (specification 5.2).
+     - Model closed-loop test with an equalizer model at d = 256 and 1,024,
+       which also shows the growth with the integral-only correction.
+   * - S2
+     - Training ends on its own after 8 matching cycles, but the ADCs keep
+       sending PRBS until software switches them; the loop and ``eq_valid``
+       were released on PRBS words in the meantime.
+     - Medium
+     - The loop hold and ``eq_valid`` stay low while ``CTRL.TRAIN`` is set,
+       even after training is done; clearing it flushes the loop and
+       refills the line before release (specification 3.4, 4.7, 6).
+     - Bench ``loop``: PRBS continues after training is done, with
+       ``CTRL.TRAIN`` still set.

@@ -1,0 +1,576 @@
+.. ----------------------------------------------------------------------
+.. specification.rst    Orbetello-TRU block specification
+.. ----------------------------------------------------------------------
+
+==========================================
+Orbetello-TRU tone recovery unit (``tru``)
+==========================================
+
+1. Function
+===========
+
+The block recovers the remote-LO tone that is carried on the X lanes of one
+wavelength, tracks its frequency offset and phase noise in a
+proportional-integral loop, and removes the tracked phase from all four lanes
+after a delay line that matches the loop's group delay. It takes four ADC
+lanes of four 8-bit samples per cycle, aligns them, and delivers one 128-bit
+word per core cycle to the downstream equalizer. The equalizer returns a 12-bit
+residual phase error, which the block adds to the integral path of its loop.
+
+The block is one flat level, ``tru``, in ASAP7 at a core clock of 1.125 GHz.
+Ports and registers are specified in the Orbetello-TRU interface document.
+
+1.1 Data format
+---------------
+
+Every word carries 16 signed 8-bit samples in two's complement. Lane *k*
+occupies bits [32k+31:32k] and sample *s* of a lane occupies bits [8s+7:8s]
+of the lane, where sample 0 is the oldest. The format is the same at the lane
+inputs and at ``eq_data``. The lanes are assigned as follows.
+
+====  =========  ================
+Lane  Signal     Polarization
+====  =========  ================
+0     X-I        X, in phase
+1     X-Q        X, quadrature
+2     Y-I        Y, in phase
+3     Y-Q        Y, quadrature
+====  =========  ================
+
+Phases are 24-bit unsigned numbers in units of 2^-24 turn and wrap modulo
+2^24. Frequencies are 24-bit two's complement numbers in units of 2^-24 turn
+per sample, unless stated per cycle. The phase error ``e`` and the residual
+``r`` are 12-bit two's complement numbers in units of 2^-12 turn.
+
+1.2 Units
+---------
+
+The units are listed below in data-flow order with their latency in core
+cycles. Cycle 0 is the cycle in which a word is held in the deskew output
+register.
+
+==================  ======================  =======  ==========================================
+Unit                Module                  Cycles   Output register
+==================  ======================  =======  ==========================================
+Lane capture        ``tru_lane_capture``    1 lane   capture register at the pins
+Elastic buffer      ``tru_elastic_buffer``  3 to 4   read register (deskew tap 0)
+Deskew              ``tru_deskew``          1 + tap  deskew output register, cycle 0
+NCO mixer           ``tru_mixer``           2        complex products, cycle 2
+Decimating sum      ``tru_decimator``       2        complex sum, cycle 4
+Phase detector      ``tru_phase_detector``  5        phase error ``e``, cycle 9
+Loop filter         ``tru_loop_filter``     2        proportional term and integral, cycle 11
+NCO                 ``tru_nco``             1        tone phase and frequency, cycle 12
+Mixer phasor table  ``tru_phasor``          2        mixer phasor, cycle 14
+Delay line          ``tru_delay_line``      d        line output register, cycle 1 + d
+Derotator           ``tru_derotator``       4        ``eq_data``, cycle 5 + d
+==================  ======================  =======  ==========================================
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has the clocks in the next table. Each one passes through a
+``tru_clock_mux`` at its entry, which selects ``test_clk`` while ``test_mode``
+is high.
+
+============================  ==========  ==================================================
+Clock                         Period      Source and relation
+============================  ==========  ==================================================
+``clk_core``                  888.9 ps    Core PLL; every unit except lane capture and AXI
+``clk_axi``                   1,777.8 ps  Synchronous to ``clk_core``, 2:1, rising edges aligned
+``lane_clk0`` to ``lane_clk3`` 888.9 ps   Forwarded by each ADC slice, asynchronous
+``test_clk``                  10 ns       Scan shift only
+============================  ==========  ==================================================
+
+Paths between ``clk_core`` and ``clk_axi`` are synchronous and are timed over
+one core period in each direction. Each lane clock crosses into ``clk_core``
+only through the elastic buffer's Gray pointers, its read data, the lane
+reset synchronizer and acknowledge, and the clock-present toggle.
+
+2.2 Resets
+----------
+
+Both resets are synchronous and active low. ``rst_core_n`` is timed against
+``clk_core`` and ``axi_aresetn`` against ``clk_axi``.
+
+``rst_core_n`` resets the core domain. Each lane domain samples it through a
+two-flop synchronizer (``tru_sync``) and resets its capture stage and write
+pointer. Each lane returns an acknowledge, the lane's in-reset flag, through a
+synchronizer in the core domain. A lane reset acts only while its lane clock
+runs, so the lane clocks must run for the whole of ``rst_core_n``.
+
+While ``rst_core_n`` is low:
+
+* every configuration register returns to its reset value and every status
+  bit clears;
+* the AXI interface accepts no new address, and a transfer already accepted
+  completes with SLVERR and has no effect;
+* ``eq_phase_err`` and ``eq_phase_err_valid`` are ignored;
+* ``eq_valid`` is low.
+
+After ``rst_core_n`` rises, each elastic buffer starts on its own (section
+3.2), and ``eq_valid`` rises once the delay line has refilled (section 6).
+
+``axi_aresetn`` resets only the AXI handshake logic in ``tru_axi_slave`` and
+the request handshake in ``tru_registers``. While it is low the core keeps
+running with its configuration, every AXI ready and valid output is low, and no
+transfer is accepted. A write that reached the register file before
+``axi_aresetn`` was sampled low takes effect and its response is lost. A write
+or read that had not reached the register file is dropped. Software must
+treat a write interrupted by ``axi_aresetn`` as of unknown outcome.
+
+Each reset must be held low for at least 16 cycles of its own clock. For
+``rst_core_n`` this covers the lane synchronizer (two lane cycles), the lane
+capture and write pointer (two lane cycles), the acknowledge synchronizer
+(two core cycles), the AXI request handshake (four core cycles), and the
+clock-present detector's window is restarted. For ``axi_aresetn`` it covers
+the registered AXI inputs and outputs and the request handshake, which takes
+at most four core cycles to return to idle.
+
+An access in the first clk_axi cycle after a reset ends is accepted
+normally. The interface adds its own input registers, so ``s_axi_awready`` and
+``s_axi_arready`` are first raised two clk_axi cycles after a request is
+presented.
+
+2.3 Modes
+---------
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are held at
+0. In ``shift``, ``test_mode`` is held at 1, every clock is taken from
+``test_clk`` at 100 MHz and ``scan_en`` is free, so that scan shift and capture
+paths are timed. The design has full scan in 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``), which the flow inserts and stitches by location. A chain
+changes clock tree only through a lockup latch and never ends on a
+synchronizer's first stage.
+
+Clock gates sit on the register file, the training comparators, the variance
+accumulator and the derotator pipeline. Each gate's enable includes its
+domain's reset, so a gated register sees the reset. ``eq_valid``, the sticky
+status bits and the state machines are never behind a gate.
+
+3. Lane capture, elastic buffers and deskew
+===========================================
+
+3.1 Lane capture
+----------------
+
+Each lane registers its 32 data bits at the pins on its lane clock and writes
+them into its elastic buffer one lane cycle later. Data is taken against the
+lane clock at the pin, with an input delay of 120 ps minimum and 400 ps
+maximum. The lane domain holds its write pointer at zero while its
+synchronized reset is low, and writes one word every lane cycle otherwise.
+
+The lane's synchronized reset (``lane_rst_n``) is ``rst_core_n`` after two
+lane registers, and the lane's in-reset flag follows one lane cycle later. The
+first word is written at the first lane edge with ``lane_rst_n`` high. A
+four-bit counter in each lane domain, cleared by the lane reset, runs on the
+lane clock, and its bit 3 (the lane clock divided by 16) crosses into the core
+through a synchronizer. The core reports the lane clock as present
+(``STATUS.CLK_PRESENT``) in cycle *n* when that bit changed in one of the
+cycles n - 64 to n - 1. It is low during the core reset and first rises about
+15 core cycles after it.
+
+3.2 Elastic buffer
+------------------
+
+Each buffer holds 8 words of 32 bits. The write pointer (lane domain) and the
+read pointer (core domain) are 4-bit Gray counts, and each crosses into the
+other domain through four ``tru_sync`` synchronizers. The lane domain uses
+the read pointer only to detect overflow.
+
+A buffer starts reading when all of the following hold:
+
+* the core has seen the lane's reset acknowledge during the last core reset,
+  and has seen it released since;
+* the write pointer seen through the synchronizer is at least two entries
+  ahead of the read pointer.
+
+The start condition is judged on the acknowledge kept from the last cycle of
+the core reset, which is the same as seeing it during the reset when the
+reset meets its minimum length. The fill is the synchronized write pointer
+less the read pointer, modulo 16. In the first cycle *c* after the reset in
+which the condition holds, the first read is made, and ``started`` and the
+first word appear in cycle c + 1. From then on the buffer reads one word every
+core cycle into its read register, which is tap 0 of the deskew, even after
+an underflow. The fill seen by the core settles at 2 entries, with 3 to 4
+words really in the buffer, and half a lane period of phase wander moves it
+by one entry at most. The lane sees a fill of 5 against an overflow at 8.
+
+The binary pointers are kept 8 ahead of their Gray counts, so that synthesis
+can't merge a Gray bit with a binary bit and remove the launch register of a
+pointer bit.
+
+Overflow is flagged when the lane writes into a full buffer (the write pointer
+is eight entries ahead of the synchronized read pointer). Underflow is flagged
+when the core must read and the synchronized write pointer equals the read
+pointer. Both flags are sticky until the next core reset, and either one
+drops ``eq_valid``. An overflow or underflow on lane 0 or 1 also holds the
+loop. The lane-domain overflow flag crosses into the core through a
+synchronizer.
+
+3.3 Deskew
+----------
+
+Each lane passes through a chain of 15 taps (0 to 14), one core cycle apart,
+and the deskew output register takes the selected tap of each lane. Lane 0 is
+the reference and always uses tap 7. After reset every lane uses tap 7. With
+each lane up to 3 cycles early or late, two lanes can be 6 cycles apart, and
+the buffers' independent starts add up to one more, so the range of 0 to 14
+covers every case.
+
+3.4 Training
+------------
+
+During training the ADC slices send PRBS-7 (x^7 + x^6 + 1) on every lane,
+with 32 consecutive bits per lane word, least significant bit first, and every
+slice sends the same sequence in the same cycle. The sequence is generated by
+the register ``p`` with ``b = p[6] ^ p[5]`` and ``p = {p[5:0], b}``, and ``b``
+is the next bit.
+
+Training starts when software sets ``CTRL.TRAIN``. Let *s* be the first
+cycle in which the deskew sees it set after a cycle with it clear. The
+training status clears from cycle s + 1, and comparisons run in cycles
+s + 1 to s + 1,024. In each of them, for each of lanes 1 to 3 that is neither
+aligned nor failed, 15 comparators test each tap of the lane against tap 7 of
+lane 0, and the results are registered and judged in the next cycle. A lane
+is aligned when exactly one tap matches, and the same tap, in 8 consecutive
+comparisons. If the comparisons of cycles n - 7 to n qualify, the lane is
+aligned and its tap changes in cycle n + 2, and the deskew output uses the
+new tap from cycle n + 3. The earliest alignment is in cycle s + 10. A lane
+still pending after the comparison of cycle s + 1,024 is failed in cycle
+s + 1,026 and keeps its previous tap. Training is done when every lane is
+aligned or failed, and ``STATUS.TRAIN_DONE`` and ``EVENTS.TRAIN_ENDED`` are
+set in the cycle of the last lane's status. Only ``rst_core_n`` returns the
+taps to 7.
+
+Clearing ``CTRL.TRAIN`` before training is done stops the comparisons. Lanes
+already aligned keep their taps, the others are neither aligned nor failed,
+and training is not done.
+
+Two windows of a PRBS-7 sequence that are 32 to 448 bits apart are never
+equal, since none of those offsets is a multiple of 127, so a single match is
+unambiguous.
+
+Training holds the loop and ``eq_valid`` low for as long as ``CTRL.TRAIN`` is
+set, including after training is done. Software must stop the ADC pattern and
+then clear ``CTRL.TRAIN``. The loop pipeline then flushes and the delay line
+refills before the loop and ``eq_valid`` are released (sections 4.7 and 6).
+Writing 1 to ``CTRL.TRAIN`` while it is already set has no effect.
+
+4. Phase loop
+=============
+
+4.1 NCO
+-------
+
+The NCO keeps two accumulators. The tone accumulator drives the mixer and
+advances by four times the full frequency word and the proportional term in
+each cycle. The tracked-phase accumulator advances by four times the integral
+frequency and the proportional term, so it holds only the tracked offset and
+phase noise, without the seed.
+
+With ``seed`` from the register file, ``integral`` (32 bits) and
+``proportional`` (24 bits) from the loop filter, let ``I = integral[31:8]``
+and let the tracked advance be ``a = 4*I + proportional`` (24 bits, per
+cycle, signed). The NCO registers take the following values at every clock
+edge, from the register values before the edge. Sums are modulo 2^24 except
+for the 32-bit filter.
+
+========================  ==================================================
+Register                  Next value
+========================  ==================================================
+``frequency``             ``seed + I``
+``tone_phase``            ``tone_phase + 4*(seed + I) + proportional``
+``tracked_phase``         ``tracked_phase + a``
+``advance_filtered``      ``advance_filtered + (((a << 8) - advance_filtered) >>> 10)``
+========================  ==================================================
+
+``advance_filtered`` is 32 bits signed, with 24 integer and 8 fraction bits,
+and its upper 24 bits are the filtered advance ``A``. The tone accumulator is
+a single 24-bit add-and-wrap of three operands, closed in one cycle. Every NCO
+register resets to 0.
+
+4.2 Mixer phasor table and mixer
+--------------------------------
+
+The mixer phasor table is an instance of ``tru_phasor`` with an 8-bit output
+and a 6-bit index. In its first cycle it forms the phase of sample *s* as
+``tone_phase + s*frequency`` (s = 0 to 3), using the two registers of one
+cycle, and keeps the upper 8 bits. In its second cycle it reads the quarter-wave
+table and registers ``c_s`` and ``s_s``.
+
+The table ``Q8[i] = round(127*cos((i + 0.5)*pi/128))`` for i = 0 to 63 gives
+magnitudes from 127 down to 2. For the phase bits ``q = p[23:22]`` and
+``i = p[21:16]``, with ``j = 63 - i``, the phasor is chosen as follows.
+
+===  =============  =============
+q    cosine         sine
+===  =============  =============
+0    ``Q8[i]``      ``Q8[j]``
+1    ``-Q8[j]``     ``Q8[i]``
+2    ``-Q8[i]``     ``-Q8[j]``
+3    ``Q8[j]``      ``-Q8[i]``
+===  =============  =============
+
+The mixer multiplies each X sample by the conjugate of its phasor. With
+``I`` from lane 0 and ``Q`` from lane 1, in its first cycle it registers the
+four 16-bit products ``I*c``, ``Q*s``, ``Q*c`` and ``I*s`` of each sample, and
+in its second cycle the 17-bit sums ``re = I*c + Q*s`` and ``im = Q*c - I*s``.
+
+4.3 Decimating sum
+------------------
+
+The decimating sum adds the four mixed samples in two registered levels: the
+18-bit pair sums ``0 + 1`` and ``2 + 3``, then their 19-bit total ``x + jy``.
+
+4.4 Phase detector
+------------------
+
+The phase detector is a vectoring CORDIC of 11 iterations on 21-bit signed
+``x`` and ``y`` and a 14-bit angle ``z`` in units of 2^-14 turn.
+
+1. Quadrant step: if ``x >= 0``, then ``(x, y, z) = (x, y, 0)``. Otherwise, if
+   ``y >= 0``, then ``(x, y, z) = (y, -x, 4096)``, else
+   ``(x, y, z) = (-y, x, -4096)``.
+2. Iteration i = 0 to 9: if ``y >= 0``, then ``x += y >>> i``,
+   ``y -= x >>> i`` and ``z += A[i]``; otherwise ``x -= y >>> i``,
+   ``y += x >>> i`` and ``z -= A[i]``. Both updates use the values from
+   before the iteration.
+3. Iteration 10 updates only the angle: ``z += 3`` if ``y >= 0``, else
+   ``z -= 3``.
+4. ``e = (z + 2) >>> 2``, taken as 12 bits.
+
+The angles are ``A = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5`` and 3,
+which is ``round(atan(2^-i)/(2*pi)*16384)``. The first cycle holds the
+quadrant step and iterations 0 and 1, and the fifth cycle holds iterations 8,
+9 and 10 and the rounding. ``e`` is the phase of the tone less the phase of
+the NCO.
+
+Without iteration 10 every angle is an even sum whose values nearest zero are
+-4 and 4, so ``e`` could never be 0 and a loop at rest would always be pushed.
+The last angle makes ``z`` odd, with -1 and 1 both rounding to ``e = 0``.
+
+4.5 Loop filter
+---------------
+
+The loop filter has two registered stages. Its gains are shifts from the
+bandwidth setting in use: ``kp`` (0 to 15), ``ki`` (0 to 31) and ``kr``
+(0 to 31). In the first stage, with ``e`` sign-extended:
+
+* ``proportional_1 = hold ? 0 : (e << 12) >>> kp`` (24 bits, per cycle);
+* ``delta_1 = hold ? 0 : ((e << 18) >>> ki) + residual_term`` (32 bits).
+
+In the second stage, ``integral = sat32(integral + delta_1)`` and
+``proportional = proportional_1``. The integral saturates at
+``2^31 - 1`` and ``-2^31`` and never wraps. ``integral`` resets to 0. With
+these scales the proportional gain is ``2^-kp`` and the integral gain is
+``2^-ki`` per cycle, both as a phase step per cycle for a phase error.
+
+4.6 Residual input
+------------------
+
+``eq_phase_err`` and ``eq_phase_err_valid`` are registered at the pins. In the
+next cycle ``residual_term = (valid and not hold) ? (r << 18) >>> kr : 0``
+with ``r`` sign-extended to 32 bits. The term enters the integral path only.
+A positive residual means that ``eq_data`` still carries a positive rotation.
+
+At equilibrium a constant residual ``r0`` leaves ``r0 / (1 + 2^(ki - kr))`` at
+the equalizer, because the integral input balances at
+``e = -r * 2^(ki - kr)``. The default table sets ``kr = ki - 3``, so the
+residual falls to ``r0 / 9``. Its latency is not part of the loop budget.
+
+A residual step is taken by the loop as a transient phase error of about
+``-(1 + 2^(ki - kr)) * r0`` at first. At setting 0 a step above 300 (26
+degrees) drives ``e`` past its range and the loop slips a cycle, so the
+equalizer must ramp larger corrections at that setting.
+
+4.7 Loop hold
+-------------
+
+``loop_ok`` is true when lanes 0 and 1 have started, neither has an overflow
+or underflow, and ``CTRL.TRAIN`` is clear. ``hold`` is low in cycle *n* only if
+``loop_ok`` was true in each of the cycles n - 32 to n - 1, and high
+otherwise. While ``hold`` is high the integral keeps its value, the
+proportional and residual terms are zero and the variance window is frozen.
+The 32 cycles cover the deskew taps and the mixer, sum and detector
+pipeline, so that no stale or training word reaches the integral.
+
+4.8 Loop latency
+----------------
+
+The loop latency runs from the deskew output register, through the mixer,
+the sum, the detector and the filter, to the NCO phase register, and then
+through the mixer phasor table to the cycle in which the new phase mixes the
+next samples. It must be at most 16 core cycles.
+
+===============================================  ======
+Stage                                            Cycles
+===============================================  ======
+Mixer multiply and complex add                   2
+Decimating sum                                   2
+Phase detector                                   5
+Loop filter                                      2
+NCO accumulator                                  1
+Mixer phasor table                               2
+Total                                            14
+===============================================  ======
+
+A word in the deskew output register in cycle 0 changes the error in cycle 9,
+the integral and proportional term in cycle 11, the tone phase in cycle 12,
+and the phasor that mixes the word in the deskew output register in cycle 14.
+
+4.9 Bandwidth select
+--------------------
+
+The bandwidth select measures the variance of ``e`` over windows of 1,024
+errors, counting only the cycles in which ``hold`` is low. At the end of a
+window it computes ``mean = sum_e >>> 10``, ``mean_square = sum_e2 >> 10``
+and ``variance = max(mean_square - mean^2, 0)`` (22 bits, in units of
+2^-24 turn^2). The candidate is the lowest setting *k* whose
+``BW_TABLE[k].LIMIT`` is at least ``min(variance, 65535)``, or 7 if there is
+none.
+
+The automatic setting changes to the candidate only when the candidate
+differs from the current setting, equals the previous window's candidate,
+and at least four windows have ended since the last change. After reset the
+automatic setting is 0 and a change is allowed after two agreeing windows.
+``EVENTS.BW_CHANGED`` is set on every automatic change. The setting in use is
+``CTRL.BW_SELECT`` while ``CTRL.BW_FIXED`` is set, and the automatic setting
+otherwise. The automatic selection runs in both cases.
+
+A new setting takes effect for the errors that enter the loop filter from the
+8th cycle after the last error of the window. The integral keeps its value
+across a change. The delay line keeps its delay, because a change of delay
+would break the sustained stream.
+
+4.10 Group delay of each setting
+--------------------------------
+
+The group delay of the loop's phase response at each default setting is
+tabulated below, so that software can set the delay for the range it
+expects, or fix the setting where the match must be exact.
+
+The next table gives, for each default setting, the closed-loop bandwidth
+at the 1.125 GHz core clock and the group delay of the tracked phase of cycle
+n - 2 against the tone phase of the word in the deskew output register in
+cycle n. They come from the linearised loop with its 14-cycle latency
+(``model/group_delay.py``). The group delay is zero at DC because the loop is
+of type 2, so the delay line matches the loop only for phase noise inside its
+bandwidth, where the delay at one tenth of the bandwidth is a good choice.
+
+=======  ==  ==  ===============  ================================
+Setting  KP  KI  Bandwidth (MHz)  Group delay at 1/10 bandwidth
+=======  ==  ==  ===============  ================================
+0        5   12  12.36            32 cycles
+1        6   14  4.48             48 cycles
+2        7   16  1.95             82 cycles
+3        8   18  0.92             153 cycles
+4        9   20  0.45             296 cycles
+5        10  22  0.22             582 cycles
+6        11  24  0.11             1,154 cycles
+7        12  26  0.054            2,298 cycles
+=======  ==  ==  ===============  ================================
+
+Setting 0 shows 1.9 dB of peaking because of the loop latency. The two
+narrowest settings need more delay than the line holds.
+
+5. Delay line and derotator
+===========================
+
+5.1 Delay line
+--------------
+
+The delay line holds every word for ``d`` cycles, from its input register
+(cycle 1) to its output register (cycle 1 + d), with ``d`` from ``DELAY``
+between 8 and 1,024. It has two banks of four ``tru_sram_256x64`` wrappers
+around ``fakeram_256x64``. SRAM *k* of a bank holds lane *k*'s 32 bits of two
+consecutive words, so a bank row is 256 bits and holds a pair of words. Pairs
+are written on even cycles and read on odd cycles, so no SRAM sees two
+accesses in one cycle. Staging registers hold one word before each write and
+up to three words after each read, which aligns any delay, odd or even.
+Because a bank holds 512 words, a delay of 1,024 reads each pair five cycles
+before its row is written again.
+
+The words read while the line refills are not defined. ``eq_valid`` covers
+them (section 6).
+
+5.2 Derotation phase
+--------------------
+
+The word in the deskew output register in cycle 0 was mixed by the phasor of
+cycle 0, which came from the tone phase of cycle -2. The derotator must
+therefore rotate it by the tracked phase of cycle -2, which it receives
+``d`` cycles later. The NCO computes the derotation phase as the tracked
+phase less the filtered advance times the delay:
+
+========================  ==================================================
+Register                  Next value
+========================  ==================================================
+``tracked_1``             ``tracked_phase``
+``product_a``             ``DELAY`` and ``A``
+``product_b``             partial products of ``product_a``
+``correction``            ``d * A`` modulo 2^24, from ``product_b``
+``step_a`` to ``step_c``  ``A >>> 2``, delayed alongside the product
+``derotation_phase``      ``tracked_1 - correction``
+``derotation_step``       ``step_c``
+========================  ==================================================
+
+So ``derotation_phase`` in cycle n + 2 is the tracked phase of cycle n less
+``d * A`` with ``d`` and ``A`` from cycle n - 2, and ``derotation_step`` in
+the same cycle is ``A >>> 2`` from cycle n - 2, the tracked frequency per
+sample. Intermediate registers may be arranged differently as long as these
+two outputs keep these values and latencies.
+
+The phasor generator (``tru_phasor`` with ``WIDTH = PHASOR_WIDTH`` and an
+8-bit index) then forms ``derotation_phase + s*derotation_step`` in one cycle
+and reads its table in the next. The phasor of cycle n + 4 therefore comes
+from the tracked phase of cycle n and meets, at the derotator's input
+register, the word that was in the deskew output register in cycle
+n + 2 - d. The filtered advance includes the proportional term, so a residual
+that the loop holds as a static phase error moves the derotation phase in the
+right direction at every delay.
+
+The correction is exact for a constant frequency offset. Phase noise slower
+than the filter's time constant of 1,024 cycles is also taken into ``A``, so
+at long delays the correction removes part of the tracked phase noise as well
+(the model shows an output phase noise of 0.90 of that without a delay line
+at setting 6 and d = 1,024, and 0.55 at setting 4 and d = 256). After a step
+in frequency the correction settles with the same time constant, so the first
+words after lock can carry a rotation of ``d`` times the change in ``A``.
+
+For ``W = PHASOR_WIDTH``, the table is
+``QW[i] = round((2^(W-1) - 1)*cos((i + 0.5)*pi/512))`` for i = 0 to 255, with
+``q = p[23:22]``, ``i = p[21:14]`` and ``j = 255 - i`` in the quadrant table
+of section 4.2.
+
+5.3 Derotator
+-------------
+
+The derotator computes ``(I + jQ)(c - js)`` for both polarizations and four
+samples, with ``I`` and ``Q`` from lanes 0 and 1 for X and lanes 2 and 3 for Y.
+This is 32 real multipliers of 8 by ``PHASOR_WIDTH`` bits. Its registers are:
+the input word (cycle 2 + d), the products as two carry-save rows for each
+sum, with the rounding constant folded in (cycle 3 + d), the sums
+``I*c + Q*s`` and ``Q*c - I*s`` (cycle 4 + d), and ``eq_data``, which is each
+sum rounded as ``(sum + 2^(W-2)) >>> (W-1)`` and saturated to -128 and 127
+(cycle 5 + d). The latency from the deskew output register to ``eq_data`` is
+therefore ``d + 5`` cycles.
+
+6. Output valid
+===============
+
+The stream is valid in a cycle when every buffer has started, no lane has an
+overflow or underflow, and ``CTRL.TRAIN`` is clear. ``eq_valid`` is high in
+cycle *n* exactly when the stream was valid, and ``DELAY`` was not written,
+in each of the cycles n - d - 24 to n - 1. It therefore rises ``d + 24``
+cycles after the stream becomes valid or the delay is written, and falls one
+cycle after the stream stops being valid or the delay is written. A write
+to ``DELAY`` during a refill starts the refill again at the new delay. While
+``eq_valid`` is high the block delivers one word in every core cycle.
+
+7. Floorplan and clocking
+=========================
+
+(Derived from the first synthesis.)

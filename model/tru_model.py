@@ -1,0 +1,447 @@
+# ----------------------------------------------------------------------
+# tru_model.py    Bit-exact model of the phase loop and derotator
+# ----------------------------------------------------------------------
+
+import math
+from collections import deque
+
+# ----------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------
+
+MASK24          = (1 << 24) - 1
+INTEGRAL_MAX    = (1 << 31) - 1
+INTEGRAL_MIN    = -(1 << 31)
+CORDIC_ANGLES   = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5)
+CORDIC_LAST     = 3
+WINDOW_LENGTH   = 1024
+SETTING_LATENCY = 8
+
+# Entries are (KP, KI, KR, LIMIT), the reset values of BW_TABLE.
+DEFAULT_BW_TABLE = (
+    (5,  12, 9,  64),
+    (6,  14, 11, 128),
+    (7,  16, 13, 256),
+    (8,  18, 15, 512),
+    (9,  20, 17, 1024),
+    (10, 22, 19, 2048),
+    (11, 24, 21, 4096),
+    (12, 26, 23, 65535),
+)
+
+
+# ----------------------------------------------------------------------
+# Number formats
+# ----------------------------------------------------------------------
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def saturate32(value):
+    return max(INTEGRAL_MIN, min(INTEGRAL_MAX, value))
+
+
+def word_to_int(word):
+    value = 0
+    for byte, sample in enumerate(word):
+        value |= (sample & 0xFF) << (8 * byte)
+    return value
+
+
+# ----------------------------------------------------------------------
+# Phasor tables
+# ----------------------------------------------------------------------
+
+def quarter_table(width, index_bits):
+    entries = 1 << index_bits
+    scale = (1 << (width - 1)) - 1
+    return tuple(round(scale * math.cos((i + 0.5) * math.pi / (2 * entries)))
+                 for i in range(entries))
+
+
+def phasor(phase_top, table, index_bits):
+    # phase_top holds the quadrant in its two upper bits and the table index below
+    quadrant = phase_top >> index_bits
+    i = phase_top & ((1 << index_bits) - 1)
+    j = (1 << index_bits) - 1 - i
+    if quadrant == 0:
+        return table[i], table[j]
+    if quadrant == 1:
+        return -table[j], table[i]
+    if quadrant == 2:
+        return -table[i], -table[j]
+    return table[j], -table[i]
+
+
+def sample_phases(phase, step, bits):
+    return tuple(((phase + s * step) & MASK24) >> (24 - bits) for s in range(4))
+
+
+MIXER_TABLE = quarter_table(8, 6)
+
+
+# ----------------------------------------------------------------------
+# Phase detector
+# ----------------------------------------------------------------------
+
+def cordic_stage(stage, x, y, z):
+    if stage == 0:
+        if x >= 0:
+            z = 0
+        elif y >= 0:
+            x, y, z = y, -x, 4096
+        else:
+            x, y, z = -y, x, -4096
+    for i in (2 * stage, 2 * stage + 1):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_ANGLES[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_ANGLES[i]
+    if stage == 4:
+        z = z + CORDIC_LAST if y >= 0 else z - CORDIC_LAST
+    return x, y, signed(z, 14)
+
+
+def cordic_round(z):
+    return signed((z + 2) >> 2, 12)
+
+
+def phase_detector(x, y):
+    z = 0
+    for stage in range(5):
+        x, y, z = cordic_stage(stage, x, y, z)
+    return cordic_round(z)
+
+
+# ----------------------------------------------------------------------
+# Derotator arithmetic
+# ----------------------------------------------------------------------
+
+def round_saturate(total, width):
+    value = (total + (1 << (width - 2))) >> (width - 1)
+    return max(-128, min(127, value))
+
+
+def derotate_sample(i, q, c, s, width):
+    return (round_saturate(i * c + q * s, width),
+            round_saturate(q * c - i * s, width))
+
+
+# ----------------------------------------------------------------------
+# Loop hold
+# ----------------------------------------------------------------------
+
+def hold_from_loop_ok(loop_ok):
+    hold = []
+    run = 0
+    for ok in loop_ok:
+        hold.append(run < 32)
+        run = run + 1 if ok else 0
+    return hold
+
+
+# ----------------------------------------------------------------------
+# Bandwidth select
+# ----------------------------------------------------------------------
+
+class BandwidthSelect:
+
+    def __init__(self, table):
+        self.table = table
+        self.automatic = 0
+        self.previous_candidate = 0
+        self.windows_since_change = 4
+        self.sum_e = 0
+        self.sum_e2 = 0
+        self.count = 0
+        self.variance = 0
+        self.candidate = 0
+        self.pending = None
+        self.changes = []
+
+    def setting(self, cycle):
+        if self.pending is not None and cycle >= self.pending[1]:
+            self.automatic = self.pending[0]
+            self.pending = None
+        return self.automatic
+
+    def window_result(self):
+        mean = self.sum_e >> 10
+        mean_square = self.sum_e2 >> 10
+        variance = max(mean_square - mean * mean, 0)
+        limited = min(variance, 65535)
+        for k, entry in enumerate(self.table):
+            if entry[3] >= limited:
+                return variance, k
+        return variance, 7
+
+    def count_error(self, error, hold, cycle):
+        if hold:
+            return
+        self.sum_e += error
+        self.sum_e2 += error * error
+        self.count += 1
+        if self.count < WINDOW_LENGTH:
+            return
+
+        self.variance, self.candidate = self.window_result()
+        self.windows_since_change = min(self.windows_since_change + 1, 4)
+        if (self.candidate != self.automatic
+                and self.candidate == self.previous_candidate
+                and self.windows_since_change >= 4):
+            self.pending = (self.candidate, cycle + SETTING_LATENCY)
+            self.changes.append((cycle + SETTING_LATENCY, self.automatic, self.candidate))
+            self.windows_since_change = 0
+        self.previous_candidate = self.candidate
+        self.sum_e = 0
+        self.sum_e2 = 0
+        self.count = 0
+
+
+# ----------------------------------------------------------------------
+# Core datapath
+# ----------------------------------------------------------------------
+
+class TruModel:
+    """Registers of the core from the deskew output to eq_data.
+
+    The attributes hold the register values of the current cycle, and step()
+    advances them by one clock edge. Cycle 0 is the cycle in which the first
+    word given to the constructor is in the deskew output register.
+    """
+
+    def __init__(self, quiet_word, delay=256, phasor_width=10, seed=0,
+                 bw_table=DEFAULT_BW_TABLE, bw_fixed=True, bw_select=0):
+        assert 8 <= delay <= 1024
+        self.delay = delay
+        self.width = phasor_width
+        self.seed = signed(seed, 24)
+        self.bw_table = tuple(bw_table)
+        self.bw_fixed = bw_fixed
+        self.bw_select = bw_select
+        self.rotator_table = quarter_table(phasor_width, 8)
+        self.bandwidth = BandwidthSelect(self.bw_table)
+        self.cycle = 0
+        self.fill_quiet(tuple(quiet_word))
+
+    # ------------------------------------------------------------------
+    # Quiet start state
+    # ------------------------------------------------------------------
+
+    def fill_quiet(self, quiet):
+        self.frequency = 0
+        self.tone_phase = 0
+        self.tracked_phase = 0
+        self.advance_filtered = 0
+        self.integral = 0
+        self.proportional = 0
+        self.proportional_1 = 0
+        self.delta_1 = 0
+        self.residual_pin = (False, 0)
+        self.residual_term = 0
+
+        self.mixer_phase = sample_phases(0, 0, 8)
+        self.mixer_phasor = tuple(phasor(p, MIXER_TABLE, 6) for p in self.mixer_phase)
+        self.deskew = quiet
+        self.products = self.mixer_products(quiet, self.mixer_phasor)
+        self.mixed = self.mixer_sums(self.products)
+        self.pair = self.pair_sums(self.mixed)
+        self.total = self.total_sum(self.pair)
+        stages = [cordic_stage(0, self.total[0], self.total[1], 0)]
+        for stage in range(1, 4):
+            stages.append(cordic_stage(stage, *stages[-1]))
+        self.cordic = tuple(stages)
+        self.error = cordic_round(cordic_stage(4, *stages[-1])[2])
+
+        self.tracked_1 = 0
+        self.product_a = 0
+        self.product_b = 0
+        self.correction = 0
+        self.steps = (0, 0, 0)
+        self.derotation_phase = 0
+        self.derotation_step = 0
+        self.rotator_phase = sample_phases(0, 0, 10)
+        self.rotator_phasor = tuple(phasor(p, self.rotator_table, 8) for p in self.rotator_phase)
+
+        self.line = deque([quiet] * self.delay)
+        self.line_output = quiet
+        self.rotator_input = quiet
+        self.rotator_products = self.rotator_multiply(quiet, self.rotator_phasor)
+        self.rotator_sums = self.rotator_add(self.rotator_products)
+        self.eq_data = self.rotator_round(self.rotator_sums)
+
+    # ------------------------------------------------------------------
+    # Gains in use
+    # ------------------------------------------------------------------
+
+    def setting(self):
+        automatic = self.bandwidth.setting(self.cycle)
+        return self.bw_select if self.bw_fixed else automatic
+
+    # ------------------------------------------------------------------
+    # Mixer and decimating sum
+    # ------------------------------------------------------------------
+
+    @staticmethod
+    def mixer_products(word, phasors):
+        products = []
+        for s in range(4):
+            i, q = word[s], word[4 + s]
+            c, sine = phasors[s]
+            products.append((i * c, q * sine, q * c, i * sine))
+        return tuple(products)
+
+    @staticmethod
+    def mixer_sums(products):
+        return tuple((ic + qs, qc - is_) for ic, qs, qc, is_ in products)
+
+    @staticmethod
+    def pair_sums(mixed):
+        return (mixed[0][0] + mixed[1][0], mixed[0][1] + mixed[1][1],
+                mixed[2][0] + mixed[3][0], mixed[2][1] + mixed[3][1])
+
+    @staticmethod
+    def total_sum(pair):
+        return pair[0] + pair[2], pair[1] + pair[3]
+
+    # ------------------------------------------------------------------
+    # Loop filter and residual input
+    # ------------------------------------------------------------------
+
+    @staticmethod
+    def filter_first_stage(error, residual_term, hold, kp, ki):
+        if hold:
+            return 0, 0
+        proportional_1 = signed((error << 12) >> kp, 24)
+        delta_1 = signed(((error << 18) >> ki) + residual_term, 32)
+        return proportional_1, delta_1
+
+    @staticmethod
+    def residual_scale(pin, hold, kr):
+        valid, residual = pin
+        if not valid or hold:
+            return 0
+        return signed(residual, 12) * (1 << 18) >> kr
+
+    # ------------------------------------------------------------------
+    # NCO
+    # ------------------------------------------------------------------
+
+    def nco_next(self):
+        integral_frequency = self.integral >> 8
+        advance = signed(4 * integral_frequency + self.proportional, 24)
+        frequency = signed(self.seed + integral_frequency, 24)
+        tone_phase = (self.tone_phase + 4 * (self.seed + integral_frequency)
+                      + self.proportional) & MASK24
+        tracked_phase = (self.tracked_phase + advance) & MASK24
+        advance_filtered = self.advance_filtered + (((advance << 8) - self.advance_filtered) >> 10)
+        return frequency, tone_phase, tracked_phase, advance_filtered
+
+    def derotation_next(self):
+        filtered_advance = self.advance_filtered >> 8
+        product_b = self.delay * self.product_a
+        correction = self.product_b & MASK24
+        steps = (filtered_advance >> 2,) + self.steps[:2]
+        derotation_phase = (self.tracked_1 - self.correction) & MASK24
+        return (self.tracked_phase, filtered_advance, product_b, correction, steps,
+                derotation_phase, self.steps[2])
+
+    # ------------------------------------------------------------------
+    # Derotator
+    # ------------------------------------------------------------------
+
+    @staticmethod
+    def rotator_multiply(word, phasors):
+        products = []
+        for base in (0, 8):
+            for s in range(4):
+                i, q = word[base + s], word[base + 4 + s]
+                c, sine = phasors[s]
+                products.append((i * c, q * sine, q * c, i * sine))
+        return tuple(products)
+
+    @staticmethod
+    def rotator_add(products):
+        return tuple((ic + qs, qc - is_) for ic, qs, qc, is_ in products)
+
+    def rotator_round(self, sums):
+        word = [0] * 16
+        for n, (real, imaginary) in enumerate(sums):
+            base = 8 * (n >> 2) + (n & 3)
+            word[base] = round_saturate(real, self.width)
+            word[base + 4] = round_saturate(imaginary, self.width)
+        return tuple(word)
+
+    # ------------------------------------------------------------------
+    # One clock edge
+    # ------------------------------------------------------------------
+
+    def step(self, next_word, residual_valid=False, residual=0, hold=False):
+        """Advance one cycle.
+
+        next_word is the deskew output register of the next cycle, and the
+        residual and hold are the values during the current cycle.
+        """
+        kp, ki, kr, _ = self.bw_table[self.setting()]
+
+        # mixer phasor table and mixer
+        mixer_phase = sample_phases(self.tone_phase, self.frequency, 8)
+        mixer_phasor = tuple(phasor(p, MIXER_TABLE, 6) for p in self.mixer_phase)
+        products = self.mixer_products(self.deskew, self.mixer_phasor)
+        mixed = self.mixer_sums(self.products)
+
+        # decimating sum and phase detector
+        pair = self.pair_sums(self.mixed)
+        total = self.total_sum(self.pair)
+        cordic = (cordic_stage(0, self.total[0], self.total[1], 0),) + tuple(
+            cordic_stage(stage, *self.cordic[stage - 1]) for stage in range(1, 4))
+        error = cordic_round(cordic_stage(4, *self.cordic[3])[2])
+
+        # loop filter and residual input
+        proportional_1, delta_1 = self.filter_first_stage(
+            self.error, self.residual_term, hold, kp, ki)
+        integral = saturate32(self.integral + self.delta_1)
+        proportional = self.proportional_1
+        residual_term = self.residual_scale(self.residual_pin, hold, kr)
+        residual_pin = (bool(residual_valid), signed(residual, 12))
+        self.bandwidth.count_error(self.error, hold, self.cycle)
+
+        # NCO and derotation phase
+        frequency, tone_phase, tracked_phase, advance_filtered = self.nco_next()
+        (tracked_1, product_a, product_b, correction, steps,
+         derotation_phase, derotation_step) = self.derotation_next()
+        rotator_phase = sample_phases(self.derotation_phase, self.derotation_step, 10)
+        rotator_phasor = tuple(phasor(p, self.rotator_table, 8) for p in self.rotator_phase)
+
+        # delay line and derotator
+        line_output = self.line.popleft()
+        self.line.append(self.deskew)
+        rotator_input = self.line_output
+        rotator_products = self.rotator_multiply(self.rotator_input, self.rotator_phasor)
+        rotator_sums = self.rotator_add(self.rotator_products)
+        eq_data = self.rotator_round(self.rotator_sums)
+
+        # register update
+        self.deskew = tuple(next_word)
+        self.mixer_phase, self.mixer_phasor = mixer_phase, mixer_phasor
+        self.products, self.mixed = products, mixed
+        self.pair, self.total = pair, total
+        self.cordic, self.error = cordic, error
+        self.proportional_1, self.delta_1 = proportional_1, delta_1
+        self.integral, self.proportional = integral, proportional
+        self.residual_pin, self.residual_term = residual_pin, residual_term
+        self.frequency, self.tone_phase = frequency, tone_phase
+        self.tracked_phase, self.advance_filtered = tracked_phase, advance_filtered
+        self.tracked_1, self.product_a, self.product_b = tracked_1, product_a, product_b
+        self.correction, self.steps = correction, steps
+        self.derotation_phase, self.derotation_step = derotation_phase, derotation_step
+        self.rotator_phase, self.rotator_phasor = rotator_phase, rotator_phasor
+        self.line_output, self.rotator_input = line_output, rotator_input
+        self.rotator_products, self.rotator_sums = rotator_products, rotator_sums
+        self.eq_data = eq_data
+        self.cycle += 1
+        return eq_data
