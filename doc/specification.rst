@@ -288,9 +288,11 @@ Register                  Next value
 ========================  ==================================================
 
 ``advance_filtered`` is 32 bits signed, with 24 integer and 8 fraction bits,
-and its upper 24 bits are the filtered advance ``A``. The tone accumulator is
-a single 24-bit add-and-wrap of three operands, closed in one cycle. Every NCO
-register resets to 0.
+and its upper 24 bits are the filtered advance ``A``. The difference
+``(a << 8) - advance_filtered`` is formed without wrapping, and the new value
+always fits in 32 bits. The tone accumulator adds ``4*seed``, ``4*I`` and the
+proportional term to the phase in a single 24-bit add-and-wrap, closed in one
+cycle. Every NCO register resets to 0.
 
 4.2 Mixer phasor table and mixer
 --------------------------------

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module tru #(
-    parameter int PHASOR_WIDTH = 10
+    parameter int PHASOR_WIDTH = 8
 ) (
     // ADC lanes, south edge
     input  logic         lane_clk0,
