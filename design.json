@@ -24,30 +24,100 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core",  "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_axi",   "period_ns": 1.7778, "target_ns": 1.7778},
-    {"port": "lane_clk0", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "lane_clk1", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "lane_clk2", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "lane_clk3", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "test_clk",  "period_ns": 10.0,   "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tru_tb",
-    "files": ["tb/tru_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tru_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=skew_a",
+      "+test=skew_b",
+      "+test=loop",
+      "+test=axi",
+      "+test=training",
+      "+test=delay",
+      "+test=resets",
+      "+test=stopped_clock",
+      "+test=residual",
+      "+test=bandwidth",
+      "+test=resets +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tru_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tru_func.sdc"]},
-  "goal": {"figure": "bench_words_per_cycle", "claimed": 1.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tru_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_words_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1256 @@
+// ----------------------------------------------------------------------
+// tru_tb_tests.svh    Bench runs selected by +test=NAME
+// ----------------------------------------------------------------------
+
+    // ------------------------------------------------------------------
+    // Shared steps
+    // ------------------------------------------------------------------
+
+    // Lane phases stay within one period of each other, with bases up to
+    // 0.45 of a period and half a period of wander on top.
+    function automatic void randomize_lanes();
+        for (int k = 0; k < 4; k++) begin
+            lane_base[k]   = random_real(0.0, 0.45) * period_ns;
+            lane_offset[k] = random_real(0.0, 0.5) * period_ns;
+            lane_rising[k] = random_next() % 2;
+            lane_rate[k]   = random_real(0.002, 0.006) * period_ns;
+        end
+    endfunction
+
+    function automatic void set_skews(int skew0, int skew1, int skew2, int skew3);
+        lane_skew[0] = skew0;
+        lane_skew[1] = skew1;
+        lane_skew[2] = skew2;
+        lane_skew[3] = skew3;
+    endfunction
+
+    // Reset values, the last three only with the quiet word on the lanes
+    localparam register_step_t RESET_VALUES [17] = '{
+        expect_step(ID_ADDRESS,       {ID_MAGIC, 8'h0}, 32'hFFFF_FF00),
+        expect_step(CTRL_ADDRESS,     32'h0),
+        expect_step(DELAY_ADDRESS,    RESET_DELAY),
+        expect_step(SEED_ADDRESS,     32'h0),
+        expect_step(EVENTS_ADDRESS,   32'h0),
+        expect_step(TAPS_ADDRESS,     32'h7777),
+        expect_step(TABLE_ADDRESS,      default_table(0)),
+        expect_step(TABLE_ADDRESS + 4,  default_table(1)),
+        expect_step(TABLE_ADDRESS + 8,  default_table(2)),
+        expect_step(TABLE_ADDRESS + 12, default_table(3)),
+        expect_step(TABLE_ADDRESS + 16, default_table(4)),
+        expect_step(TABLE_ADDRESS + 20, default_table(5)),
+        expect_step(TABLE_ADDRESS + 24, default_table(6)),
+        expect_step(TABLE_ADDRESS + 28, default_table(7)),
+        expect_step(VARIANCE_ADDRESS, 32'h0),
+        expect_step(INTEGRAL_ADDRESS, 32'h0),
+        expect_step(ADVANCE_ADDRESS,  32'h0)
+    };
+
+    // Every register and status field as a core reset leaves them. With the
+    // quiet word on the lanes the loop state and the variance stay 0.
+    task automatic check_core_reset_state(input bit quiet);
+        logic [31:0] status;
+        for (int i = 0; i < (quiet ? 17 : 14); i++)
+            run_step(RESET_VALUES[i], "after a core reset");
+        read_status(status);
+        if (status[6:0] !== 7'h0)
+            fail($sformatf("STATUS training fields %02h after reset", status[6:0]));
+        if (setting_of(status) !== 3'd0)
+            fail($sformatf("STATUS.BW_SETTING %0d after reset", setting_of(status)));
+        if (present_of(status) !== 4'hF || started_of(status) !== 4'hF)
+            fail($sformatf("STATUS CLK_PRESENT %04b STARTED %04b after reset", present_of(status), started_of(status)));
+        if (overflow_of(status) !== 4'h0 || underflow_of(status) !== 4'h0)
+            fail($sformatf("STATUS OVERFLOW %04b UNDERFLOW %04b after reset", overflow_of(status), underflow_of(status)));
+        if (cycle - valid_changed > 40 && eq_valid_of(status) !== (eq_valid === 1'b1))
+            fail($sformatf("STATUS.EQ_VALID %0b while eq_valid is %0b", eq_valid_of(status), eq_valid));
+    endtask
+
+    // eq_valid after a core reset, with DELAY at its reset value
+    task automatic check_valid_after_reset();
+        longint ended;
+        ended = core_reset_release;
+        wait_valid(1'b1, RESET_DELAY + 120, "after the core reset");
+        @(posedge clk_core);
+        if (valid_rise < ended + RESET_DELAY + 25 || valid_rise > ended + RESET_DELAY + 44)
+            fail($sformatf("eq_valid rose %0d cycles after the core reset ended, expected d + 24 plus the buffer start",
+                           valid_rise - ended));
+    endtask
+
+    task automatic prepare_case();
+        logic [31:0] id;
+        read_register(ID_ADDRESS, id);
+        if (int'(id[7:0]) != case_width)
+            fail($sformatf("ID.WIDTH is %0d but case %s was made for PHASOR_WIDTH %0d", id[7:0], case_name, case_width));
+        write_register(DELAY_ADDRESS, case_delay);
+        write_register(SEED_ADDRESS, 32'h0);
+    endtask
+
+    task automatic release_case(input logic [31:0] control, input bit measure);
+        logic [31:0] status;
+        end_training(control);
+        if (measure)
+            start_throughput();
+        wait_valid(1'b1, case_delay + 200, "after training");
+        check_state = CHECK_QUIET;
+        poll_status(32'h80, 32'h0, 200, "LOOP_HOLD clear", status);
+        if (setting_of(status) != 3'(case_setting))
+            fail($sformatf("STATUS.BW_SETTING %0d, expected %0d", setting_of(status), case_setting));
+        wait_core(64);
+    endtask
+
+    task automatic bring_case_up(input bit measure);
+        logic [31:0] control;
+        control = (32'(case_setting) << 4) | CTRL_BW_FIXED;
+        prepare_case();
+        train_lanes(control);
+        release_case(control, measure);
+    endtask
+
+    // ------------------------------------------------------------------
+    // workload
+    // ------------------------------------------------------------------
+
+    task automatic test_workload();
+        watchdog_cycles = 9000;
+        randomize_lanes();
+        set_skews(0, 1, -1, 2);
+        load_case("workload");
+        power_up();
+        bring_case_up(1'b1);
+        valid_required = 1'b1;
+        run_payload();
+        report_throughput();
+        valid_required = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // skew_a, skew_b
+    // ------------------------------------------------------------------
+
+    // Lane 0 and lane 3 start on opposite sides of a core edge, so that
+    // the buffer starts add one cycle to the six of skew and lane 3 needs
+    // tap 0 (skew_a) or tap 14 (skew_b).
+    task automatic test_skew(input bit reverse);
+        logic [31:0] status;
+        int          before_edge;
+        int          after_edge;
+        watchdog_cycles = 9000;
+        randomize_lanes();
+        before_edge = reverse ? 3 : 0;
+        after_edge  = reverse ? 0 : 3;
+        lane_base[before_edge]   = 0.0;
+        lane_offset[before_edge] = 0.1 * period_ns;
+        lane_rising[before_edge] = 1'b0;
+        lane_rate[before_edge]   = 0.004 * period_ns;
+        lane_base[after_edge]    = 0.45 * period_ns;
+        lane_offset[after_edge]  = 0.3 * period_ns;
+        lane_rising[after_edge]  = 1'b1;
+        lane_rate[after_edge]    = 0.005 * period_ns;
+        if (reverse)
+            set_skews(3, 1, -2, -3);
+        else
+            set_skews(-3, -1, 1, 3);
+        load_case(reverse ? "workload" : "delay_short");
+        power_up();
+        bring_case_up(1'b1);
+        valid_required = 1'b1;
+        run_payload();
+        report_throughput();
+        valid_required = 1'b0;
+        read_status(status);
+        if (aligned_of(status) !== 3'b111 || overflow_of(status) !== 4'h0 || underflow_of(status) !== 4'h0)
+            fail($sformatf("after the payload: ALIGNED %03b OVERFLOW %04b UNDERFLOW %04b",
+                           aligned_of(status), overflow_of(status), underflow_of(status)));
+    endtask
+
+    // ------------------------------------------------------------------
+    // loop
+    // ------------------------------------------------------------------
+
+    task automatic measure_latency();
+        int first;
+        int changed;
+        int model_changed;
+        int latency;
+        int model_latency;
+        if (case_step < 1 || case_step >= case_words) begin
+            fail($sformatf("case %s has no phase step", case_name));
+            return;
+        end
+
+        // The Y lanes carry one constant word, so their output changes only
+        // with the derotation phase. Line `first` holds the word before the
+        // earliest one that the step can reach.
+        first = case_step - case_delay;
+        if (first < 1)
+            first = 1;
+        changed       = -1;
+        model_changed = -1;
+        for (int i = first; i < case_words && (changed < 0 || model_changed < 0); i++) begin
+            if (changed < 0 && case_seen[i + 1][127:64] !== case_seen[first][127:64])
+                changed = i;
+            if (model_changed < 0 && case_expected[i + 1][127:64] !== case_expected[first][127:64])
+                model_changed = i;
+        end
+        if (changed < 0) begin
+            fail("the output rotation never changed after the phase step");
+            return;
+        end
+        latency       = changed - case_step + case_delay;
+        model_latency = model_changed - case_step + case_delay;
+        $display("FIGURE loop_latency_cycles %0d", latency);
+        note($sformatf("first rotated word %0d, step at word %0d, d %0d: loop latency %0d (model %0d)",
+                       changed, case_step, case_delay, latency, model_latency));
+        if (latency > 16)
+            fail($sformatf("loop latency %0d cycles exceeds 16", latency));
+        if (latency != model_latency)
+            fail($sformatf("loop latency %0d differs from the model's %0d", latency, model_latency));
+    endtask
+
+    task automatic test_loop();
+        logic [31:0] control;
+        logic [31:0] value;
+        logic [31:0] variance;
+        logic [31:0] entry;
+        longint      start;
+        real         frequency;
+        int          expected_integral;
+        int          tracked;
+        watchdog_cycles = 19000;
+        randomize_lanes();
+        set_skews(0, -1, 1, 0);
+        load_case("latency");
+        power_up();
+        prepare_case();
+        read_register(VARIANCE_ADDRESS, variance);
+
+        // Training held for 10,000 cycles with PRBS-7 on the lanes and a
+        // residual at the equalizer input, none of which may reach the
+        // integral
+        control = (32'(case_setting) << 4) | CTRL_BW_FIXED;
+        start   = cycle;
+        train_lanes(control);
+        residual_value  = {1'b1, 12'h3E8};
+        residual_manual = 1'b1;
+        while (cycle - start < 10000) begin
+            wait_core(900);
+            expect_register(INTEGRAL_ADDRESS, 32'h0, 32'hFFFF_FFFF, "during training");
+            expect_register(ADVANCE_ADDRESS, 32'h0, 32'hFFFF_FFFF, "during training");
+            expect_register(VARIANCE_ADDRESS, variance, 32'hFFFF_FFFF, "during training");
+            expect_register(STATUS_ADDRESS, 32'h81, 32'h81, "during training");
+        end
+        residual_manual = 1'b0;
+        note($sformatf("CTRL.TRAIN held for %0d cycles", cycle - start));
+        release_case(control, 1'b0);
+        run_payload();
+        measure_latency();
+
+        // Lock to a tone 1 MHz from the seed
+        frequency = 1.0e6 / 4.5e9;
+        void'(schedule_source(SOURCE_TONE, frequency, 100.0, 0.0));
+        wait_core(3000);
+        read_register(INTEGRAL_ADDRESS, value);
+        tracked           = $signed(value) >>> 8;
+        expected_integral = $rtoi(frequency * 16777216.0);
+        note($sformatf("INTEGRAL %08h: tracked frequency %0d, tone %0d (2^-24 turn per sample)", value, tracked, expected_integral));
+        if (tracked < expected_integral * 98 / 100 || tracked > expected_integral * 102 / 100)
+            fail($sformatf("loop not locked: tracked frequency %0d, tone %0d", tracked, expected_integral));
+        read_register(ADVANCE_ADDRESS, value);
+        if ($signed(value) < 4 * expected_integral * 85 / 100 || $signed(value) > 4 * expected_integral * 110 / 100)
+            fail($sformatf("ADVANCE %0d, expected about %0d", $signed(value), 4 * expected_integral));
+
+        // Integral saturation. With the X lanes at zero the detector sees
+        // x = y = 0 and gives e = 1135 whatever the NCO phase, so KI = 0
+        // drives the integral up by about 2^28 per cycle.
+        void'(schedule_source(SOURCE_ZERO_X));
+        wait_core(40);
+        entry = default_table(case_setting);
+        write_register(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:9], 5'd0, entry[3:0]});
+        for (int i = 0; i < 4; i++) begin
+            wait_core(60);
+            expect_register(INTEGRAL_ADDRESS, 32'h7FFF_FFFF, 32'hFFFF_FFFF, "with KI 0 under a large error");
+        end
+
+        // A full-scale negative residual with KR = 0, and KI = 31 so that
+        // the error adds nothing, drives it to the other rail.
+        residual_value  = {1'b1, 12'h800};
+        residual_manual = 1'b1;
+        write_register(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:14], 5'd0, 5'd31, entry[3:0]});
+        for (int i = 0; i < 4; i++) begin
+            wait_core(60);
+            expect_register(INTEGRAL_ADDRESS, 32'h8000_0000, 32'hFFFF_FFFF, "with KR 0 under a negative residual");
+        end
+        residual_manual = 1'b0;
+        write_register(TABLE_ADDRESS + 12'(4 * case_setting), entry);
+    endtask
+
+    // ------------------------------------------------------------------
+    // axi
+    // ------------------------------------------------------------------
+
+    localparam register_step_t AXI_STEPS [79] = '{
+        // Unlisted bits and the DELAY limits
+        write_step(CTRL_ADDRESS,  32'hFFFF_FFFE),  expect_step(CTRL_ADDRESS,  32'h0000_0072),
+        write_step(CTRL_ADDRESS,  32'h0),          expect_step(CTRL_ADDRESS,  32'h0),
+        write_step(DELAY_ADDRESS, 32'hFFFF_FFFF),  expect_step(DELAY_ADDRESS, 32'd1024),
+        write_step(DELAY_ADDRESS, 32'd0),          expect_step(DELAY_ADDRESS, 32'd8),
+        write_step(DELAY_ADDRESS, 32'd7),          expect_step(DELAY_ADDRESS, 32'd8),
+        write_step(DELAY_ADDRESS, 32'd8),          expect_step(DELAY_ADDRESS, 32'd8),
+        write_step(DELAY_ADDRESS, 32'd9),          expect_step(DELAY_ADDRESS, 32'd9),
+        write_step(DELAY_ADDRESS, 32'd1023),       expect_step(DELAY_ADDRESS, 32'd1023),
+        write_step(DELAY_ADDRESS, 32'd1024),       expect_step(DELAY_ADDRESS, 32'd1024),
+        write_step(DELAY_ADDRESS, 32'd1025),       expect_step(DELAY_ADDRESS, 32'd1024),
+        write_step(DELAY_ADDRESS, 32'd300),        expect_step(DELAY_ADDRESS, 32'd300),
+        write_step(SEED_ADDRESS,  32'hFFFF_FFFF),  expect_step(SEED_ADDRESS,  32'h00FF_FFFF),
+        write_step(SEED_ADDRESS,  32'h0012_3456),  expect_step(SEED_ADDRESS,  32'h0012_3456),
+        write_step(TABLE_ADDRESS + 12, 32'hFFFF_FFFF), expect_step(TABLE_ADDRESS + 12, 32'hFFFF_3FFF),
+
+        // Byte strobes
+        write_step(SEED_ADDRESS,  32'h00AA_BBCC),          expect_step(SEED_ADDRESS,  32'h00AA_BBCC),
+        write_step(SEED_ADDRESS,  32'h0011_2233, 4'b0010), expect_step(SEED_ADDRESS,  32'h00AA_22CC),
+        write_step(SEED_ADDRESS,  32'h0011_2233, 4'b0100), expect_step(SEED_ADDRESS,  32'h0011_22CC),
+        write_step(SEED_ADDRESS,  32'h0044_5566, 4'b0001), expect_step(SEED_ADDRESS,  32'h0011_2266),
+        write_step(SEED_ADDRESS,  32'h00FF_FFFF, 4'b0000), expect_step(SEED_ADDRESS,  32'h0011_2266),
+        write_step(SEED_ADDRESS,  32'hFF77_7777, 4'b1000), expect_step(SEED_ADDRESS,  32'h0011_2266),
+        write_step(DELAY_ADDRESS, 32'h0000_0140),          expect_step(DELAY_ADDRESS, 32'h0000_0140),
+        write_step(DELAY_ADDRESS, 32'h0000_0233, 4'b0001), expect_step(DELAY_ADDRESS, 32'h0000_0133),
+        write_step(DELAY_ADDRESS, 32'h0000_0244, 4'b0010), expect_step(DELAY_ADDRESS, 32'h0000_0233),
+        write_step(CTRL_ADDRESS,  32'h0000_0072, 4'b0000), expect_step(CTRL_ADDRESS,  32'h0),
+        write_step(CTRL_ADDRESS,  32'h0000_0052, 4'b0001), expect_step(CTRL_ADDRESS,  32'h0000_0052),
+        write_step(CTRL_ADDRESS,  32'h0000_0000, 4'b1110), expect_step(CTRL_ADDRESS,  32'h0000_0052),
+        write_step(CTRL_ADDRESS,  32'h0000_0000),          expect_step(CTRL_ADDRESS,  32'h0),
+        write_step(TABLE_ADDRESS + 20, 32'h1234_2ABC),          expect_step(TABLE_ADDRESS + 20, 32'h1234_2ABC),
+        write_step(TABLE_ADDRESS + 20, 32'hFFFF_FFFF, 4'b0100), expect_step(TABLE_ADDRESS + 20, 32'h12FF_2ABC),
+        write_step(TABLE_ADDRESS + 20, 32'h0000_0000, 4'b0010), expect_step(TABLE_ADDRESS + 20, 32'h12FF_00BC),
+        write_step(TABLE_ADDRESS + 20, 32'h5600_0000, 4'b1000), expect_step(TABLE_ADDRESS + 20, 32'h56FF_00BC),
+        write_step(TABLE_ADDRESS + 20, default_table(5)),       expect_step(TABLE_ADDRESS + 20, default_table(5)),
+
+        // Unmapped addresses answer SLVERR and change nothing
+        error_step(12'h028), error_step(12'h02C), error_step(12'h038), error_step(12'h03C),
+        error_step(12'h060), error_step(12'h07C), error_step(12'h100), error_step(12'hFFC),
+        expect_step(CTRL_ADDRESS,  32'h0),
+        expect_step(DELAY_ADDRESS, 32'h0000_0233),
+        expect_step(SEED_ADDRESS,  32'h0011_2266),
+
+        // Address bits 1:0 are ignored
+        expect_step(DELAY_ADDRESS + 1, 32'h0000_0233),
+        expect_step(DELAY_ADDRESS + 3, 32'h0000_0233),
+        write_step(SEED_ADDRESS + 2, 32'h0000_0777),
+        expect_step(SEED_ADDRESS, 32'h0000_0777)
+    };
+
+    task automatic test_axi();
+        logic [31:0] value;
+        logic [31:0] status;
+        logic [31:0] original [6];
+        axi_result_t result;
+        axi_request_t request;
+        logic [11:0] read_only [6];
+
+        watchdog_cycles = 9000;
+        randomize_lanes();
+        set_skews(0, 2, -1, 0);
+        load_case("latency");
+        power_up();
+        wait_core(100);
+
+        // Reset values after a reset in which no access was made
+        check_core_reset_state(1'b1);
+
+        // Read-only registers ignore writes and answer OKAY
+        read_only = '{ID_ADDRESS, STATUS_ADDRESS, TAPS_ADDRESS, VARIANCE_ADDRESS, INTEGRAL_ADDRESS, ADVANCE_ADDRESS};
+        for (int i = 0; i < 6; i++)
+            read_register(read_only[i], original[i]);
+        for (int i = 0; i < 6; i++)
+            write_register(read_only[i], 32'hFFFF_FFFF);
+        for (int i = 0; i < 6; i++)
+            if (read_only[i] != STATUS_ADDRESS)
+                expect_register(read_only[i], original[i], 32'hFFFF_FFFF, "after a write to a read-only register");
+        expect_register(STATUS_ADDRESS, original[1], 32'h0FFF_F07F, "after a write to STATUS");
+
+        // Read-write fields, unlisted bits, limits, strobes and addresses
+        for (int i = 0; i < $size(AXI_STEPS); i++)
+            run_step(AXI_STEPS[i], $sformatf("(register step %0d)", i));
+        for (int k = 0; k < 8; k++)
+            write_register(TABLE_ADDRESS + 12'(4 * k), {16'hA500 | 16'(k), 2'b00, 5'(k + 8), 5'(k + 16), 4'(k)});
+        for (int k = 0; k < 8; k++)
+            expect_register(TABLE_ADDRESS + 12'(4 * k), {16'hA500 | 16'(k), 2'b00, 5'(k + 8), 5'(k + 16), 4'(k)});
+        for (int k = 0; k < 8; k++)
+            write_register(TABLE_ADDRESS + 12'(4 * k), default_table(k));
+        for (int k = 0; k < 8; k++)
+            expect_register(TABLE_ADDRESS + 12'(4 * k), default_table(k), 32'hFFFF_FFFF, "after the SLVERR writes");
+
+        // Address before data, data before address, and both together
+        for (int gap = -6; gap <= 6; gap += 3) begin
+            request = write_request(SEED_ADDRESS, 32'h0000_1000 + 32'(gap + 6));
+            request.address_at = gap > 0 ? 0 : -gap;
+            request.data_at    = gap > 0 ? gap : 0;
+            axi_sync();
+            axi_transfer(request, result);
+            if (result.write_response !== OKAY)
+                fail($sformatf("write with data %0d cycles after the address answered %02b", gap, result.write_response));
+            expect_register(SEED_ADDRESS, 32'h0000_1000 + 32'(gap + 6), 32'hFFFF_FFFF, $sformatf("data %0d cycles after the address", gap));
+        end
+
+        // Back-to-back transfers, each presented in the cycle after the last response
+        axi_sync();
+        for (int i = 0; i < 6; i++) begin
+            axi_transfer(write_request(SEED_ADDRESS, 32'h0000_2000 + 32'(i)), result);
+            if (result.write_response !== OKAY)
+                fail("back-to-back write not OKAY");
+            axi_transfer(read_request(SEED_ADDRESS), result);
+            if (result.read_response !== OKAY || result.read_data !== 32'h0000_2000 + 32'(i))
+                fail($sformatf("back-to-back read %0d returned %08h (%02b)", i, result.read_data, result.read_response));
+            axi_transfer(read_request(ID_ADDRESS), result);
+            if (result.read_response !== OKAY || result.read_data[31:8] !== ID_MAGIC)
+                fail("back-to-back read of ID failed");
+        end
+
+        // A read and a write pending in the same cycle, of which the read
+        // goes first and returns the old value
+        write_register(SEED_ADDRESS, 32'h0000_3333);
+        request               = write_request(SEED_ADDRESS, 32'h0000_4444);
+        request.read          = 1'b1;
+        request.read_address  = SEED_ADDRESS;
+        axi_sync();
+        axi_transfer(request, result);
+        if (result.read_data !== 32'h0000_3333)
+            fail($sformatf("read pending with a write returned %08h, expected the old value 00003333", result.read_data));
+        if (!(result.read_cycle < result.address_cycle && result.read_data_cycle < result.address_cycle))
+            fail("write address accepted before the read pending in the same cycle was answered");
+        expect_register(SEED_ADDRESS, 32'h0000_4444);
+
+        // A new address while a transfer is in progress waits until the
+        // response has been taken
+        request               = write_request(SEED_ADDRESS, 32'h0000_5555);
+        request.response_wait = 10;
+        request.read          = 1'b1;
+        request.read_address  = SEED_ADDRESS;
+        request.read_at       = 2;
+        axi_sync();
+        axi_transfer(request, result);
+        if (result.read_cycle <= result.response_cycle)
+            fail("read address accepted while a write response was waiting");
+        if (result.read_data !== 32'h0000_5555)
+            fail($sformatf("read after the write returned %08h", result.read_data));
+        request               = read_request(SEED_ADDRESS);
+        request.read_wait     = 10;
+        request.write         = 1'b1;
+        request.write_address = SEED_ADDRESS;
+        request.write_data    = 32'h0000_6666;
+        request.write_strobe  = 4'hF;
+        request.address_at    = 2;
+        request.data_at       = 2;
+        axi_sync();
+        axi_transfer(request, result);
+        if (result.address_cycle <= result.read_data_cycle)
+            fail("write address accepted while read data was waiting");
+        if (result.read_data !== 32'h0000_5555)
+            fail($sformatf("read before the write returned %08h", result.read_data));
+        expect_register(SEED_ADDRESS, 32'h0000_6666);
+        write_register(SEED_ADDRESS, 32'h0);
+
+        // EVENTS is write-one-to-clear
+        void'(schedule_source(SOURCE_PRBS));
+        wait_core(40);
+        write_register(CTRL_ADDRESS, CTRL_TRAIN);
+        poll_status(32'h1, 32'h1, 1200, "TRAIN_DONE", status);
+        write_register(CTRL_ADDRESS, 32'h0);
+        expect_register(EVENTS_ADDRESS, EVENT_TRAINED);
+        write_register(EVENTS_ADDRESS, EVENT_BW_CHANGED);
+        expect_register(EVENTS_ADDRESS, EVENT_TRAINED, 32'hFFFF_FFFF, "after writing 1 to BW_CHANGED");
+        write_register(EVENTS_ADDRESS, 32'h0);
+        expect_register(EVENTS_ADDRESS, EVENT_TRAINED, 32'hFFFF_FFFF, "after writing 0");
+        write_register(EVENTS_ADDRESS, 32'hFFFF_FFFF);
+        expect_register(EVENTS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "after writing ones");
+    endtask
+
+    // ------------------------------------------------------------------
+    // training
+    // ------------------------------------------------------------------
+
+    // Training from PRBS-7 on lane 0 and lanes 1 to 3 quiet but for a burst
+    // of `length` pattern words on all of them
+    task automatic train_burst(input int length, input logic [2:0] aligned, input string text);
+        logic [31:0] status;
+        longint      from;
+        void'(schedule_source(SOURCE_PRBS_0));
+        wait_core(40);
+        write_register(CTRL_ADDRESS, 32'h0);
+        write_register(CTRL_ADDRESS, CTRL_TRAIN);
+        from = schedule_source(SOURCE_PRBS);
+        void'(schedule_at(from + longint'(length), SOURCE_PRBS_0));
+        wait_core(120);
+        read_status(status);
+        if (aligned_of(status) !== aligned || failed_of(status) !== 3'b000 || train_done_of(status) !== (aligned == 3'b111))
+            fail($sformatf("%s: TRAIN_DONE %0b ALIGNED %03b FAILED %03b, expected ALIGNED %03b", text,
+                           train_done_of(status), aligned_of(status), failed_of(status), aligned));
+    endtask
+
+    task automatic test_training();
+        logic [31:0] value;
+        logic [31:0] status;
+        longint      start;
+        longint      done;
+        watchdog_cycles = 12000;
+
+        // The lanes start in one phase, so that the buffer starts add no
+        // cycle and skews of -7 to 7 reach every tap
+        for (int k = 0; k < 4; k++) begin
+            lane_base[k]   = 0.2 * period_ns;
+            lane_offset[k] = 0.0;
+            lane_rising[k] = 1'b1;
+            lane_rate[k]   = random_real(0.002, 0.004) * period_ns;
+        end
+        load_case("latency");
+        power_up();
+
+        // Every tap of every lane: lane k late by s selects tap 7 - s
+        void'(schedule_source(SOURCE_PRBS));
+        for (int i = 0; i < 15; i++) begin
+            set_skews(0, i - 7, ((i + 5) % 15) - 7, ((i + 10) % 15) - 7);
+            wait_core(30);
+            write_register(CTRL_ADDRESS, 32'h0);
+            write_register(CTRL_ADDRESS, CTRL_TRAIN);
+            poll_status(32'h1, 32'h1, 400, "TRAIN_DONE in the tap sweep", status);
+            if (aligned_of(status) !== 3'b111)
+                fail($sformatf("tap sweep %0d: ALIGNED %03b", i, aligned_of(status)));
+            check_taps(3'b111);
+        end
+        write_register(CTRL_ADDRESS, 32'h0);
+        write_register(EVENTS_ADDRESS, EVENT_TRAINED);
+
+        // A lane aligns after exactly one tap matched in 8 consecutive cycles
+        set_skews(0, 1, -1, 2);
+        train_burst(7, 3'b000, "after 7 matching cycles");
+        train_burst(8, 3'b111, "after 8 matching cycles");
+        check_taps(3'b111);
+        write_register(CTRL_ADDRESS, 32'h0);
+
+        // Training that times out for lane 3, which sends no pattern. A
+        // second write of CTRL.TRAIN must not restart the timeout.
+        void'(schedule_source(SOURCE_PRBS_NOT_3));
+        wait_core(40);
+        read_register(TAPS_ADDRESS, value);
+        write_register(CTRL_ADDRESS, CTRL_TRAIN);
+        start = cycle;
+        read_status(status);
+        if (train_done_of(status) || failed_of(status) !== 3'b000)
+            fail($sformatf("STATUS %08h right after CTRL.TRAIN was set", status));
+        wait_core(400);
+        write_register(CTRL_ADDRESS, CTRL_TRAIN);
+        poll_status(32'h1, 32'h1, 1300, "TRAIN_DONE after the timeout", status);
+        done = cycle;
+        if (done - start < 1000 || done - start > 1100)
+            fail($sformatf("training ended %0d cycles after CTRL.TRAIN was set, expected the 1,024-cycle timeout", done - start));
+        if (aligned_of(status) !== 3'b011 || failed_of(status) !== 3'b100)
+            fail($sformatf("after the timeout ALIGNED %03b FAILED %03b, expected 011 and 100", aligned_of(status), failed_of(status)));
+        check_taps(3'b011);
+        expect_register(TAPS_ADDRESS, value, 32'hF000, "for the failed lane, which keeps its tap");
+
+        expect_register(EVENTS_ADDRESS, EVENT_TRAINED);
+        write_register(EVENTS_ADDRESS, EVENT_TRAINED);
+
+        // Clearing CTRL.TRAIN during training stops it, and the lanes
+        // already aligned keep their taps
+        read_register(TAPS_ADDRESS, value);
+        write_register(CTRL_ADDRESS, 32'h0);
+        write_register(CTRL_ADDRESS, CTRL_TRAIN);
+        start = cycle;
+        read_status(status);
+        if (train_done_of(status) || failed_of(status) !== 3'b000)
+            fail($sformatf("STATUS %08h right after CTRL.TRAIN was set again", status));
+        poll_status(32'hE, 32'h6, 300, "lanes 1 and 2 aligned", status);
+        write_register(CTRL_ADDRESS, 32'h0);
+        wait_core(1100 - (cycle - start));
+        read_status(status);
+        if (train_done_of(status) || aligned_of(status) !== 3'b011 || failed_of(status) !== 3'b000)
+            fail($sformatf("after training was stopped: TRAIN_DONE %0b ALIGNED %03b FAILED %03b, expected 0, 011, 000",
+                           train_done_of(status), aligned_of(status), failed_of(status)));
+        expect_register(TAPS_ADDRESS, value, 32'hFFFF_FFFF, "after training was stopped");
+        expect_register(EVENTS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "after training was stopped");
+    endtask
+
+    // ------------------------------------------------------------------
+    // delay
+    // ------------------------------------------------------------------
+
+    // One DELAY write with eq_valid high. Returns the cycles from the data
+    // handshake to the fall of eq_valid.
+    task automatic check_delay_write(input int delay, output longint lag);
+        axi_result_t result;
+        int          falls;
+        int          rises;
+        longint      fall;
+        wait_valid(1'b1, 1200, "before a DELAY write");
+        falls = valid_falls;
+        rises = valid_rises;
+        axi_sync();
+        axi_transfer(write_request(DELAY_ADDRESS, delay), result);
+        if (result.write_response !== OKAY)
+            fail("DELAY write not OKAY");
+        while (valid_falls == falls && cycle < result.data_cycle + 40)
+            @(posedge clk_core);
+        if (valid_falls == falls) begin
+            fail($sformatf("eq_valid did not fall after DELAY was written with %0d", delay));
+            lag = 0;
+            return;
+        end
+        fall = valid_fall;
+        lag  = fall - result.data_cycle;
+        if (fall <= result.data_cycle || fall > result.response_seen + 2)
+            fail($sformatf("eq_valid fell at %0d, outside the write from %0d to its response at %0d",
+                           fall, result.data_cycle, result.response_seen));
+        while (valid_rises == rises && cycle < fall + delay + 100)
+            @(posedge clk_core);
+        if (valid_rises == rises)
+            fail($sformatf("eq_valid did not rise after DELAY was written with %0d", delay));
+        else if (valid_rise - fall != delay + 24)
+            fail($sformatf("eq_valid low for %0d cycles after DELAY was written with %0d, expected %0d",
+                           valid_rise - fall, delay, delay + 24));
+        else
+            note($sformatf("DELAY %0d: eq_valid fell %0d cycles after the data handshake and %0d before bvalid, low for %0d cycles",
+                           delay, lag, result.response_seen - fall, valid_rise - fall));
+        expect_register(DELAY_ADDRESS, delay);
+    endtask
+
+    task automatic test_delay();
+        axi_result_t result;
+        longint      lag;
+        longint      lag_long;
+        int          rises;
+        watchdog_cycles = 16000;
+        randomize_lanes();
+        set_skews(1, 0, -1, 0);
+        load_case("delay_short");
+        power_up();
+        bring_case_up(1'b0);
+        run_payload();
+
+        // The same value again, then the longest delay
+        check_delay_write(8, lag);
+        check_delay_write(1024, lag_long);
+        if (lag_long != lag)
+            fail($sformatf("DELAY writes reached eq_valid after %0d and %0d cycles", lag, lag_long));
+
+        // A write during the refill restarts it at the new delay
+        rises = valid_rises;
+        write_register(DELAY_ADDRESS, 1024);
+        wait_valid(1'b0, 40, "after DELAY was written with 1,024");
+        wait_core(300);
+        axi_sync();
+        axi_transfer(write_request(DELAY_ADDRESS, 8), result);
+        while (valid_rises == rises && cycle < result.data_cycle + 200)
+            @(posedge clk_core);
+        if (valid_rises == rises)
+            fail("eq_valid did not rise after DELAY was rewritten during the refill");
+        else if (valid_rise != result.data_cycle + lag + 32)
+            fail($sformatf("eq_valid rose %0d cycles after the rewrite reached the line, expected 32",
+                           valid_rise - result.data_cycle - lag));
+
+        load_case("delay_long");
+        core_reset(16);
+        bring_case_up(1'b0);
+        run_payload();
+    endtask
+
+    // ------------------------------------------------------------------
+    // resets
+    // ------------------------------------------------------------------
+
+    // Outcome of a transfer that met a core reset
+    task automatic judge_core_reset_transfer(input axi_result_t result, input bit write,
+                                             input logic [31:0] value, input logic [31:0] written,
+                                             input logic [31:0] reset_value, input string text);
+        longint accepted;
+        longint answered;
+        logic [1:0] response;
+        accepted = write ? result.address_cycle : result.read_cycle;
+        answered = write ? result.response_seen : result.read_data_seen;
+        response = write ? result.write_response : result.read_response;
+        if (accepted > core_reset_release) begin
+            if (response !== OKAY)
+                fail($sformatf("%s: accepted after the core reset but answered %02b", text, response));
+            if (value !== written)
+                fail($sformatf("%s: accepted after the core reset, value %08h, expected %08h", text, value, written));
+        end else begin
+            if (answered >= core_reset_first_low + 3 && response !== SLVERR)
+                fail($sformatf("%s: answered %02b %0d cycles into the core reset, expected SLVERR",
+                               text, response, answered - core_reset_first_low));
+            if (answered < core_reset_first_low && response !== OKAY)
+                fail($sformatf("%s: answered %02b before the core reset", text, response));
+            if (write && value !== reset_value)
+                fail($sformatf("%s: value %08h after the core reset, expected %08h", text, value, reset_value));
+            if (!write && response === OKAY && value !== written)
+                fail($sformatf("%s: read %08h, expected %08h", text, value, written));
+        end
+    endtask
+
+    task automatic core_reset_during_transfer(input bit write, input int offset, input int data_at = 0);
+        axi_request_t request;
+        axi_result_t result;
+        logic [31:0] value;
+        logic [31:0] written;
+        string       text;
+        written = write ? 32'h00A5_0000 | 32'(offset) : {ID_MAGIC, 8'(case_width)};
+        text    = $sformatf("%s with rst_core_n from core cycle %0d, data %0d cycles after the address",
+                            write ? "write" : "read", offset, data_at);
+        request = write ? write_request(SEED_ADDRESS, written) : read_request(ID_ADDRESS);
+        request.data_at = data_at;
+        axi_sync();
+        request_core_reset(offset);
+        axi_transfer(request, result);
+        wait_resets();
+
+        // First access in the first clk_axi cycle after the reset
+        axi_sync();
+        if (write)
+            read_register(SEED_ADDRESS, value);
+        else begin
+            expect_register(DELAY_ADDRESS, RESET_DELAY, 32'hFFFF_FFFF, "in the first cycle after rst_core_n");
+            value = result.read_data;
+        end
+        judge_core_reset_transfer(result, write, value, written, 32'h0, text);
+    endtask
+
+    task automatic axi_reset_during_transfer(input bit write, input int offset, inout logic [31:0] current);
+        axi_result_t result;
+        logic [31:0] value;
+        logic [31:0] written;
+        written = write ? 32'h00C0_0000 | 32'(offset) : {ID_MAGIC, 8'(case_width)};
+        axi_sync();
+        request_axi_reset(offset);
+        axi_transfer(write ? write_request(SEED_ADDRESS, written) : read_request(ID_ADDRESS), result);
+        wait_resets();
+
+        // The next access is presented with the reset release
+        read_register(SEED_ADDRESS, value);
+        if (write) begin
+            if (!result.aborted && value !== written)
+                fail($sformatf("write answered before axi_aresetn at cycle %0d, SEED %08h, expected %08h", offset, value, written));
+            if (value !== written && value !== current)
+                fail($sformatf("write interrupted by axi_aresetn at cycle %0d left SEED %08h, neither old nor new", offset, value));
+            current = value;
+        end else begin
+            if (value !== current)
+                fail($sformatf("read interrupted by axi_aresetn changed SEED to %08h", value));
+            if (!result.aborted && (result.read_response !== OKAY || result.read_data !== written))
+                fail($sformatf("read answered before axi_aresetn at cycle %0d returned %08h (%02b)",
+                               offset, result.read_data, result.read_response));
+        end
+    endtask
+
+    // A random state: lane phases, traffic, configuration and a transfer in
+    // flight, then one or both resets at their minimum length.
+    task automatic reset_from_random_state(input int iteration, input int kind);
+        int          offset;
+        int          core_offset;
+        int          axi_offset;
+        logic [31:0] control;
+        logic [31:0] delay;
+        logic [31:0] seed_value;
+        logic [31:0] entry;
+        int          entry_index;
+        axi_result_t result;
+        bit          sustained;
+        string       text;
+
+        for (int k = 0; k < 4; k++) begin
+            lane_targeted[k] = 1'b1;
+            lane_target[k]   = random_real(0.0, 0.5) * period_ns;
+        end
+        case (random_range(0, 2))
+            0:       void'(schedule_source(SOURCE_TONE, random_real(-3.0e-4, 3.0e-4), random_real(40.0, 120.0), random_real(0.0, 30.0)));
+            1:       void'(schedule_source(SOURCE_PRBS));
+            default: void'(schedule_source(SOURCE_RANDOM));
+        endcase
+        control     = (random_next() & 32'h72) | 32'(random_range(0, 3) == 0);
+        delay       = 32'(random_range(8, 120));
+        seed_value  = random_next() & 32'h00FF_FFFF;
+        entry_index = random_range(0, 7);
+        entry       = random_next() & 32'hFFFF_3FFF;
+        write_register(DELAY_ADDRESS, delay);
+        write_register(SEED_ADDRESS, seed_value);
+        write_register(TABLE_ADDRESS + 12'(4 * entry_index), entry);
+        write_register(CTRL_ADDRESS, control);
+        wait_core(random_range(20, 260));
+
+        offset      = random_range(0, 20);
+        core_offset = kind == 1 ? -1 : offset;
+        axi_offset  = kind == 0 ? -1 : (kind == 2 ? random_range(0, 10) : offset);
+        text        = $sformatf("random state %0d (%s, seed %0d)", iteration,
+                                kind == 0 ? "rst_core_n" : (kind == 1 ? "axi_aresetn" : "both"), seed);
+        note(text);
+        if (kind != 1)
+            void'(schedule_source(SOURCE_QUIET));
+        sustained      = kind == 1 && eq_valid === 1'b1 && cycle - valid_changed > 2;
+        valid_required = sustained;
+
+        axi_sync();
+        if (core_offset >= 0)
+            request_core_reset(2 * core_offset + random_range(0, 1));
+        if (axi_offset >= 0)
+            request_axi_reset(axi_offset);
+        axi_transfer(read_request(ID_ADDRESS), result);
+        wait_resets();
+        valid_required = 1'b0;
+
+        // Access in the first cycle after the reset
+        if (kind == 1) begin
+            expect_register(DELAY_ADDRESS, delay, 32'hFFFF_FFFF, text);
+            expect_register(SEED_ADDRESS, seed_value, 32'hFFFF_FFFF, text);
+            expect_register(CTRL_ADDRESS, control, 32'hFFFF_FFFF, text);
+            expect_register(TABLE_ADDRESS + 12'(4 * entry_index), entry, 32'hFFFF_FFFF, text);
+            write_register(TABLE_ADDRESS + 12'(4 * entry_index), default_table(entry_index));
+            write_register(CTRL_ADDRESS, 32'h0);
+        end else begin
+            expect_register(DELAY_ADDRESS, RESET_DELAY, 32'hFFFF_FFFF, text);
+            if (!result.aborted)
+                judge_core_reset_transfer(result, 1'b0, result.read_data, {ID_MAGIC, 8'(case_width)}, 32'h0, text);
+            wait_core(100);
+            check_core_reset_state(1'b1);
+            check_valid_after_reset();
+        end
+        for (int k = 0; k < 4; k++)
+            lane_targeted[k] = 1'b0;
+    endtask
+
+    task automatic test_resets();
+        int          first;
+        axi_result_t result;
+        logic [31:0] value;
+        logic [31:0] current;
+        logic [31:0] entry;
+        watchdog_cycles = 24000;
+        randomize_lanes();
+        set_skews(random_range(-2, 2), random_range(-2, 2), random_range(-2, 2), random_range(-2, 2));
+        load_case("latency");
+        power_up();
+
+        // rst_core_n alone in mid-traffic, with a read in flight
+        write_register(DELAY_ADDRESS, 64);
+        void'(schedule_source(SOURCE_TONE, 1.0e-4, 90.0, 5.0));
+        wait_valid(1'b1, 300, "before the core reset");
+        wait_core(50);
+        axi_sync();
+        void'(schedule_source(SOURCE_QUIET));
+        request_core_reset(5);
+        axi_transfer(read_request(STATUS_ADDRESS), result);
+        wait_resets();
+        expect_register(DELAY_ADDRESS, RESET_DELAY, 32'hFFFF_FFFF, "in the first cycle after rst_core_n");
+        judge_core_reset_transfer(result, 1'b0, result.read_data, result.read_data, 32'h0, "STATUS read in flight");
+        wait_core(100);
+        check_core_reset_state(1'b1);
+        check_valid_after_reset();
+
+        // axi_aresetn alone in mid-traffic, while the core keeps its
+        // configuration and eq_valid stays high
+        write_register(DELAY_ADDRESS, 64);
+        write_register(CTRL_ADDRESS, CTRL_BW_FIXED | 32'h30);
+        write_register(SEED_ADDRESS, 32'h0000_0123);
+        entry = 32'h0400_1A5B;
+        write_register(TABLE_ADDRESS + 24, entry);
+        void'(schedule_source(SOURCE_TONE, 1.0e-4, 90.0, 5.0));
+        wait_valid(1'b1, 300, "before the AXI reset");
+        valid_required = 1'b1;
+        axi_sync();
+        request_axi_reset(3);
+        axi_transfer(write_request(TABLE_ADDRESS + 20, 32'h0800_1111), result);
+        wait_resets();
+        expect_register(DELAY_ADDRESS, 64, 32'hFFFF_FFFF, "in the first cycle after axi_aresetn");
+        valid_required = 1'b0;
+        expect_register(CTRL_ADDRESS, CTRL_BW_FIXED | 32'h30);
+        expect_register(SEED_ADDRESS, 32'h0000_0123);
+        expect_register(TABLE_ADDRESS + 24, entry);
+        read_register(TABLE_ADDRESS + 20, value);
+        if (value !== 32'h0800_1111 && value !== default_table(5))
+            fail($sformatf("BW_TABLE[5] %08h after an interrupted write", value));
+        read_register(STATUS_ADDRESS, value);
+        if (setting_of(value) !== 3'd3)
+            fail($sformatf("STATUS.BW_SETTING %0d after axi_aresetn, expected 3", setting_of(value)));
+        write_register(TABLE_ADDRESS + 20, default_table(5));
+        write_register(TABLE_ADDRESS + 24, default_table(6));
+        write_register(CTRL_ADDRESS, 32'h0);
+
+        // rst_core_n in each core cycle of a write and of a read, and of a
+        // write whose data follows its address
+        for (int offset = 0; offset < 26; offset++)
+            core_reset_during_transfer(1'b1, offset);
+        for (int offset = 0; offset < 30; offset++)
+            core_reset_during_transfer(1'b1, offset, 6);
+        for (int offset = 0; offset < 26; offset++)
+            core_reset_during_transfer(1'b0, offset);
+
+        // axi_aresetn in each AXI cycle of a write and of a read, with the
+        // stream running
+        write_register(DELAY_ADDRESS, 8);
+        void'(schedule_source(SOURCE_TONE, 1.0e-4, 90.0, 5.0));
+        wait_valid(1'b1, 200, "before the AXI resets");
+        valid_required = 1'b1;
+        read_register(SEED_ADDRESS, current);
+        for (int offset = 0; offset < 13; offset++)
+            axi_reset_during_transfer(1'b1, offset, current);
+        for (int offset = 0; offset < 13; offset++)
+            axi_reset_during_transfer(1'b0, offset, current);
+        valid_required = 1'b0;
+        void'(schedule_source(SOURCE_QUIET));
+        core_reset(16);
+        wait_core(100);
+
+        // Minimum-length resets from random states, each kind twice
+        first = random_range(0, 2);
+        for (int i = 0; i < 6; i++)
+            reset_from_random_state(i, (first + i) % 3);
+
+        // Both resets together, then a bit-exact case
+        void'(schedule_source(SOURCE_QUIET));
+        axi_sync();
+        request_core_reset(0);
+        request_axi_reset(0);
+        wait_resets();
+        bring_case_up(1'b0);
+        run_payload();
+    endtask
+
+    // ------------------------------------------------------------------
+    // stopped_clock
+    // ------------------------------------------------------------------
+
+    // An X-lane error drops eq_valid and holds the loop, whose integral
+    // then keeps its value
+    task automatic check_x_lane_error(input string text, input logic [3:0] overflow, input logic [3:0] underflow);
+        logic [31:0] status;
+        logic [31:0] first;
+        wait_valid(1'b0, 200, text);
+        wait_core(100);
+        read_status(status);
+        if (overflow_of(status) !== overflow || underflow_of(status) !== underflow)
+            fail($sformatf("%s: OVERFLOW %04b UNDERFLOW %04b, expected %04b and %04b", text,
+                           overflow_of(status), underflow_of(status), overflow, underflow));
+        if (!loop_hold_of(status))
+            fail($sformatf("%s: STATUS.LOOP_HOLD clear", text));
+        read_register(INTEGRAL_ADDRESS, first);
+        wait_core(200);
+        expect_register(INTEGRAL_ADDRESS, first, 32'hFFFF_FFFF, {"while the loop is held after ", text});
+        if (eq_valid === 1'b1)
+            fail($sformatf("%s: eq_valid high", text));
+    endtask
+
+    task automatic test_stopped_clock();
+        axi_result_t result;
+        logic [31:0] status;
+        longint      stop;
+        int          rises;
+        int          pointer;
+        watchdog_cycles = 12000;
+        randomize_lanes();
+        set_skews(0, 1, -1, 0);
+        load_case("latency");
+        power_up();
+        bring_case_up(1'b0);
+        check_state = CHECK_IDLE;
+        void'(schedule_source(SOURCE_TONE, 1.0e-4, 90.0, 5.0));
+        wait_core(200);
+
+        // Stop lane_clk2 at a random write pointer
+        pointer = random_range(0, 7);
+        while (lane_count[2] % 8 != pointer)
+            @(posedge clk_core);
+        lane_stopped[2] = 1'b1;
+        stop = cycle;
+        note($sformatf("lane_clk2 stopped after lane cycle %0d", lane_count[2]));
+
+        // The divided lane clock last changed at most 8 cycles before the
+        // stop, so CLK_PRESENT[2] clears 58 to 68 cycles after it
+        while (cycle < stop + 90) begin
+            axi_sync();
+            axi_transfer(read_request(STATUS_ADDRESS), result);
+            if (result.read_data_seen <= stop + 56 && present_of(result.read_data) !== 4'b1111)
+                fail($sformatf("CLK_PRESENT %04b %0d cycles after lane_clk2 stopped, before the 64-cycle window ended",
+                               present_of(result.read_data), result.read_data_seen - stop));
+            if (result.read_cycle >= stop + 72 && present_of(result.read_data) !== 4'b1011)
+                fail($sformatf("CLK_PRESENT %04b %0d cycles after lane_clk2 stopped",
+                               present_of(result.read_data), result.read_cycle - stop));
+        end
+        if (valid_falls == 0 || valid_fall < stop || valid_fall > stop + 16)
+            fail($sformatf("eq_valid did not fall within 16 cycles after lane_clk2 stopped"));
+        else
+            note($sformatf("eq_valid fell %0d cycles after lane_clk2 stopped", valid_fall - stop));
+        rises = valid_rises;
+        wait_core(150);
+        read_status(status);
+        if (underflow_of(status) !== 4'b0100 || overflow_of(status) !== 4'b0000)
+            fail($sformatf("lane_clk2 stopped: UNDERFLOW %04b OVERFLOW %04b, expected 0100 and 0000",
+                           underflow_of(status), overflow_of(status)));
+        if (present_of(status) !== 4'b1011)
+            fail($sformatf("lane_clk2 stopped: CLK_PRESENT %04b, expected 1011", present_of(status)));
+        if (loop_hold_of(status))
+            fail("lane_clk2 stopped: the loop is held, though lane 2 is not an X lane");
+
+        // A core reset while the clock is stopped, after which lane 2 never starts
+        void'(schedule_source(SOURCE_QUIET));
+        core_reset(16);
+        wait_core(400);
+        read_status(status);
+        if (started_of(status) !== 4'b1011 || underflow_of(status) !== 4'b0000 || overflow_of(status) !== 4'b0000)
+            fail($sformatf("reset with lane_clk2 stopped: STARTED %04b UNDERFLOW %04b OVERFLOW %04b, expected 1011, 0000, 0000",
+                           started_of(status), underflow_of(status), overflow_of(status)));
+        if (present_of(status) !== 4'b1011)
+            fail($sformatf("reset with lane_clk2 stopped: CLK_PRESENT %04b, expected 1011", present_of(status)));
+
+        // The clock returns, but the lane missed the reset and stays idle
+        lane_stopped[2] = 1'b0;
+        wait_core(400);
+        read_status(status);
+        if (started_of(status) !== 4'b1011)
+            fail($sformatf("lane_clk2 restarted without a reset: STARTED %04b, expected 1011", started_of(status)));
+        if (present_of(status) !== 4'b1111)
+            fail($sformatf("lane_clk2 restarted: CLK_PRESENT %04b, expected 1111", present_of(status)));
+        if (valid_rises != rises)
+            fail("eq_valid rose while lane 2 had not started");
+
+        // A reset with every clock running recovers everything
+        core_reset(16);
+        wait_core(100);
+        check_core_reset_state(1'b1);
+        check_valid_after_reset();
+        bring_case_up(1'b0);
+        run_payload();
+
+        // Underflow on lane 0, whose clock stops
+        write_register(DELAY_ADDRESS, 8);
+        void'(schedule_source(SOURCE_TONE, 1.0e-4, 90.0, 5.0));
+        wait_valid(1'b1, 200, "before lane_clk0 stopped");
+        wait_core(300);
+        lane_stopped[0] = 1'b1;
+        check_x_lane_error("lane_clk0 stopped", 4'b0000, 4'b0001);
+        lane_stopped[0] = 1'b0;
+        core_reset(16);
+        write_register(DELAY_ADDRESS, 8);
+        wait_valid(1'b1, 200, "after lane_clk0 restarted and a reset");
+        expect_register(STATUS_ADDRESS, 32'h000F_F000, 32'h0FFF_F000, "after lane_clk0 restarted and a reset");
+
+        // Overflow on lane 1, whose clock runs 5% fast
+        wait_core(300);
+        lane_targeted[1] = 1'b1;
+        lane_target[1]   = lane_offset[1] - 20.0 * period_ns;
+        lane_rate[1]     = 0.05 * period_ns;
+        check_x_lane_error("lane_clk1 running fast", 4'b0010, 4'b0000);
+        lane_target[1] = lane_offset[1];
+        core_reset(16);
+        wait_core(100);
+        expect_register(STATUS_ADDRESS, 32'h000F_F000, 32'h0FFF_F000, "after lane_clk1 slowed and a reset");
+    endtask
+
+    // ------------------------------------------------------------------
+    // residual
+    // ------------------------------------------------------------------
+
+    // Angle of the summed X samples of an output word, in 2^-12 turn
+    function automatic real output_angle(logic [127:0] word);
+        real in_phase;
+        real quadrature;
+        in_phase   = 0.0;
+        quadrature = 0.0;
+        for (int s = 0; s < 4; s++) begin
+            in_phase   += real'($signed(word[8 * s +: 8]));
+            quadrature += real'($signed(word[32 + 8 * s +: 8]));
+        end
+        return $atan2(quadrature, in_phase) / (2.0 * PI) * 4096.0;
+    endfunction
+
+    function automatic real wrap_turn(real value);
+        while (value >= 2048.0)
+            value -= 4096.0;
+        while (value < -2048.0)
+            value += 4096.0;
+        return value;
+    endfunction
+
+    // The equalizer sees r0 plus the rotation left on eq_data, measured
+    // against the X angle of the 256 words before the residual starts. With
+    // the default table the loop takes 8/9 of r0 and leaves r0 / 9.
+    task automatic check_residual_split(input real r0, input int residual_start);
+        logic [31:0] entry;
+        real         sine;
+        real         cosine;
+        real         reference;
+        real         angle;
+        real         sum;
+        real         left;
+        real         predicted;
+        int          first;
+        int          last;
+        sine   = 0.0;
+        cosine = 0.0;
+        for (int i = residual_start - 256; i < residual_start; i++) begin
+            angle   = output_angle(case_seen[i + 1]) * 2.0 * PI / 4096.0;
+            sine   += $sin(angle);
+            cosine += $cos(angle);
+        end
+        reference = $atan2(sine, cosine) / (2.0 * PI) * 4096.0;
+        last  = case_words - case_delay - 20;
+        first = last - 2000;
+        sum   = 0.0;
+        for (int i = first; i < last; i++)
+            sum += r0 + wrap_turn(output_angle(case_seen[i + 1]) - reference);
+        left      = sum / real'(last - first);
+        entry     = default_table(case_setting);
+        predicted = r0 / (1.0 + 2.0 ** real'(int'(entry[8:4]) - int'(entry[13:9])));
+        $display("FIGURE residual_left %0.2f", left);
+        note($sformatf("residual left at the equalizer %0.2f of %0.0f, predicted %0.2f", left, r0, predicted));
+        if (left < predicted - 5.0 || left > predicted + 5.0)
+            fail($sformatf("residual left at the equalizer %0.2f, expected %0.2f within 5", left, predicted));
+    endtask
+
+    task automatic test_residual();
+        logic [31:0] value;
+        int          start;
+        watchdog_cycles = 9000;
+        randomize_lanes();
+        set_skews(0, 0, 1, -1);
+        load_case("residual");
+        power_up();
+        bring_case_up(1'b0);
+        run_payload();
+        start = 0;
+        while (start < case_words && !case_residual[start][12])
+            start++;
+        if (start < 256 || start >= case_words - 2500)
+            fail($sformatf("case residual: residual starts at payload word %0d", start));
+        else
+            check_residual_split(455.0, start);
+        read_register(INTEGRAL_ADDRESS, value);
+        note($sformatf("INTEGRAL %08h after the residual case", value));
+    endtask
+
+    // ------------------------------------------------------------------
+    // bandwidth
+    // ------------------------------------------------------------------
+
+    function automatic int candidate_for(int variance);
+        int limited;
+        limited = variance > 65535 ? 65535 : variance;
+        for (int k = 0; k < 8; k++)
+            if (int'(default_table(k) >> 16) >= limited)
+                return k;
+        return 7;
+    endfunction
+
+    task automatic test_bandwidth();
+        localparam int WINDOWS = 8;
+        real         sigma [WINDOWS + 1];
+        logic [31:0] value;
+        logic [31:0] previous;
+        logic [31:0] status;
+        logic [31:0] events;
+        longint      boundary;
+        longint      last_seen;
+        longint      window_end;
+        longint      from;
+        axi_result_t result;
+        int          setting;
+        int          candidate;
+        int          previous_candidate;
+        int          since;
+        int          expected;
+        int          changes;
+        int          blocked;
+
+        watchdog_cycles = 14000;
+        randomize_lanes();
+        set_skews(0, 1, 0, -1);
+        load_case("latency");
+        power_up();
+        write_register(DELAY_ADDRESS, 64);
+
+        // CTRL.BW_FIXED selects BW_SELECT, and clearing it returns to the
+        // automatic setting
+        write_register(CTRL_ADDRESS, CTRL_BW_FIXED | 32'h60);
+        expect_register(STATUS_ADDRESS, 32'h6 << 9, 32'h7 << 9, "with BW_SELECT 6 fixed");
+        write_register(CTRL_ADDRESS, 32'h0);
+        expect_register(STATUS_ADDRESS, 32'h0, 32'h7 << 9, "with BW_FIXED cleared");
+
+        train_lanes(32'h0);
+        void'(schedule_source(SOURCE_QUIET));
+        wait_core(48);
+        write_register(CTRL_ADDRESS, 32'h0);
+        void'(schedule_source(SOURCE_TONE, 0.0, 100.0, 4.0));
+        wait_valid(1'b1, 300, "after training");
+        valid_required = 1'b1;
+
+        // Find the end of a variance window
+        axi_sync();
+        axi_transfer(read_request(VARIANCE_ADDRESS), result);
+        previous  = result.read_data;
+        last_seen = result.read_data_seen;
+        boundary  = -1;
+        while (boundary < 0 && cycle < last_seen + 2300) begin
+            axi_transfer(read_request(VARIANCE_ADDRESS), result);
+            if (result.read_data !== previous)
+                boundary = (last_seen + result.read_data_seen) / 2;
+            last_seen = result.read_data_seen;
+        end
+        if (boundary < 0) begin
+            fail("VARIANCE never changed: no variance window ended");
+            return;
+        end
+        check_read_value(VARIANCE_ADDRESS, result.read_data);
+        read_status(status);
+        read_register(EVENTS_ADDRESS, events);
+        setting            = int'(setting_of(status));
+        previous_candidate = int'(result.read_data[26:24]);
+        note($sformatf("variance window ended near core cycle %0d, setting %0d, candidate %0d", boundary, setting, previous_candidate));
+        if (setting != 0 || events[0])
+            fail($sformatf("automatic setting %0d and BW_CHANGED %0b before the noise steps", setting, events[0]));
+
+        // Phase noise for each window: low, then high for two windows, then
+        // medium for four, which the four-window hold must delay
+        sigma = '{4.0, 4.0, 4.0, 38.0, 38.0, 19.0, 19.0, 19.0, 19.0};
+        for (int n = 1; n <= WINDOWS; n++) begin
+            from = lane_index_now() + (boundary + 1024 * longint'(n - 1) - cycle) - 24;
+            void'(schedule_at(from, SOURCE_TONE, 0.0, 100.0, sigma[n]));
+        end
+
+        since   = 4;
+        changes = 0;
+        blocked = 0;
+        for (int n = 1; n <= WINDOWS; n++) begin
+            window_end = boundary + 1024 * longint'(n);
+            while (cycle < window_end + 300)
+                @(posedge clk_core);
+            read_register(VARIANCE_ADDRESS, value);
+            read_status(status);
+            read_register(EVENTS_ADDRESS, events);
+            candidate = int'(value[26:24]);
+            since++;
+            expected = setting;
+            if (candidate != setting && candidate == previous_candidate) begin
+                if (since >= 4)
+                    expected = candidate;
+                else
+                    blocked++;
+            end
+            note($sformatf("window %0d: variance %0d, candidate %0d, setting %0d (expected %0d), BW_CHANGED %0b",
+                           n, value[21:0], candidate, setting_of(status), expected, events[0]));
+            if (candidate != candidate_for(int'(value[21:0])))
+                fail($sformatf("window %0d: candidate %0d for variance %0d, expected %0d",
+                               n, candidate, value[21:0], candidate_for(int'(value[21:0]))));
+            if (int'(setting_of(status)) != expected)
+                fail($sformatf("window %0d: automatic setting %0d, expected %0d", n, setting_of(status), expected));
+            if (events[0] != (expected != setting))
+                fail($sformatf("window %0d: EVENTS.BW_CHANGED %0b with the setting going from %0d to %0d",
+                               n, events[0], setting, expected));
+            if (events[0])
+                write_register(EVENTS_ADDRESS, EVENT_BW_CHANGED);
+            if (expected != setting) begin
+                changes++;
+                since = 0;
+            end
+            setting            = int'(setting_of(status));
+            previous_candidate = candidate;
+        end
+        valid_required = 1'b0;
+        if (changes < 2 || blocked < 1)
+            fail($sformatf("the noise steps gave %0d setting changes and %0d held candidates, expected 2 and at least 1",
+                           changes, blocked));
+    endtask
