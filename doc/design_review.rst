@@ -139,3 +139,35 @@ The faults are listed below in the order in which they were found.
        refills the line before release (specification 3.4, 4.7, 6).
      - Bench ``loop``: PRBS continues after training is done, with
        ``CTRL.TRAIN`` still set.
+
+3. Weaknesses found later
+=========================
+
+The reference model showed two weaknesses of the fixed design that are not
+faults of the plan's rules. They are listed here and stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - Item
+     - Case
+     - Severity
+     - Status
+   * - W1
+     - The delay correction takes phase noise slower than its filter's
+       1,024-cycle time constant into the filtered advance, so at long delays
+       it removes part of the tracked phase noise too. The model shows an
+       output phase noise of 0.90 of that without a delay line at setting 6
+       and d = 1,024, and 0.55 at setting 4 and d = 256. A slower filter
+       (shift 16) gave 0.42 in both cases but settles 64 times more slowly
+       after a frequency step.
+     - Medium
+     - Open. The trade-off between the filter's time constant and its
+       settling is stated in specification 5.2.
+   * - W2
+     - At setting 0 a residual step above 300 (26 degrees) drives the
+       phase error past its range, and the loop slips a cycle.
+     - Low
+     - Open. Specification 4.6 asks the equalizer to ramp larger corrections
+       at that setting.

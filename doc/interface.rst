@@ -101,11 +101,32 @@ follows a write response returns the new value. Reads work in the same way,
 and ``rdata`` holds the value that the register had in the core cycle in
 which the request was served.
 
-The responses are OKAY for every defined register, SLVERR for an address
-outside the map, and SLVERR for a transfer that was accepted while or before
-``rst_core_n`` went low. A write to a read-only register or field is ignored
+The responses are OKAY for every defined register and SLVERR for an address
+outside the map. Once the interface has seen ``rst_core_n`` low, which takes
+up to three core cycles, it accepts no new address. A transfer that was taken
+but not yet served by then completes with SLVERR and has no effect. A
+transfer served before the first core edge that samples the reset answers
+OKAY, and the reset then returns the register to its reset value. A write to a read-only register or field is ignored
 and answered OKAY. Address bits [1:0] are ignored. ``wstrb`` selects the
 bytes written in every read-write register.
+
+The timing of one transfer is given below in clk_axi cycles, counted from the
+first cycle in which the master holds a valid high with the interface free.
+A master that takes each response at once completes a transfer every four
+cycles, and one that holds valid high for the next transfer every three.
+
+==========================================  =======
+Event                                       Cycle
+==========================================  =======
+``awready``, ``wready`` or ``arready``      2
+Register written or read data captured      2
+``bvalid`` or ``rvalid``                    3
+==========================================  =======
+
+When the address and the data of a write arrive apart, each ready comes two
+cycles after its own valid and ``bvalid`` one cycle after the later ready.
+Once either half of a write has been taken, the interface is committed to
+that write, and a read that arrives later waits for it.
 
 2.1 Requests that meet
 ----------------------
@@ -183,8 +204,11 @@ Bits     Field           Reset  Description
 10:0     ``DELAY``       256    Cycles from line input to line output
 =======  ==============  =====  ============================================
 
-A value below 8 is stored as 8, and a value above 1,024 as 1,024. The register
-reads back the stored value. Every write restarts the refill.
+The whole written word is clamped: a value below 8 is stored as 8, and a value
+above 1,024, including one with bits set above bit 10, is stored as 1,024. The
+register reads back the stored value. Every write with at least one byte
+strobe set restarts the refill, even with an unchanged value. A write with no
+strobe set changes nothing.
 
 3.4 NCO_SEED (0x00C)
 --------------------
@@ -222,6 +246,8 @@ Bits     Field              Description
 0        ``BW_CHANGED``     The automatic setting changed
 1        ``TRAIN_ENDED``    Training became done
 =======  =================  ===============================================
+
+A write clears the bits that it sets to 1, when ``wstrb[0]`` is set.
 
 3.7 TAPS (0x018)
 ----------------

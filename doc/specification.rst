@@ -567,7 +567,8 @@ The stream is valid in a cycle when every buffer has started, no lane has an
 overflow or underflow, and ``CTRL.TRAIN`` is clear. ``eq_valid`` is high in
 cycle *n* exactly when the stream was valid, and ``DELAY`` was not written,
 in each of the cycles n - d - 24 to n - 1. It therefore rises ``d + 24``
-cycles after the stream becomes valid or the delay is written, and falls one
+cycles after the first cycle of a valid stream, which is ``d + 25`` cycles
+after the cycle in which a write to ``DELAY`` takes effect, and falls one
 cycle after the stream stops being valid or the delay is written. A write
 to ``DELAY`` during a refill starts the refill again at the new delay. While
 ``eq_valid`` is high the block delivers one word in every core cycle.
