@@ -95,8 +95,9 @@ reset synchronizer and acknowledge, and the clock-present toggle.
 Both resets are synchronous and active low. ``rst_core_n`` is timed against
 ``clk_core`` and ``axi_aresetn`` against ``clk_axi``.
 
-``rst_core_n`` resets the core domain. Each lane domain samples it through a
-two-flop synchronizer (``tru_sync``) and resets its capture stage and write
+``rst_core_n`` resets the core domain. A core register of it (``lane_reset_n``,
+one core cycle later) is sampled by each lane domain through a two-flop
+synchronizer (``tru_sync``) and resets its capture stage and write
 pointer. Each lane returns an acknowledge, the lane's in-reset flag, through a
 synchronizer in the core domain. A lane reset acts only while its lane clock
 runs, so the lane clocks must run for the whole of ``rst_core_n``.
@@ -162,8 +163,8 @@ lane clock at the pin, with an input delay of 120 ps minimum and 400 ps
 maximum. The lane domain holds its write pointer at zero while its
 synchronized reset is low, and writes one word every lane cycle otherwise.
 
-The lane's synchronized reset (``lane_rst_n``) is ``rst_core_n`` after two
-lane registers, and the lane's in-reset flag follows one lane cycle later. The
+The lane's synchronized reset (``lane_rst_n``) is ``rst_core_n`` after one
+core register and two lane registers, and the lane's in-reset flag follows one lane cycle later. The
 first word is written at the first lane edge with ``lane_rst_n`` high. A
 four-bit counter in each lane domain, cleared by the lane reset, runs on the
 lane clock, and its bit 3 (the lane clock divided by 16) crosses into the core

@@ -99,6 +99,15 @@ module tru #(
 
     assign lane_pins = {lane3_data, lane2_data, lane1_data, lane0_data};
 
+    // Each lane's reset synchronizer samples a core register, not the pin,
+    // because the pin's budget leaves too little of the 500 ps crossing bound
+    // to reach the lane islands on the south edge.
+    logic lane_reset_n;
+
+    always_ff @(posedge core_clock) begin
+        lane_reset_n <= rst_core_n;
+    end
+
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         logic [31:0] capture_data;
         logic        lane_rst_n;
@@ -107,7 +116,7 @@ module tru #(
 
         tru_lane_capture u_lane_capture (
             .lane_clk      (lane_clock[lane]),
-            .rst_core_n    (rst_core_n),
+            .rst_core_n    (lane_reset_n),
             .lane_data     (lane_pins[32*lane +: 32]),
             .capture_data  (capture_data),
             .lane_rst_n    (lane_rst_n),
