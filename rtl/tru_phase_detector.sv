@@ -113,7 +113,6 @@ module tru_phase_detector (
 
     for (genvar k = 0; k < 5; k++) begin : g_stage
         logic [55:0] middle;
-        logic [55:0] result;
 
         if (k == 0) begin : g_first
             assign middle = first;
@@ -121,24 +120,44 @@ module tru_phase_detector (
             assign middle = rotate_early(stage[k-1], 2 * k);
         end
 
-        assign result = rotate_late(middle, 2 * k + 1);
-
         if (k < 4) begin : g_register
             always_ff @(posedge clk) begin
-                stage[k] <= result;
+                stage[k] <= rotate_late(middle, 2 * k + 1);
             end
         end else begin : g_last
+            logic signed [20:0] middle_x;
+            logic signed [20:0] middle_y;
+            logic        [13:0] middle_z;
             logic signed [20:0] last_y;
+            logic        [13:0] angle_up_up;
+            logic        [13:0] angle_up_down;
+            logic        [13:0] angle_down_up;
+            logic        [13:0] angle_down_down;
             logic        [13:0] last_z;
 
-            // iteration 10 updates only the angle
+            // Only the angle leaves the last stage. The four angles that
+            // iterations 9 and 10 can reach, with the rounding half, are
+            // formed beside the adders for y, and the signs of y after
+            // iterations 8 and 9 only select one.
             always_comb begin
-                last_y = result[34:14];
-                last_z = last_y >= 0 ? result[13:0] + angle(10) : result[13:0] - angle(10);
+                middle_x        = middle[55:35];
+                middle_y        = middle[34:14];
+                middle_z        = middle[13:0];
+                last_y          = middle_y >= 0 ? middle_y - (middle_x >>> 9) : middle_y + (middle_x >>> 9);
+                angle_up_up     = middle_z + angle(9) + angle(10) + 14'd2;
+                angle_up_down   = middle_z + angle(9) - angle(10) + 14'd2;
+                angle_down_up   = middle_z - angle(9) + angle(10) + 14'd2;
+                angle_down_down = middle_z - angle(9) - angle(10) + 14'd2;
+                case ({middle_y < 0, last_y < 0})
+                    2'b00:   last_z = angle_up_up;
+                    2'b01:   last_z = angle_up_down;
+                    2'b10:   last_z = angle_down_up;
+                    default: last_z = angle_down_down;
+                endcase
             end
 
             always_ff @(posedge clk) begin
-                error <= 12'((last_z + 14'd2) >> 2);
+                error <= 12'(last_z >> 2);
             end
         end
     end
