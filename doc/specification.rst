@@ -577,4 +577,75 @@ to ``DELAY`` during a refill starts the refill again at the new delay. While
 7. Floorplan and clocking
 =========================
 
-(Derived from the first synthesis.)
+7.1 Size
+--------
+
+``PHASOR_WIDTH`` was set after the first synthesis of the full RTL, as the
+width within 8 to 12 that comes nearest 50,000 placed instances. The counts
+are below. Both widths give more cells than the estimate, so the narrowest
+allowed width was chosen, and no function was cut.
+
+==================  ===========  ==================  =================
+``PHASOR_WIDTH``    Synthesis    Area of cells (um2)  Placed instances
+==================  ===========  ==================  =================
+10                  66,108       8,140               69,398
+8                   62,341       7,694               (next run)
+==================  ===========  ==================  =================
+
+The deskew (8,202 cells with its 45 whole-word comparators) and the derotator
+(15,860 at width 10) are the largest units.
+
+7.2 Outline
+-----------
+
+The outline is a 2:1 rectangle with the long edges north and south, sized for
+53% starting utilization of cells and SRAMs over the core. With 7,694 um2 of
+cells and 5,618 um2 of SRAM (eight 16.72 by 42.0 um macros), the core is
+25,108 um2 and the die is 230.58 by 115.29 um, with a core margin of 2.16 um.
+The SRAM row needs 173.76 um, so the width leaves about 27 um at each end.
+
+7.3 SRAM row and bands
+----------------------
+
+The SRAMs form one row across the middle of the die. Each lane has a pair, its
+bank 0 and bank 1 SRAMs, and bank 0 is mirrored so that both pin edges, which
+are on the macro's left side on M4, face a 10 um channel between them. The
+pairs sit in lane order from west to east, and the backs of neighbouring pairs
+abut, so the row is 173.76 um wide. The row's origin snaps to 2.16 um, a
+common multiple of the row height and the M4 track pitch. The channels hold
+the write staging and read registers of their lane, and signals cross the row
+on M5 to M7 above the SRAMs, whose obstructions stop at M4.
+
+The south band holds the four lane capture islands, each in a region with its
+elastic buffer and synchronizers under its pins, and the deskew and phase
+loop. The north band holds the derotator, the phasor generator, the
+``eq_data`` output registers and the residual input registers. The AXI
+interface and the register file sit at the west end.
+
+7.4 Pins
+--------
+
+The lanes enter on the south edge from west to east, each clock in the middle
+of its data pins. ``eq_data`` leaves on the north edge with lane 0 at the west
+end, and ``eq_valid``, ``eq_phase_err``, ``eq_phase_err_valid``, ``clk_core``
+and ``clk_axi`` are at the centre of the north edge. Resets, test and AXI
+are on the west edge and the scan ports on the east edge.
+
+7.5 Power grid
+--------------
+
+Rails run on M1 and M2. Straps on M5 (5.4 um pitch), M6 (5.4 um) and M7
+(10.8 um) rise to M8 and M9 (21.6 um, 1.6 um wide), which carry only power,
+and the block's supply pins are its M9 straps. Each SRAM's M4 supply pins
+are strapped on M5 at a 2.7 um pitch by a macro grid. The vias from M6 to M7
+and from M8 to M9 use the cut pitches that the kit's spacing rules need.
+
+7.6 Clocks
+----------
+
+``clk_core`` and ``clk_axi`` enter together at the middle of the north edge,
+so their trees start at one point and the farthest register is about 200 um
+away. Each lane clock enters in the middle of its lane's pins and drives only
+its island. The SRAM clock pins are on the register tree. Scan replaces every
+flop but the synchronizers' first stages with SDFH, and 16 chains are stitched
+by location, each within one clock domain, so no lockup latch is needed.
