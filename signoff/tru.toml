@@ -53,3 +53,40 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the interface answers only OKAY and SLVERR, whose bit 0 is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are at word addresses and address bits 1 and 0 are ignored"
+
+# ----------------------------------------------------------------------
+# Crossings between each lane clock and clk_core
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_elastic_buffer.write_gray", "g_lane[*].u_elastic_buffer.read_gray",
+          "g_lane[*].u_elastic_buffer.lane_overflow", "g_lane[*].u_lane_capture.lane_count",
+          "g_lane[*].u_lane_capture.lane_in_reset"]
+reason = "Gray pointers, the sticky overflow flag, the clock-present toggle and the reset acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["lane_reset_n"]
+reason = "the core reset, registered once, into each lane's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_elastic_buffer.storage"]
+to     = ["g_lane[*].u_elastic_buffer.read_data"]
+reason = "buffer words, read only once the synchronized write pointer shows them written"
