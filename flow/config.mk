@@ -99,6 +99,15 @@ export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Repair after global routing ran for over 25 minutes at 600 iterations on
+# -12 ps of crossing and CORDIC paths, so routing goes on from the tree's
+# repair and the last slack is left to a scripted ECO on the routed design
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------
 

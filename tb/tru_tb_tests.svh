@@ -236,7 +236,7 @@
             expect_register(INTEGRAL_ADDRESS, 32'h0, 32'hFFFF_FFFF, "during training");
             expect_register(ADVANCE_ADDRESS, 32'h0, 32'hFFFF_FFFF, "during training");
             expect_register(VARIANCE_ADDRESS, variance, 32'hFFFF_FFFF, "during training");
-            expect_register(STATUS_ADDRESS, 32'h81, 32'h81, "during training");
+            expect_register(STATUS_ADDRESS, 32'h81, 32'h181, "during training, with eq_valid low");
         end
         residual_manual = 1'b0;
         note($sformatf("CTRL.TRAIN held for %0d cycles", cycle - start));

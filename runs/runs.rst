@@ -1,0 +1,88 @@
+.. ----------------------------------------------------------------------
+.. runs.rst    Table of implementation runs of tru
+.. ----------------------------------------------------------------------
+
+==================
+Implementation runs
+==================
+
+Every run used OpenROAD-flow-scripts on 8 threads with the flow and
+constraints of the commit named. Slack is setup at SS with 5% OCV and the
+specified uncertainty, for clk_core, from the flow's own reports; hold is the
+worst at SS and FF. Before the clock tree the clocks are ideal. Overflow is
+from global routing, DRC from the detailed router. Area is the standard-cell
+area without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Width
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Record
+   * - place-1
+     - 10
+     - placement
+     - -215
+     - -8,347
+     - +12.8 / -19.4
+     - --
+     - --
+     - 69,173
+     - ``place_w10.rst``
+   * - place-2, place-3
+     - 10
+     - detailed placement (failed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``place_w10.rst``
+   * - flow-ci-3
+     - 10
+     - placement and CI checks
+     - -172
+     - --
+     - +11 / -19.4
+     - 0
+     - --
+     - 69,277
+     - ``place_w10.rst``
+   * - cts-1
+     - 10
+     - clock tree (repair stopped)
+     - -406
+     - -10,020
+     - --
+     - --
+     - --
+     - --
+     - ``cts_w10.rst``
+   * - flow-ci-4
+     - 10
+     - placement and CI checks
+     - -183
+     - -4,088
+     - +11.0 / -16.4
+     - 0
+     - --
+     - 69,398
+     - ``place_w10.rst``
+   * - cts-3
+     - 10
+     - clock tree and repair
+     - -90
+     - -8,529
+     - +3.5 / -42
+     - 0
+     - --
+     - 77,493
+     - ``cts_w10.rst``
