@@ -104,8 +104,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair after global routing ran for over 25 minutes at 600 iterations on
 # -12 ps of crossing and CORDIC paths, so routing goes on from the tree's
-# repair and the last slack is left to a scripted ECO on the routed design
+# repair, and the remaining slack and slew are left to a repair on the routed design
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The stage reports' reg-to-reg report_checks ran for over six minutes without
+# ending after global routing; sign-off and the project's checks report timing
+export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------
 # Finishing

@@ -86,3 +86,33 @@ area without SRAMs.
      - --
      - 77,493
      - ``cts_w10.rst``
+   * - full-1
+     - 8
+     - placement
+     - -65
+     - -1,092
+     - --
+     - --
+     - --
+     - 65,800
+     - ``full_w8.rst``
+   * - full-1
+     - 8
+     - clock tree and repair
+     - -3 (estimated)
+     - --
+     - +15 (margin)
+     - --
+     - --
+     - about 74,900
+     - ``full_w8.rst``
+   * - full-1
+     - 8
+     - global route
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``full_w8.rst``
