@@ -47,3 +47,11 @@ minutes, so both are now skipped. Global routing had no overflow
 (``runs/excerpts/congestion_w8.txt``, 16.2% usage, 420,694 um of wire), but
 without its repair the stage reported 7,022 slew violations, which stay for
 sign-off to count.
+
+Detailed routing took 36 minutes on 8 threads and ended with no violation
+after five iterations (18,266, 2,113, 1,218, 60, 0), with 308,562 um of wire
+on M2 to M7 (179 um on M7), 669,164 vias and no antenna violation
+(``runs/excerpts/detailed_route_full1.txt``). The session ended while the
+flow was writing the routed database, before fill, the GDS and any sign-off
+run, so nothing of the routed design beyond the router's own log has been
+checked.

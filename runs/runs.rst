@@ -116,3 +116,13 @@ area without SRAMs.
      - --
      - --
      - ``full_w8.rst``
+   * - full-1
+     - 8
+     - detailed route (database not yet written)
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - ``full_w8.rst``

@@ -75,6 +75,7 @@ with estimated parasitics is marked so.
 | Gray pointer delay, skew | 500 ps, 100 ps | 464 ps, 39 ps (estimated) | `gray_report.tcl` on full-1's tree |
 | SLVT share | at most 35% | 17.1% (placed, width 10) | `vt_report.py` |
 | Global route overflow | 0 | 0 | run full-1 |
+| Detailed routing | no violation | 0 after five iterations, router's own log only | run full-1 |
 | Routing, DRC, LVS, IR, power, signed-off timing | `signoff` | not run yet | -- |
 
 
