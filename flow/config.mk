@@ -92,6 +92,11 @@ export TRU_SHIFT_SDC          = $(TRU_ROOT)/constraints/tru_shift.sdc
 export PRE_CTS_TCL            = $(TRU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(TRU_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 15
+
+# Clusters of up to 30 registers within 80 um take one level off the core
+# tree: 294 to 346 ps in place of 306 to 403 ps (estimated, SS)
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 80
 export SETUP_SLACK_MARGIN     = 0
 
 # Port budgets move with the built tree, so repair waits for the constraints

@@ -1,16 +1,17 @@
 # ----------------------------------------------------------------------
-# cts_post.tcl    SRAM clocks, constraints on the built tree, repair
+# cts_post.tcl    SRAM clocks, tree balance, constraints, repair
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
 # ======================================================================
 # SRAM clock pins on the register tree
 # ======================================================================
 
-# Each SRAM takes the leaf net of the nearest delay line register, which puts
-# it at the latency of the registers that it talks to. The delay line has no
-# clock gate, so the leaf is never a gated one.
+# Each SRAM gets a leaf buffer of its own, driven by the same tree net as
+# the leaf of the nearest delay line register. Hung on that leaf directly,
+# the SRAM's 25 fF pin slowed the leaf's registers by up to 60 ps.
 set registers {}
 foreach register [all_registers -clock [get_clocks clk_core] -cells] {
     set inst [sta::sta_to_db_inst $register]
@@ -18,6 +19,8 @@ foreach register [all_registers -clock [get_clocks clk_core] -cells] {
         lappend registers $inst
     }
 }
+
+set index 0
 foreach inst [dict keys $::sram_clocks] {
     set box [[$inst findITerm clk] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -32,29 +35,165 @@ foreach inst [dict keys $::sram_clocks] {
             set best    $distance
         }
     }
-    set leaf [[$nearest findITerm CLK] getNet]
-    [$inst findITerm clk] connect $leaf
-    puts "cts_post: [$inst getName] clocked from [$leaf getName]"
+    set leaf_buffer [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$index]
+    set net    [odb::dbNet_create $block clk_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    $buffer setLocation [expr {[$box xMax] + 1000}] $y
+    $buffer setPlacementStatus PLACED
+    puts "cts_post: [$inst getName] clocked by [$buffer getName], beside [$leaf_buffer getName]"
+    incr index
 }
+detailed_placement
+
+# ======================================================================
+# Trunk rule
+# ======================================================================
+
+# Nets between clock buffers of clk_core and clk_axi, from the clock mux
+# down to the last level above the leaves, take double width and spacing
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if {![regexp {^(u_clock_mux_(core|axi)/u_select|clkbuf_regs_0_clk_core|clkbuf_\d+_.*(core_clock|axi_clock).*)$} $driver_name]} {
+        continue
+    }
+    set loads_buffers 1
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set loads_buffers 0
+            break
+        }
+    }
+    if {$loads_buffers} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "cts_post: $trunk_nets trunk nets take the double width rule"
+
+# ======================================================================
+# Tree balance
+# ======================================================================
+
+# Mean clock arrival at the registers of one tree, in ps at SS
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# insert_buffer stops in the module hierarchy (a crash in makeNewInstName),
+# so the chain is built in the database
+proc add_delay {mux_pin count} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set pin    [sta::sta_to_db_pin [get_pins $mux_pin]]
+    lassign [[$pin getInst] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set name   "clkdly_[incr ::delay_buffers]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set net    [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$pin getNet]
+        [$buffer findITerm Y] connect $net
+        $pin disconnect
+        $pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+}
+set ::delay_buffers 0
+
+# A chain of delay buffers ahead of one clock mux input brings the tree
+# behind that input to the target arrival. The count comes from the first
+# buffer's delay and is corrected twice, since the first buffer also
+# takes the wire from the port.
+proc balance_input {mux_pin tree_pins target label} {
+    set start  [mean_arrival $tree_pins]
+    set before $start
+    add_delay $mux_pin 1
+    set count 1
+    set step [expr {[mean_arrival $tree_pins] - $before}]
+    if {$step <= 0.0} {
+        error "cts_post: a delay buffer at $mux_pin adds no delay"
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set gap   [expr {$target - [mean_arrival $tree_pins]}]
+        set extra [expr {round($gap / $step)}]
+        if {$extra <= 0} {
+            break
+        }
+        add_delay $mux_pin $extra
+        incr count $extra
+    }
+    puts [format "cts_post: %s, %.1f ps short, %d delay buffers of about %.1f ps, %.1f ps short after" \
+        $label [expr {$target - $start}] $count $step [expr {$target - [mean_arrival $tree_pins]}]]
+}
+
+# The registers of each tree, from the functional constraints that the
+# stage was loaded with
+set tree_pins {}
+foreach clock {clk_core clk_axi lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
+    dict set tree_pins $clock [all_registers -clock [get_clocks $clock] -clock_pins]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clk_axi is synchronous to clk_core, and its registers sit in a small
+# corner, so its own tree is short. The delay goes ahead of the
+# functional input of its mux.
+balance_input u_clock_mux_axi/u_select/A1 [dict get $tree_pins clk_axi] \
+    [mean_arrival [dict get $tree_pins clk_core]] "clk_axi against clk_core in func"
+
+# In shift mode test_clk drives all six trees, so a lane or AXI tree that
+# is shorter than the core's makes hold misses on every path into the
+# core. The delay goes ahead of the test input of each mux, which leaves
+# the functional trees as they are. The shift constraints are read before
+# the functional ones with the tree's reference pins, since OpenSTA cannot
+# replace a port delay that had one.
+set ::clock_tree_built 0
+sta::clear_sta
+read_sdc $::env(TRU_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set core_arrival [mean_arrival [dict get $tree_pins clk_core]]
+balance_input u_clock_mux_axi/u_select/B1 [dict get $tree_pins clk_axi] $core_arrival "clk_axi tree in shift"
+foreach lane {0 1 2 3} {
+    balance_input "g_lane_clock\[$lane\].u_clock_mux_lane/u_select/B1" [dict get $tree_pins lane_clk$lane] \
+        $core_arrival "lane_clk$lane tree in shift"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # ======================================================================
 # Shift mode hold
 # ======================================================================
 
-# In shift mode test_clk runs through all six trees, so the crossings between
-# a lane tree and the core tree, whose hold the functional mode leaves
-# unchecked, are timed for hold too. The shift constraints are read without
-# the tree's reference pins, since OpenSTA cannot replace a port delay that
-# had one when the functional constraints follow. Their port delays then
-# count from the clock pins rather than the registers, so port paths are left
-# to the functional repair, which times them against the registers.
-set ::clock_tree_built 0
-sta::clear_sta
-read_sdc $::env(TRU_SHIFT_SDC)
-set_propagated_clock [all_clocks]
+# Without the tree's reference pins the shift constraints' port delays
+# count from the clock pins rather than the registers, so port paths are
+# left to the functional repair, which times them against the registers.
 set_false_path -hold -from [all_inputs -no_clocks]
 set_false_path -hold -to [all_outputs]
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # ======================================================================

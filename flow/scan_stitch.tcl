@@ -161,3 +161,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 puts "scan_stitch: chain lengths $lengths"
+
+# ======================================================================
+# Scan enable
+# ======================================================================
+
+# scan_en reaches every scan flop and clock gate. The functional constraints
+# hold it at 0, and timing repair leaves a constant net alone, so its
+# buffers are built here with the case analysis lifted for the repair.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+puts "scan_stitch: scan_en drives $scan_enable_loads pins after its repair"

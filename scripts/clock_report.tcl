@@ -66,6 +66,7 @@ dict for {port bounds} $trees {
     set mean    [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     set skew    [expr {$maximum - $minimum}]
     dict set means $port $mean
+    dict set arrivals $port $registers
 
     set verdict "no bound"
     if {[llength $bounds] == 2} {
@@ -132,8 +133,20 @@ dict for {port fields} $macro_rows {
               [format_ps [expr {$maximum - [dict get $means $port]}]]]
 }
 
+# clk_axi and clk_core are timed as one synchronous pair, so their
+# registers together are held to the core tree's skew limit
+set pair     [concat [dict get $arrivals clk_core] [dict get $arrivals clk_axi]]
+set pair_min [tcl::mathfunc::min {*}$pair]
+set pair_max [tcl::mathfunc::max {*}$pair]
+set balance  [expr {[dict get $means clk_axi] - [dict get $means clk_core]}]
+set verdict  ok
+if {$pair_max - $pair_min > $core_skew_bound} {
+    incr failures
+    set verdict OVER
+}
 puts ""
-set balance [expr {[dict get $means clk_axi] - [dict get $means clk_core]}]
-puts "clk_axi mean insertion less clk_core mean insertion: [format_ps $balance] ps (balanced by plan, no bound)"
+puts "clk_axi mean insertion less clk_core mean insertion: [format_ps $balance] ps"
+puts [format "clk_core and clk_axi together: min %s ps, max %s ps, skew %s ps, limit %s ps  %s" \
+          [format_ps $pair_min] [format_ps $pair_max] [format_ps [expr {$pair_max - $pair_min}]] $core_skew_bound $verdict]
 puts ""
 finish $failures
