@@ -114,32 +114,13 @@ set_input_delay {*}$axi_registers  -min 0          [get_ports axi_aresetn]
 # Scan ports
 # ======================================================================
 
-# Each chain stays in one clock domain: chains 0 to 3 run through lanes 0 to
-# 3, chain 4 through the AXI interface and the rest through the core
-foreach lane {0 1 2 3} {
-    set lane_registers [at_mean_arrival lane_clk$lane]
-    set lane_half      [expr {0.5 * $lane_period}]
-    set_input_delay  {*}$lane_registers -max $lane_half [get_ports "scan_in\[$lane\]"]
-    set_input_delay  {*}$lane_registers -min 0          [get_ports "scan_in\[$lane\]"]
-    set_output_delay {*}$lane_registers -max $lane_half [get_ports "scan_out\[$lane\]"]
-    set_output_delay {*}$lane_registers -min 0          [get_ports "scan_out\[$lane\]"]
-}
-
-set_input_delay  {*}$axi_registers -max $axi_half [get_ports {scan_in[4]}]
-set_input_delay  {*}$axi_registers -min 0         [get_ports {scan_in[4]}]
-set_output_delay {*}$axi_registers -max $axi_half [get_ports {scan_out[4]}]
-set_output_delay {*}$axi_registers -min 0         [get_ports {scan_out[4]}]
-
-set core_scan_in  {}
-set core_scan_out {}
-for {set chain 5} {$chain < 16} {incr chain} {
-    lappend core_scan_in  "scan_in\[$chain\]"
-    lappend core_scan_out "scan_out\[$chain\]"
-}
-set_input_delay  {*}$core_registers -max $core_half [get_ports $core_scan_in]
-set_input_delay  {*}$core_registers -min 0          [get_ports $core_scan_in]
-set_output_delay {*}$core_registers -max $core_half [get_ports $core_scan_out]
-set_output_delay {*}$core_registers -min 0          [get_ports $core_scan_out]
+# Every chain starts and ends on a clk_core flop. Chains 0 to 4 enter and
+# leave a lane or the AXI interface through lockup latches, on scan paths
+# that scan_en holds off in this mode.
+set_input_delay  {*}$core_registers -max $core_half [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_registers -min 0          [get_ports {scan_in[*]}]
+set_output_delay {*}$core_registers -max $core_half [get_ports {scan_out[*]}]
+set_output_delay {*}$core_registers -min 0          [get_ports {scan_out[*]}]
 
 # ======================================================================
 # Lane to core crossings

@@ -142,9 +142,10 @@ The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are held at
 0. In ``shift``, ``test_mode`` is held at 1, every clock is taken from
 ``test_clk`` at 100 MHz and ``scan_en`` is free, so that scan shift and capture
 paths are timed. The design has full scan in 16 chains (``scan_in[15:0]``,
-``scan_out[15:0]``), which the flow inserts and stitches by location. A chain
-changes clock tree only through a lockup latch and never ends on a
-synchronizer's first stage.
+``scan_out[15:0]``), which the flow inserts and stitches by location. No two
+chains differ in length by more than one flop, and every chain starts and ends
+on a ``clk_core`` flop. A chain changes clock tree only through a lockup latch
+and never ends on a synchronizer's first stage.
 
 Clock gates sit on the register file, the training comparators, the variance
 accumulator and the derotator pipeline. Each gate's enable includes its
@@ -640,12 +641,58 @@ and the block's supply pins are its M9 straps. Each SRAM's M4 supply pins
 are strapped on M5 at a 2.7 um pitch by a macro grid. The vias from M6 to M7
 and from M8 to M9 use the cut pitches that the kit's spacing rules need.
 
-7.6 Clocks
-----------
+7.6 Clocks and scan
+-------------------
 
 ``clk_core`` and ``clk_axi`` enter together at the middle of the north edge,
 so their trees start at one point and the farthest register is about 200 um
 away. Each lane clock enters in the middle of its lane's pins and drives only
-its island. The SRAM clock pins are on the register tree. Scan replaces every
-flop but the synchronizers' first stages with SDFH, and 16 chains are stitched
-by location, each within one clock domain, so no lockup latch is needed.
+its island. The tree builder puts up to 30 registers within 80 um under each
+leaf buffer, and the nets between clock buffers of ``clk_core`` and
+``clk_axi``, from the clock mux to the level above the leaves, take a rule of
+double spacing on M4 to M7. Each SRAM clock pin has a leaf buffer of its own,
+driven by the same net as the leaf of the nearest delay line register, so the
+SRAMs are clocked with the registers that they exchange data with.
+
+The ``clk_axi`` tree has only 108 registers and is about 130 ps shorter than
+the core tree. A chain of BUFx2 delay buffers at the functional input of its
+clock mux brings its mean insertion delay to that of ``clk_core``. In shift
+mode ``test_clk`` drives all six trees, and chains at the test inputs of the
+AXI and lane clock muxes bring each tree to the core tree's mean arrival, so
+that paths between trees do not need hold buffers. These chains lie ahead of
+the muxes and leave the functional trees unchanged. Their lengths are set by
+the flow after the trees are built, from the measured arrivals.
+
+Scan replaces every flop but the synchronizers' first stages with SDFH, and
+the 16 chains are stitched by location as in the next table.
+
+=========  ======================================================
+Chains     Flops
+=========  ======================================================
+0 to 3     Lane 0 to 3, between the core flops nearest to it
+4          AXI interface, between the core flops nearest to it
+5 to 15    Remaining core flops, in bands from south to north
+=========  ======================================================
+
+Each of chains 0 to 4 changes clock tree twice. At each change a lockup latch
+(DLLx1) is placed beside the launching flop and clocked from its tree.
+``scan_en`` and ``test_mode`` are buffered at placement, because both are
+constant in each mode and timing repair would otherwise leave them alone.
+
+7.7 RTL freeze
+--------------
+
+The RTL is frozen at the state of the phase detector's last restructuring
+(commit ccc1332), which runs full-1 and full-2 implemented. The outline is
+fixed with it, from 53% starting utilization on a 2:1 rectangle:
+
+================  ==========================================
+Item              Value
+================  ==========================================
+Die               230.58 um by 115.29 um
+Core              2.16 um to 228.42 um by 2.16 um to 113.13 um
+Cells and SRAMs   13,312 um2 at synthesis (53.0% of the core)
+================  ==========================================
+
+From the freeze on, every RTL change names in its commit the report, review
+item or failing test that calls for it.

@@ -54,8 +54,10 @@ detailed_placement
 # ======================================================================
 
 # Nets between clock buffers of clk_core and clk_axi, from the clock mux
-# down to the last level above the leaves, take double width and spacing
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# down to the last level above the leaves, take double spacing. Double
+# width as well left 96 rect-only violations on M4 and M5 at the trunk's
+# vias that the router did not clear in 25 iterations.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -85,7 +87,7 @@ foreach net [$block getNets] {
         incr trunk_nets
     }
 }
-puts "cts_post: $trunk_nets trunk nets take the double width rule"
+puts "cts_post: $trunk_nets trunk nets take the double spacing rule"
 
 # ======================================================================
 # Tree balance

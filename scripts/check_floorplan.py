@@ -21,8 +21,11 @@ CHAINS = 16
 SIGNAL_LAYERS = ("M2", "M7")
 SUPPLY_PIN_LAYER = "M9"
 
-# Clock domain of each scan chain, as the constraints give it
-CHAIN_CLOCKS = ["lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3", "clk_axi"] + ["clk_core"] * 11
+# Every chain starts and ends on clk_core, as the constraints time its ports
+CHAIN_END_CLOCK = "clk_core"
+
+# Lockup latches, of any drive that repair may give them
+LOCKUP = "DLLx"
 
 # Starting utilization of the outline, and the most that placement may add
 START_UTILIZATION = (0.52, 0.54)
@@ -280,9 +283,13 @@ def clock_source(iterm):
     return None
 
 
+def is_lockup(inst):
+    return inst.getMaster().getName().startswith(LOCKUP)
+
+
 def downstream(net, port):
-    # Scan inputs and the scan output reached from a net, through any buffers
-    # that repair put on it
+    # Scan inputs, lockup latch inputs and the scan output reached from a
+    # net, through any buffers that repair put on it
     inputs, reached, pending = [], False, [net]
     while pending:
         net = pending.pop()
@@ -291,7 +298,8 @@ def downstream(net, port):
             if not term.isInputSignal():
                 continue
             inst = term.getInst()
-            if term.getMTerm().getName() == "SI":
+            pin = term.getMTerm().getName()
+            if pin == "SI" or (pin == "D" and is_lockup(inst)):
                 inputs.append(term)
             elif inst.getMaster().getName().startswith("BUF"):
                 output = inst.findITerm("Y").getNet()
@@ -302,28 +310,54 @@ def downstream(net, port):
 
 def check_scan(report, block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    lockups = [inst for inst in block.getInsts() if is_lockup(inst)]
     seen = set()
+    latched = set()
     lengths = []
     faults = []
     for chain in range(CHAINS):
         port = f"scan_out[{chain}]"
         net = block.findBTerm(f"scan_in[{chain}]").getNet()
-        members = []
+        elements = []
         reached = False
-        while net is not None and len(members) <= len(flops):
+        while net is not None and len(elements) <= len(flops) + len(lockups):
             inputs, reached = downstream(net, port)
             if len(inputs) > 1:
-                faults.append(f"chain {chain} forks after {len(members)} flops")
+                faults.append(f"chain {chain} forks after {len(elements)} elements")
             if reached or not inputs:
                 break
-            members.append(inputs[0].getInst())
-            net = members[-1].findITerm("QN").getNet()
+            elements.append(inputs[0].getInst())
+            net = elements[-1].findITerm("Q" if inputs[0].getMTerm().getName() == "D" else "QN").getNet()
         if not reached:
             faults.append(f"chain {chain} does not reach {port}")
 
-        clocks = {clock_source(inst.findITerm("CLK")) for inst in members}
-        if clocks != {CHAIN_CLOCKS[chain]}:
-            faults.append(f"chain {chain} runs on {sorted(str(clock) for clock in clocks)}")
+        # A change of clock tree between two flops passes through exactly one
+        # latch on the launching flop's tree, and a latch sits only there
+        members = [inst for inst in elements if not is_lockup(inst)]
+        launch, between = None, []
+        for inst in elements:
+            if is_lockup(inst):
+                between.append(inst)
+                latched.add(inst.getName())
+                continue
+            if launch is not None:
+                source = clock_source(launch.findITerm("CLK"))
+                changed = clock_source(inst.findITerm("CLK")) != source
+                if changed and len(between) != 1:
+                    faults.append(f"chain {chain} changes tree at {plain(inst.getName())} through {len(between)} latches")
+                elif not changed and between:
+                    faults.append(f"chain {chain} has a latch within one tree at {plain(inst.getName())}")
+                elif between and clock_source(between[0].findITerm("CLK")) != source:
+                    faults.append(f"chain {chain} latch {plain(between[0].getName())} is off the launching tree")
+            elif between:
+                faults.append(f"chain {chain} starts on a latch")
+            launch, between = inst, []
+        if between:
+            faults.append(f"chain {chain} ends on a latch")
+
+        ends = {clock_source(inst.findITerm("CLK")) for inst in members[:1] + members[-1:]}
+        if ends != {CHAIN_END_CLOCK}:
+            faults.append(f"chain {chain} starts or ends on {sorted(str(clock) for clock in ends)}")
         if members and "/first_stage" in plain(members[-1].getName()):
             faults.append(f"chain {chain} ends on a synchronizer's first stage")
         seen.update(inst.getName() for inst in members)
@@ -332,14 +366,14 @@ def check_scan(report, block):
     missing = len(flops) - len(seen)
     if missing:
         faults.append(f"{missing} scan flops are in no chain")
-    report.check("scan_chains", not faults, "; ".join(faults[:6]) or f"{CHAINS} chains, {len(flops)} scan flops")
+    stray = len(lockups) - len(latched)
+    if stray:
+        faults.append(f"{stray} lockup latches are in no chain")
+    report.check("scan_chains", not faults,
+                 "; ".join(faults[:6]) or f"{CHAINS} chains, {len(flops)} scan flops, {len(lockups)} lockup latches")
 
-    by_clock = {}
-    for chain, length in enumerate(lengths):
-        by_clock.setdefault(CHAIN_CLOCKS[chain], []).append(length)
-    spread = max(max(values) - min(values) for values in by_clock.values())
-    report.check("scan_balance", spread <= 1,
-                 f"lengths {lengths}, at most {spread} apart within a clock domain")
+    spread = max(lengths) - min(lengths)
+    report.check("scan_balance", spread <= 1, f"lengths {lengths}, at most {spread} apart")
 
 
 # ======================================================================

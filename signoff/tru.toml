@@ -9,10 +9,15 @@ patience = 4
 # clk_axi is divided from the core PLL, 2:1 with rising edges aligned
 related_clocks = [["clk_core", "clk_axi"]]
 
+# The routed design after its repair (flow/eco.tcl); -D results=... reads
+# another run's folder
+[vars]
+results = "build/flow/results/asap7/tru/eco"
+
 [files]
-synth = "build/flow/results/asap7/tru/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/tru/base/6_final.odb"
-gds   = "build/flow/results/asap7/tru/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -62,6 +67,11 @@ workload = "test=workload"
 what   = "constant_output"
 names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the interface answers only OKAY and SLVERR, whose bit 0 is 0"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 [[allow]]
 what   = "unread_input"

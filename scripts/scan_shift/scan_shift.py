@@ -419,7 +419,8 @@ def main():
             cannot_run(f"unparsed record {record}: {len(observed)} lines for {cycles + 1} cycles")
 
         # Before edge k, scan_out shows the bit that entered L edges earlier,
-        # inverted once for each flop and inverter on the way
+        # inverted once for each flop and inverter on the way. A lockup latch
+        # opens while its clock is low, so it adds no edge.
         for chain, (flops, inversions, _) in enumerate(chains):
             length = len(flops)
             checked = 0
