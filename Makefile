@@ -52,7 +52,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # The whole sign-off: the command's checks, then the project's own
-signoff: final
+signoff: eco
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) ; status=$$? ; \
 	$(MAKE) own-checks || status=1 ; \
 	exit $$status

@@ -62,6 +62,35 @@ final:
 	$(ORFS) finish
 
 # ======================================================================
+# Repair on the routed design
+# ======================================================================
+
+# The ECO reads the routed database of the base run and writes its own run
+# variant, which the flow then fills, reports and streams. It is redone when
+# the routed database or a file that it reads changes.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/tru/eco
+ECO_LOGS    := $(FLOW_WORK)/logs/asap7/tru/eco
+ECO_INPUTS  := $(FLOW_DIR)/eco.tcl $(TRU_ROOT)/constraints/tru_func.sdc $(TRU_ROOT)/constraints/tru_shift.sdc
+
+.PHONY: eco
+
+eco: final
+	@digest=$$(cat $(ECO_INPUTS) $(FLOW_RESULTS)/5_route.odb | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco_inputs 2>/dev/null)" = "$$digest" ]; then \
+	    echo "eco: inputs unchanged"; exit 0; \
+	fi; \
+	set -e; rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/tru/eco $(FLOW_WORK)/objects/asap7/tru/eco; \
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
+	$(ORFS) vars; \
+	cd $(FLOW_HOME) && TRU_VARS=$(FLOW_OBJECTS)/vars.tcl TRU_ECO_RESULTS=$(ECO_RESULTS) \
+	    TRU_SDC=$(TRU_ROOT)/constraints/tru_func.sdc TRU_SHIFT_SDC=$(TRU_ROOT)/constraints/tru_shift.sdc \
+	    openroad -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco.tcl > $(ECO_LOGS)/5_4_eco.log 2>&1; \
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/; \
+	cp -a $(FLOW_OBJECTS) $(FLOW_WORK)/objects/asap7/tru/eco; \
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds; \
+	echo $$digest > $(ECO_RESULTS)/eco_inputs
+
+# ======================================================================
 # Continuous integration
 # ======================================================================
 
