@@ -1,43 +1,43 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Timing and slew repair on the routed design
+# eco.tcl    Timing, slew and port repair on the routed design
 # ----------------------------------------------------------------------
 
+# Two sessions, shift mode first. OpenSTA cannot replace a port delay that
+# was set against a reference pin, and both modes' constraints set theirs
+# against the tree's registers, so each session reads one mode only.
 source $::env(TRU_VARS)
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# The flow's own loading would read the stage's constraints, whose port
-# delays carry the tree's reference pins. OpenSTA cannot replace those, so
-# the database is read bare and each mode's constraints are read below.
+set step    $::env(TRU_ECO_STEP)
+set eco_dir $::env(TRU_ECO_RESULTS)
+set spef    $eco_dir/5_route_extracted.spef
+set before  $eco_dir/placement_before.tcl
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db {*}[hier_options] $::env(RESULTS_DIR)/5_route.odb
+if {$step eq "shift"} {
+    read_db {*}[hier_options] $::env(RESULTS_DIR)/5_route.odb
+} else {
+    read_db {*}[hier_options] $eco_dir/5_4_shift.odb
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
-set block      [ord::get_db_block]
-set eco_dir    $::env(TRU_ECO_RESULTS)
-set spef       $eco_dir/5_route_extracted.spef
-set dont_use   $::env(DONT_USE_CELLS)
-set_dont_use $dont_use
-
-# ======================================================================
-# Parasitics of the routed wires
-# ======================================================================
+# Buffer removal, pin swaps and gate cloning change connections on cells
+# that keep their place and master, which the rerouting below would miss
+set repair_args {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 
 # Nets that the repair changes are estimated from placement, every other
 # net keeps its extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-
-proc load_mode {sdc} {
-    sta::clear_sta
+proc load_mode {sdc spef} {
+    set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::eco_spef
+        read_spef -corner $corner $spef
     }
 }
-set ::eco_spef $spef
 
 proc report_mode {label} {
     puts "\n==== $label"
@@ -48,40 +48,86 @@ proc report_mode {label} {
 }
 
 # ======================================================================
-# Snapshot of the placement
+# Shift mode
 # ======================================================================
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+if {$step eq "shift"} {
+
+    # Parasitics of the routed wires
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+
+    # Placement before the repair
+    set snapshot [open $before w]
+    foreach inst [$block getInsts] {
+        puts $snapshot [list [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]]
+    }
+    close $snapshot
+
+    remove_fillers
+    load_mode $::env(TRU_SHIFT_SDC) $spef
+    report_mode "shift before the repair"
+    repair_timing -hold -hold_margin 5 {*}$repair_args
+    report_mode "shift after the repair, estimated on changed nets"
+
+    write_db $eco_dir/5_4_shift.odb
+    exit
 }
-
-remove_fillers
-
-# ======================================================================
-# Shift mode hold
-# ======================================================================
-
-# The shift constraints come first, read without the tree's reference pins,
-# so port paths are left to the functional repair
-set ::clock_tree_built 0
-load_mode $::env(TRU_SHIFT_SDC)
-report_mode "shift before the repair"
-set_false_path -hold -from [all_inputs -no_clocks]
-set_false_path -hold -to [all_outputs]
-
-# Buffer removal, pin swaps and gate cloning change connections on cells
-# that keep their place and master, which the rerouting below would miss
-set repair_args {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
-repair_timing -hold -hold_margin 5 {*}$repair_args
 
 # ======================================================================
 # Functional mode
 # ======================================================================
 
-set ::clock_tree_built 1
-load_mode $::env(TRU_SDC)
+load_mode $::env(TRU_SDC) $spef
 report_mode "func before the repair"
+
+# Port buffers
+# ORFS buffers no input that the constraints hold constant, so an input
+# port that still drives logic gets a buffer beside its pin. Clock ports
+# are left alone, since they feed their clock muxes directly.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports} {
+        continue
+    }
+    set logic 0
+    foreach load [$net getITerms] {
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    set name   "port_buffer_[$port getName]"
+    set buffer [odb::dbInst_create $block $buffer_master [string map {[ _ ] _} $name]]
+    set output [odb::dbNet_create $block "[string map {[ _ ] _} $name]_net"]
+    foreach load [$net getITerms] {
+        $load disconnect
+        $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$port getName] now drives [$buffer getName]"
+}
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
 
 # test_mode is held constant in both modes, so no repair has seen its
 # net. Its case analysis is lifted for a slew repair of that net.
@@ -98,12 +144,21 @@ report_mode "func after the repair, estimated on changed nets"
 # ======================================================================
 
 # Cells that kept their master and place are locked, so that only new and
-# resized cells move in legalization
+# resized cells move in legalization. Incremental global routing starts
+# here, after the repair: started before it, it stopped the repair's
+# parasitic update (GRT-0703) in a session read from a database.
+set placed {}
+set snapshot [open $before]
+while {[gets $snapshot line] >= 0} {
+    dict set placed {*}$line
+}
+close $snapshot
+
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -111,6 +166,9 @@ foreach inst [$block getInsts] {
         lappend moved $inst
     }
 }
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -123,28 +181,33 @@ puts "eco: [llength $moved] new or resized cells"
 # Routing
 # ======================================================================
 
-# The router keeps the wires of untouched nets, so every net on a new or
-# resized cell loses its wires and is routed again. Incremental global
-# routing stopped the repair (GRT-0703) in a session read from a database,
-# so the global route is made again for every net.
-set rerouted 0
+# A move by one site and back marks each new or resized cell's nets for
+# the incremental global route, whether or not legalization moved it
+set site [[lindex [$block getRows] 0] getSite]
 foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [$site getWidth]}] $y
+    $inst setLocation $x $y
+}
+
+# With the old wires of untouched nets kept, the detailed router routed
+# every net again over them and reported 640,000 violations in its first
+# pass. Every signal wire is removed, and the router works from the
+# global route's guides.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
     }
 }
 puts "eco: wires of $rerouted nets removed"
 
-source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $eco_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $eco_dir/congestion_eco.rpt
 
 set route_args [list -output_drc $eco_dir/5_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args

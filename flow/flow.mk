@@ -28,7 +28,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && \
 
 # Stage inputs are compared by content, so an unchanged file with a new date
 # restarts nothing, and a changed hook restarts its own stage
-STAGES = python3 $(FLOW_DIR)/stages.py --root $(TRU_ROOT) --results $(FLOW_RESULTS) \
+STAGES = python3 $(FLOW_DIR)/stages.py --root $(TRU_ROOT) --results $(FLOW_RESULTS) --logs $(FLOW_LOGS) \
              --setting 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
 # ======================================================================
@@ -82,9 +82,11 @@ eco: final
 	set -e; rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/tru/eco $(FLOW_WORK)/objects/asap7/tru/eco; \
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
 	$(ORFS) vars; \
-	cd $(FLOW_HOME) && TRU_VARS=$(FLOW_OBJECTS)/vars.tcl TRU_ECO_RESULTS=$(ECO_RESULTS) \
-	    TRU_SDC=$(TRU_ROOT)/constraints/tru_func.sdc TRU_SHIFT_SDC=$(TRU_ROOT)/constraints/tru_shift.sdc \
-	    openroad -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco.tcl > $(ECO_LOGS)/5_4_eco.log 2>&1; \
+	cd $(FLOW_HOME); \
+	for step in shift func; do \
+	    TRU_VARS=$(FLOW_OBJECTS)/vars.tcl TRU_ECO_RESULTS=$(ECO_RESULTS) TRU_ECO_STEP=$$step \
+	        openroad -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco.tcl > $(ECO_LOGS)/5_4_eco_$$step.log 2>&1; \
+	done; \
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/; \
 	cp -a $(FLOW_OBJECTS) $(FLOW_WORK)/objects/asap7/tru/eco; \
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds; \
@@ -143,6 +145,7 @@ cts-report:
 	$(ORFS) vars
 	$(call stage_report,4_cts)
 
-# Placement picture for the documents
+# Placement and routed pictures for the documents
 layout-image:
 	python3 $(FLOW_DIR)/layout_image.py $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/tru_placed.png
+	python3 $(FLOW_DIR)/routed_image.py $(ECO_RESULTS)/6_final.gds $(FLOW_WORK)/tru_routed.png

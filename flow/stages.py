@@ -70,10 +70,11 @@ def stage_digest(name, titles, sections, root, settings):
     return digest.hexdigest()
 
 
-def results_of(results, patterns):
+def results_of(folders, patterns):
     found = set()
-    for pattern in patterns:
-        found.update(path for path in results.glob(pattern) if path.is_file())
+    for folder in folders:
+        for pattern in patterns:
+            found.update(path for path in folder.glob(pattern) if path.is_file())
     return sorted(found, key=lambda path: path.stat().st_mtime_ns)
 
 
@@ -81,6 +82,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, type=Path)
     parser.add_argument("--results", required=True, type=Path)
+    parser.add_argument("--logs", type=Path)
     parser.add_argument("--setting", action="append", default=[])
     parser.add_argument("stage", choices=[stage[0] for stage in STAGES])
     args = parser.parse_args()
@@ -88,6 +90,10 @@ def main():
     root = args.root.resolve()
     results = args.results
     results.mkdir(parents=True, exist_ok=True)
+
+    # The flow's final report is a target in the log folder, so logs are
+    # dated with the results, or the report would run again
+    folders = [results] + ([args.logs] if args.logs and args.logs.is_dir() else [])
     sections = config_sections(root / "flow" / "config.mk")
     state_path = results / "stage_inputs.json"
     state = json.loads(state_path.read_text()) if state_path.exists() else {}
@@ -98,14 +104,14 @@ def main():
         digest = stage_digest(name, titles, sections, root, args.setting)
         if state.get(name) == digest and (results / product).exists():
             # Unchanged: date the results after their inputs, in their own order
-            for path in results_of(results, patterns):
+            for path in results_of(folders, patterns):
                 stamp += 1000
                 os.utime(path, ns=(stamp, stamp))
             continue
 
         print(f"stages: {name} changed, restarting there")
         for _, _, later_patterns, _ in STAGES[position:]:
-            for path in results_of(results, later_patterns):
+            for path in results_of([results], later_patterns):
                 path.unlink()
         if name == "floorplan" and (results / "1_2_yosys.v").exists():
             # The constraints enter at the netlist's database, so synthesis itself stands
