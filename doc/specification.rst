@@ -590,7 +590,7 @@ allowed width was chosen, and no function was cut.
 ``PHASOR_WIDTH``    Synthesis    Area of cells (um2)  Placed instances
 ==================  ===========  ==================  =================
 10                  66,108       8,140               69,398
-8                   62,341       7,694               (next run)
+8                   62,341       7,694               66,092 (run full-3)
 ==================  ===========  ==================  =================
 
 The deskew (8,202 cells with its 45 whole-word comparators) and the derotator
@@ -683,7 +683,7 @@ constant in each mode and timing repair would otherwise leave them alone.
 --------------
 
 The RTL is frozen at the state of the phase detector's last restructuring
-(commit ccc1332), which runs full-1 and full-2 implemented. The outline is
+(commit ccc1332), which runs full-1 to full-3 implemented. The outline is
 fixed with it, from 53% starting utilization on a 2:1 rectangle:
 
 ================  ==========================================

@@ -9,9 +9,10 @@ Implementation runs
 Every run used OpenROAD-flow-scripts on 8 threads with the flow and
 constraints of the commit named. Slack is setup at SS with 5% OCV and the
 specified uncertainty, for clk_core, from the flow's own reports; hold is the
-worst at SS and FF. Before the clock tree the clocks are ideal. Overflow is
+worst at SS and FF. Before the clock tree the clocks are ideal. Rows that
+name sign-off carry its figures, on extracted parasitics in both modes. Overflow is
 from global routing, DRC from the detailed router. Area is the standard-cell
-area without SRAMs.
+area without SRAMs, fill and taps, where the run recorded it.
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +26,7 @@ area without SRAMs.
      - Overflow
      - DRC
      - Instances
+     - Cell area (um2)
      - Record
    * - place-1
      - 10
@@ -35,10 +37,12 @@ area without SRAMs.
      - --
      - --
      - 69,173
+     - --
      - ``place_w10.rst``
    * - place-2, place-3
      - 10
      - detailed placement (failed)
+     - --
      - --
      - --
      - --
@@ -55,12 +59,14 @@ area without SRAMs.
      - 0
      - --
      - 69,277
+     - --
      - ``place_w10.rst``
    * - cts-1
      - 10
      - clock tree (repair stopped)
      - -406
      - -10,020
+     - --
      - --
      - --
      - --
@@ -75,6 +81,7 @@ area without SRAMs.
      - 0
      - --
      - 69,398
+     - --
      - ``place_w10.rst``
    * - cts-3
      - 10
@@ -85,6 +92,7 @@ area without SRAMs.
      - 0
      - --
      - 77,493
+     - --
      - ``cts_w10.rst``
    * - full-1
      - 8
@@ -95,6 +103,7 @@ area without SRAMs.
      - --
      - --
      - 65,800
+     - --
      - ``full_w8.rst``
    * - full-1
      - 8
@@ -105,6 +114,7 @@ area without SRAMs.
      - --
      - --
      - about 74,900
+     - --
      - ``full_w8.rst``
    * - full-1
      - 8
@@ -113,6 +123,7 @@ area without SRAMs.
      - --
      - --
      - 0
+     - --
      - --
      - --
      - ``full_w8.rst``
@@ -125,4 +136,82 @@ area without SRAMs.
      - 0
      - 0
      - --
+     - --
      - ``full_w8.rst``
+   * - full-2
+     - 8
+     - clock tree and repair
+     - +0.008 (estimated)
+     - --
+     - +15 (margin)
+     - --
+     - --
+     - about 68,100
+     - --
+     - ``full2.rst``
+   * - full-2
+     - 8
+     - global route
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - --
+     - ``full2.rst``
+   * - full-2
+     - 8
+     - detailed route (stopped at iteration 26)
+     - --
+     - --
+     - --
+     - 0
+     - 87
+     - --
+     - --
+     - ``full2.rst``
+   * - full-3
+     - 8
+     - placement
+     - -63.5
+     - -1,156
+     - +16.9 (SS)
+     - --
+     - --
+     - 62,419
+     - 8,461
+     - ``full3.rst``
+   * - full-3
+     - 8
+     - clock tree and repair
+     - +0.058 (estimated)
+     - --
+     - +15 (margin)
+     - --
+     - --
+     - 68,149
+     - 9,004
+     - ``full3.rst``
+   * - full-3
+     - 8
+     - GDS, whole sign-off
+     - -41.3
+     - -373
+     - -79.2 (shift, SS)
+     - 0
+     - 0
+     - 68,149
+     - 9,004
+     - ``full3.rst``
+   * - full-3 eco-1
+     - 8
+     - repair on the routed design, GDS, whole sign-off
+     - -23.4
+     - -41
+     - -0.3 (shift, FF)
+     - 0
+     - 0
+     - 68,728
+     - 9,046
+     - ``full3.rst``
