@@ -54,11 +54,11 @@ results in `build/flow/results/asap7/tru/eco`.
 ## Targets and results
 
 The RTL is frozen at commit ccc1332 (specification, section 7.7). Run full-3
-used the flow of commit c9bf7bd to GDS. Its repair on the routed database and
-the sign-off figures below come from the repair stage of commit 6b0bb5d with
-the margins of the commit that adds this table, unless a row says otherwise;
-the figures of each sign-off run stand in `runs/full3.rst`. SRAM figures rest
-on the SRAM's typical-only view and are estimates.
+used the flow of commit c9bf7bd to GDS, and its first repair on the routed
+database (eco-1) the repair stage of commit 9b9fc6b. The figures below come
+from the whole sign-off of eco-1 and the project's checks on the same
+database, unless a row names another run; `runs/full3.rst` has each run's
+figures. SRAM figures rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
