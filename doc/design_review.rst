@@ -94,7 +94,8 @@ The faults are listed below in the order in which they were found.
        passes at FF.
      - High
      - Hold is repaired at SS and FF in both modes.
-     - Flow repair at both corners; sign-off timing at every corner.
+     - Flow repair at both corners; sign-off timing at every corner (lane
+       inputs met at SS, FF and TT in run full-3).
    * - R9
      - The AXI input and output budgets of 889 ps fill the whole clk_axi
        period, so any path from port to port, or through a core register,
@@ -114,8 +115,11 @@ The faults are listed below in the order in which they were found.
        the insertion delay reached 332 to 372 ps at SS, against 350 ps.
      - Medium
      - ``clk_core`` and ``clk_axi`` enter at the middle of the north edge,
-       trunks on M6 and M7 at double width, gates sized to their loads.
-     - The project's clock report on the routed design.
+       with clusters of 30 registers within 80 um, SRAM leaf buffers and
+       trunk nets at double spacing on M4 to M7. Double width on the trunk
+       broke the kit's rect-only rule in run full-2, so it was dropped.
+     - The project's clock report on the routed design: 271.5 to 317.0 ps
+       and 45.5 ps of skew at SS (run full-3).
    * - S1
      - With the delay correction taken from the integral state alone, a
        residual ``r0`` held by the loop as a static phase error ``e`` leaves
