@@ -68,7 +68,7 @@ if {$step eq "shift"} {
     remove_fillers
     load_mode $::env(TRU_SHIFT_SDC) $spef
     report_mode "shift before the repair"
-    repair_timing -hold -hold_margin 10 {*}$repair_args
+    repair_timing -hold -hold_margin 5 {*}$repair_args
     report_mode "shift after the repair, estimated on changed nets"
 
     write_db $eco_dir/5_4_shift.odb
@@ -135,11 +135,8 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
-# The detailed route is made again for every net, which moved the worst
-# setup path of run full-3 by 24 ps and a scan input's hold by 5 ps, so the
-# repair keeps margins for it
-repair_timing -setup -setup_margin 30 -repair_tns 100 {*}$repair_args
-repair_timing -hold -hold_margin 10 {*}$repair_args
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_args
+repair_timing -hold -hold_margin 5 {*}$repair_args
 report_mode "func after the repair, estimated on changed nets"
 
 # ======================================================================

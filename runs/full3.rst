@@ -119,8 +119,20 @@ Cells                  9,046 um2, 298,852 um of wire
 The worst path (``runs/excerpts/worst_path_full3_eco1.txt``) runs from the
 ``rst_core_n`` pin through two buffers of fanout 57 and 74 to the loop
 filter, 120 ps in the second one. Routing every net again moved it from the
-repair's +0.3 ps to -23.4 ps. The repair now keeps a setup margin of 30 ps
-and a hold margin of 10 ps (eco-2).
+repair's +0.3 ps to -23.4 ps.
+
+Repair eco-2 kept margins of 30 ps for setup and 10 ps for hold. The shift
+session took 296 endpoints from -76.5 to +10.0 ps, and the functional
+session started at -70.6 ps, a path from ``rst_core_n`` having taken shift
+hold buffers, and ended at +20.7 ps on the estimate, with 1,047 new or
+resized cells in all. Detailed routing ended clean after five
+iterations (16979 1876 1097 23 0), but the stage's check that every net is
+routed then failed::
+
+    Error: eco.tcl, 223 eco: the design has unrouted nets
+
+The stage stopped before writing its database, so the net was not found. The
+repair stage went back to eco-1's margins, which give the committed results.
 
 The project's checks passed on eco-1 (``runs/excerpts/clock_report_full3_eco1.txt``,
 ``runs/excerpts/gray_report_full3_eco1.txt``): ``clk_core`` 271.5 to 317.0 ps

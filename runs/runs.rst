@@ -215,3 +215,14 @@ area without SRAMs, fill and taps, where the run recorded it.
      - 68,728
      - 9,046
      - ``full3.rst``
+   * - full-3 eco-2
+     - 8
+     - repair on the routed design (a net left unrouted)
+     - +20.7 (estimated)
+     - --
+     - +10 (margin)
+     - 0
+     - 0
+     - --
+     - --
+     - ``full3.rst``

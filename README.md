@@ -93,10 +93,13 @@ Open items also stand in `signoff/pending`.
 
 - Setup at SS misses by 23.4 ps on three paths from `rst_core_n`, whose
   budget of half a period leaves about 400 ps to cross from the west edge to
-  the loop filter, and shift-mode hold misses by 0.3 ps at FF on one scan input.
-  The repair on the routed design routes every net again, which moved these
-  paths after their repair, so the repair now keeps margins of 30 ps for setup
-  and 10 ps for hold.
+  the loop filter, and shift-mode hold misses by 0.3 ps at FF on one scan
+  input. The repair on the routed design routes every net again, which moved
+  these paths after their repair to +0.3 ps. A second repair with margins of
+  30 ps for setup and 10 ps for hold (eco-2) routed with no violation, but
+  the stage's own check then found a net without wires, and its cause is not
+  known yet. The committed repair is eco-1's, whose results the sign-off
+  figures above describe.
 - Setup after placement misses the -44 ps target by 19.5 ps, in the last stage
   of the CORDIC phase detector, after two RTL restructurings. Later stages
   close it.
