@@ -44,7 +44,7 @@ pytest is installed by CI from PyPI.
 | `make cases` | Regenerates the bit-exact cases in `tests/cases` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages; each restarts from the stage whose inputs changed |
 | `make eco` | Repair on the routed database (`flow/eco.tcl`), then fill, reports and GDS as the run variant `eco` |
-| `make signoff` | Rebuilds to GDS with the repair, runs `signoff run signoff/tru.toml` and the project's own checks (about 2.5 hours on 8 threads) |
+| `make signoff` | Rebuilds to GDS with the repair, runs `signoff run signoff/tru.toml` and the project's own checks (about 2 hours on 8 threads: in run full-3 the flow to GDS took 53 minutes, the repair 37 and sign-off 19) |
 | `make own-checks` | Gray pointers, clock trees, Vt share, scan shift, four-state reset and clock slew, each with its negative test |
 | `make layout-image` | The placed and routed pictures |
 
@@ -78,10 +78,11 @@ figures. SRAM figures rest on the SRAM's typical-only view and are estimates.
 | clk_axi against clk_core | balanced | 7.4 ps early, 45.5 ps of skew together | `clock_report.tcl`, extracted |
 | Gray pointer delay, skew | 500 ps, 100 ps | 192.5 ps, 26.0 ps | `gray_report.tcl`, extracted |
 | SLVT share | at most 35% | 13.6% of cells | `vt_report.py` |
-| Utilization | 53% at the start | 56.2% placed at the floorplan's database, 58.8% at the end | `vt_report.py` |
-| Static IR drop at SS, SRAMs at 4 mW | 3% | pass (2.5% on VDD in the base run) | sign-off `ir` |
-| Power at SS on the workload | -- | 88.0 mW (base run) | sign-off `power` |
-| Routing, DRC, LVS, grid, antennas | pass | pass | sign-off |
+| Utilization | 53% at the start | 53.3% from synthesis, 56.2% in the floorplan database with taps, 58.8% at the end | floorplan check, `vt_report.py` |
+| Static IR drop at SS, SRAMs at 4 mW | 3% | 2.51% on VDD, 2.03% on VSS | sign-off `ir` |
+| Power at SS on the workload | -- | 88.1 mW | sign-off `power` |
+| Routing, DRC, LVS, grid | pass | pass | sign-off |
+| Antennas | no violation | the kit has no antenna rules for sign-off; the flow's `check_antennas` finds none | flow log |
 | Slew, capacitance, port buffers | pass | pass | sign-off `electrical` |
 | Clock tree checks, constraints | pass | pass | sign-off `clocks`, `sdc`, `constrained`, `exceptions` |
 | Scan chains | balanced, lockups at tree changes | 437 or 438 flops in each of 16, 10 lockup latches; shift simulation passes | floorplan check, `scan_shift.py` |
@@ -101,8 +102,8 @@ Open items also stand in `signoff/pending`.
   known yet. The committed repair is eco-1's, whose results the sign-off
   figures above describe.
 - Setup after placement misses the -44 ps target by 19.5 ps, in the last stage
-  of the CORDIC phase detector, after two RTL restructurings. Later stages
-  close it.
+  of the CORDIC phase detector, after two RTL restructurings. The repair after
+  the clock tree closes that path.
 - The clock trunk takes a rule of double spacing on M4 to M7, not double width
   on M6 and M7 as planned. Double width left 96 rect-only violations at the
   trunk's vias that detailed routing did not clear (run full-2). The router
