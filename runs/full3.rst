@@ -103,7 +103,8 @@ repaired shift-mode hold with the ports included (228 endpoints, -76.5 to
 ``scan_en`` driving only buffers, and then functional setup (35 endpoints,
 -42.9 to +0.3 ps, 2 buffers and 19 resized cells) and hold. Detailed routing
 ended clean after five iterations (17263 1868 1166 10 0). The whole sign-off
-of eco-1 took 19 minutes and failed only ``slack``:
+of eco-1 took 19 minutes and failed only ``slack``
+(``runs/excerpts/signoff_full3_eco1.txt``):
 
 =====================  ==================================================
 Item                   eco-1
