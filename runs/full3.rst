@@ -132,8 +132,14 @@ routed then failed::
 
     Error: eco.tcl, 223 eco: the design has unrouted nets
 
-The stage stopped before writing its database, so the net was not found. The
-repair stage went back to eco-1's margins, which give the committed results.
+A copy of the stage that lists such nets and writes the database found 11
+nets without wires and without global-route guides, all made by the setup
+repair's rebuffering and load splitting (``rebuffer12894``, ``split`` and
+their neighbours in the phase detector, loop filter and bandwidth select).
+The incremental global route did not take them up. Since the stage removes
+every wire anyway, a full global route in its place should give every net
+its guides; that change has not been run yet. The repair stage went back to
+eco-1's margins, which give the committed results.
 
 The project's checks passed on eco-1 (``runs/excerpts/clock_report_full3_eco1.txt``,
 ``runs/excerpts/gray_report_full3_eco1.txt``): ``clk_core`` 271.5 to 317.0 ps

@@ -98,8 +98,9 @@ Open items also stand in `signoff/pending`.
   input. The repair on the routed design routes every net again, which moved
   these paths after their repair to +0.3 ps. A second repair with margins of
   30 ps for setup and 10 ps for hold (eco-2) routed with no violation, but
-  the stage's own check then found a net without wires, and its cause is not
-  known yet. The committed repair is eco-1's, whose results the sign-off
+  left 11 nets from its rebuffering without wires, because the incremental
+  global route gave them no guides. A full global route in its place has not
+  been run yet. The committed repair is eco-1's, whose results the sign-off
   figures above describe.
 - Setup after placement misses the -44 ps target by 19.5 ps, in the last stage
   of the CORDIC phase detector, after two RTL restructurings. The repair after
