@@ -114,3 +114,10 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_words_per_cycle"
 min    = 1.0
+
+# Outline fixed at RTL freeze: a 2:1 rectangle of 230.58 x 115.29 um, sized
+# for 53% starting utilization of cells and SRAMs over the core
+[[goal]]
+figure = "die_area_um2"
+min    = 26580
+max    = 26590
