@@ -102,11 +102,14 @@ and ``rdata`` holds the value that the register had in the core cycle in
 which the request was served.
 
 The responses are OKAY for every defined register and SLVERR for an address
-outside the map. Once the interface has seen ``rst_core_n`` low, which takes
-up to three core cycles, it accepts no new address. A transfer that was taken
-but not yet served by then completes with SLVERR and has no effect. A
-transfer served before the first core edge that samples the reset answers
-OKAY, and the reset then returns the register to its reset value. A write to a read-only register or field is ignored
+outside the map. The interface sees ``rst_core_n`` two core cycles after the
+pin, in the same cycles as the register file, and from then until the
+register file leaves reset it takes no address or data. A transfer started
+before then answers OKAY if its acknowledge came back first, and SLVERR
+otherwise. The missing half of a write started before the reset is taken
+after it. Either way the reset returns every register to its reset value. The cycle of
+each event around a reset is given in the Orbetello-TRU block specification,
+section 2.2. A write to a read-only register or field is ignored
 and answered OKAY. Address bits [1:0] are ignored. ``wstrb`` selects the
 bytes written in every read-write register.
 
@@ -126,7 +129,9 @@ Register written or read data captured      2
 When the address and the data of a write arrive apart, each ready comes two
 cycles after its own valid and ``bvalid`` one cycle after the later ready.
 Once either half of a write has been taken, the interface is committed to
-that write, and a read that arrives later waits for it.
+that write, and a read that arrives later waits for it. A read and a write
+presented in the same clk_axi cycle, with the interface free, are served in
+the same core cycle.
 
 2.1 Requests that meet
 ----------------------

@@ -57,10 +57,10 @@ Elastic buffer      ``tru_elastic_buffer``  3 to 4   read register (deskew tap 0
 Deskew              ``tru_deskew``          1 + tap  deskew output register, cycle 0
 NCO mixer           ``tru_mixer``           2        complex products, cycle 2
 Decimating sum      ``tru_decimator``       2        complex sum, cycle 4
-Phase detector      ``tru_phase_detector``  5        phase error ``e``, cycle 9
-Loop filter         ``tru_loop_filter``     2        proportional term and integral, cycle 11
-NCO                 ``tru_nco``             1        tone phase and frequency, cycle 12
-Mixer phasor table  ``tru_phasor``          2        mixer phasor, cycle 14
+Phase detector      ``tru_phase_detector``  6        phase error ``e``, cycle 10
+Loop filter         ``tru_loop_filter``     2        proportional term and integral, cycle 12
+NCO                 ``tru_nco``             1        tone phase and frequency, cycle 13
+Mixer phasor table  ``tru_phasor``          2        mixer phasor, cycle 15
 Delay line          ``tru_delay_line``      d        line output register, cycle 1 + d
 Derotator           ``tru_derotator``       4        ``eq_data``, cycle 5 + d
 ==================  ======================  =======  ==========================================
@@ -95,24 +95,105 @@ reset synchronizer and acknowledge, and the clock-present toggle.
 Both resets are synchronous and active low. ``rst_core_n`` is timed against
 ``clk_core`` and ``axi_aresetn`` against ``clk_axi``.
 
-``rst_core_n`` resets the core domain. A core register of it (``lane_reset_n``,
-one core cycle later) is sampled by each lane domain through a two-flop
-synchronizer (``tru_sync``) and resets its capture stage and write
-pointer. Each lane returns an acknowledge, the lane's in-reset flag, through a
-synchronizer in the core domain. A lane reset acts only while its lane clock
-runs, so the lane clocks must run for the whole of ``rst_core_n``.
+``rst_core_n`` reaches the core through a tree of two register stages. The
+first register (``reset_pin_n``) is placed beside the pin on the west edge.
+Every unit with a reset takes it from a second-stage register of its own,
+which is placed with the unit, so that no reset net crosses the die in the
+cycle after the pin. The second stage holds the registers in the next table,
+each loaded from ``reset_pin_n``. The mixer, the decimating sum, the phase
+detector and the two phasor generators have no reset.
 
-While ``rst_core_n`` is low:
+=========================  ====================================================
+Second-stage register      Resets
+=========================  ====================================================
+``reset_deskew_n``         Deskew, training and its comparators
+``reset_nco_n``            NCO
+``reset_loop_filter_n``    Loop filter and loop hold
+``reset_bandwidth_n``      Bandwidth select
+``reset_residual_n``       Residual input
+``reset_delay_line_n``     Delay line
+``reset_derotator_n``      Derotator and ``eq_valid``
+``reset_registers_n``      Register file
+``reset_buffer_n``         Core side of elastic buffer *k*, one in each
+                           ``g_lane[k]`` for k = 0 to 3
+``lane_reset_n``           Reset synchronizer of every lane
+``core_in_reset``          AXI interface, high while the core is in reset
+=========================  ====================================================
+
+In the rest of this section, edge 0 is the first ``clk_core`` edge that
+samples ``rst_core_n`` low and edge *L* the first that samples it high again,
+so the reset lasts *L* cycles. ``reset_pin_n`` is low in cycles 0 to L - 1
+and every second-stage register in cycles 1 to L. Every core register with a
+reset therefore takes its reset value at edges 2 to L + 1 and leaves reset at
+edge L + 2, so all core units leave reset in the same cycle. ``core_in_reset``
+is high in exactly the cycles in which the units' resets are low, and the AXI
+interface takes no address or data at any ``clk_axi`` edge from 2 to L + 1.
+
+Each lane domain samples ``lane_reset_n`` through a two-flop synchronizer
+(``tru_sync``) and resets its capture stage and write pointer. Each lane
+returns an acknowledge, the lane's in-reset flag, through a synchronizer in
+the core domain. A lane reset acts only while its lane clock runs, so the lane
+clocks must run for the whole of ``rst_core_n``.
+
+``axi_aresetn`` has no tree. The AXI interface is placed beside the west pins
+and its registers take the pin directly, within half a ``clk_axi`` period.
+One ``clk_axi`` register of it (``reset_held_n``) passes it to the register
+file, which registers it once more on ``clk_core`` before it clears the
+request handshake.
+
+The latency from each reset pin to each domain is given below. A domain of
+latency *n* takes its reset at edges n to L - 1 + n, counted as above for
+that reset's clock. A lane domain takes its reset at the second lane edge
+that samples ``lane_reset_n`` low, which is low from cycle 1.
+
+===============  ==========================================  ===========================================
+Reset            Domain                                      Latency
+===============  ==========================================  ===========================================
+``rst_core_n``   Core units and register file                2 core cycles
+``rst_core_n``   AXI interface, refusal of transfers         2 core cycles
+``rst_core_n``   Lane capture and write pointer              1 core cycle, then 2 lane edges
+``axi_aresetn``  AXI interface                               0
+``axi_aresetn``  Register file request handshake             2 core cycles
+===============  ==========================================  ===========================================
+
+While a unit is in reset:
 
 * every configuration register returns to its reset value and every status
   bit clears;
-* the AXI interface accepts no new address, and a transfer already accepted
-  completes with SLVERR and has no effect;
+* the AXI interface takes no address or data, and a transfer already
+  accepted completes with SLVERR;
 * ``eq_phase_err`` and ``eq_phase_err_valid`` are ignored;
 * ``eq_valid`` is low.
 
-After ``rst_core_n`` rises, each elastic buffer starts on its own (section
-3.2), and ``eq_valid`` rises once the delay line has refilled (section 6).
+The ports see the core reset as follows. A ``clk_axi`` edge is a ``clk_core``
+edge of either parity, since the clocks are aligned.
+
+* ``eq_valid`` may still be high in cycles 0 and 1 and is low from cycle 2.
+  It rises again only after the buffers have started and the delay line has
+  refilled (section 6).
+* ``eq_phase_err`` sampled at edge 0 or later has no lasting effect. Samples
+  at edges 2 to L + 1 are dropped, the integral is reset after samples at
+  edges 0 and 1, and after the reset the loop holds (section 4.7), so the
+  residual is used again only when ``hold`` falls.
+* The AXI interface can still take an address or data at a ``clk_axi`` edge
+  up to edge 1. Its ready is then high until the next ``clk_axi`` edge, so the
+  last handshake of the reset is at edge 2 or 3. No address or data is taken at
+  ``clk_axi`` edges 2 to L + 1, so no ``awready``, ``wready`` or
+  ``arready`` is seen high at a ``clk_axi`` edge from edge 4 to edge L + 3.
+  The missing half of a write that was started before the reset is taken
+  after it, and that write completes with SLVERR.
+* A transfer completes with OKAY only if the interface saw the register
+  file's acknowledge at a ``clk_axi`` edge up to edge 1, and with SLVERR
+  otherwise. In either case every register holds its reset value after the
+  reset.
+* The interface starts transfers again from the first ``clk_axi`` edge at
+  or after edge L + 2. A request held through the reset, with the interface
+  free, gets its ready after that edge and completes at edge L + 4 or L + 5.
+  An access presented in the first ``clk_axi`` cycle after edge L is accepted
+  with the normal timing of the Orbetello-TRU interface document, section 2.
+
+After the reset each elastic buffer starts on its own (section 3.2), and
+``eq_valid`` rises once the delay line has refilled (section 6).
 
 ``axi_aresetn`` resets only the AXI handshake logic in ``tru_axi_slave`` and
 the request handshake in ``tru_registers``. While it is low the core keeps
@@ -120,20 +201,34 @@ running with its configuration, every AXI ready and valid output is low, and no
 transfer is accepted. A write that reached the register file before
 ``axi_aresetn`` was sampled low takes effect and its response is lost. A write
 or read that had not reached the register file is dropped. Software must
-treat a write interrupted by ``axi_aresetn`` as of unknown outcome.
+treat a write interrupted by ``axi_aresetn`` as of unknown outcome. An access
+in the first ``clk_axi`` cycle after ``axi_aresetn`` ends is accepted
+normally. The interface adds its own input registers, so ``s_axi_awready``
+and ``s_axi_arready`` are first raised two ``clk_axi`` cycles after a request
+is presented.
 
-Each reset must be held low for at least 16 cycles of its own clock. For
-``rst_core_n`` this covers the lane synchronizer (two lane cycles), the lane
-capture and write pointer (two lane cycles), the acknowledge synchronizer
-(two core cycles), the AXI request handshake (four core cycles), and the
-clock-present detector's window is restarted. For ``axi_aresetn`` it covers
-the registered AXI inputs and outputs and the request handshake, which takes
-at most four core cycles to return to idle.
+Each reset must be held low for at least 16 cycles of its own clock. The
+register tree passes a reset at its full length and adds only latency, so the
+length is set by what the reset must clear:
 
-An access in the first clk_axi cycle after a reset ends is accepted
-normally. The interface adds its own input registers, so ``s_axi_awready`` and
-``s_axi_arready`` are first raised two clk_axi cycles after a request is
-presented.
+* the lane acknowledge, which must be loaded by the buffers before they leave
+  reset. ``lane_reset_n`` falls after edge 1 and reaches the lane within the
+  crossing bound of 500 ps. The lane synchronizer takes it at the next lane
+  edge and passes it one lane cycle later, the in-reset flag follows one lane
+  cycle after that, and the acknowledge synchronizer adds the crossing, two
+  core cycles and one more for a metastable first stage. The acknowledge is
+  therefore high by edge 8 and is loaded at edge 9, which needs L of at
+  least 8;
+* the lane capture, write pointer, overflow flag and clock-present count,
+  which need one lane edge each;
+* the AXI request handshake, which returns to idle within four core cycles
+  of the first ``clk_axi`` edge that sees ``core_in_reset``.
+
+Sixteen cycles cover all of these with a margin of eight cycles, and the
+clock-present detector restarts its window of 64 cycles. For ``axi_aresetn``
+the length covers the registered AXI inputs and outputs and the request
+handshake, which takes at most four core cycles to return to idle once the
+register file sees the reset.
 
 2.3 Modes
 ---------
@@ -164,15 +259,15 @@ lane clock at the pin, with an input delay of 120 ps minimum and 400 ps
 maximum. The lane domain holds its write pointer at zero while its
 synchronized reset is low, and writes one word every lane cycle otherwise.
 
-The lane's synchronized reset (``lane_rst_n``) is ``rst_core_n`` after one
-core register and two lane registers, and the lane's in-reset flag follows one lane cycle later. The
-first word is written at the first lane edge with ``lane_rst_n`` high. A
-four-bit counter in each lane domain, cleared by the lane reset, runs on the
+The lane's synchronized reset (``lane_rst_n``) is ``rst_core_n`` after two
+core registers (``reset_pin_n`` and ``lane_reset_n``) and two lane registers,
+and the lane's in-reset flag follows one lane cycle later. The first word is
+written at the first lane edge with ``lane_rst_n`` high. A four-bit counter in each lane domain, cleared by the lane reset, runs on the
 lane clock, and its bit 3 (the lane clock divided by 16) crosses into the core
 through a synchronizer. The core reports the lane clock as present
 (``STATUS.CLK_PRESENT``) in cycle *n* when that bit changed in one of the
 cycles n - 64 to n - 1. It is low during the core reset and first rises about
-15 core cycles after it.
+16 core cycles after ``rst_core_n`` rises.
 
 3.2 Elastic buffer
 ------------------
@@ -190,13 +285,14 @@ A buffer starts reading when all of the following hold:
   ahead of the read pointer.
 
 The start condition is judged on the acknowledge kept from the last cycle of
-the core reset, which is the same as seeing it during the reset when the
-reset meets its minimum length. The fill is the synchronized write pointer
-less the read pointer, modulo 16. In the first cycle *c* after the reset in
+the buffer's own reset, which is the same as seeing it during the reset when
+the reset meets its minimum length (section 2.2). The fill is the
+synchronized write pointer less the read pointer, modulo 16. In the first cycle *c* after the reset in
 which the condition holds, the first read is made, and ``started`` and the
 first word appear in cycle c + 1. From then on the buffer reads one word every
 core cycle into its read register, which is tap 0 of the deskew, even after
-an underflow. The fill seen by the core settles at 2 entries, with 3 to 4
+an underflow. Until the first read the read register keeps the value that it
+held when the core reset began. The fill seen by the core settles at 2 entries, with 3 to 4
 words really in the buffer, and half a lane period of phase wander moves it
 by one entry at most. The lane sees a fill of 5 against an overflow at 8.
 
@@ -347,10 +443,20 @@ The phase detector is a vectoring CORDIC of 11 iterations on 21-bit signed
 4. ``e = (z + 2) >>> 2``, taken as 12 bits.
 
 The angles are ``A = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5`` and 3,
-which is ``round(atan(2^-i)/(2*pi)*16384)``. The first cycle holds the
-quadrant step and iterations 0 and 1, and the fifth cycle holds iterations 8,
-9 and 10 and the rounding. ``e`` is the phase of the tone less the phase of
-the NCO.
+which is ``round(atan(2^-i)/(2*pi)*16384)``. The detector takes six cycles,
+with its iterations registered as follows. ``e`` is the phase of the tone
+less the phase of the NCO.
+
+=====  ==========================================
+Cycle  Steps
+=====  ==========================================
+1      Quadrant step, iterations 0 and 1
+2      Iterations 2 and 3
+3      Iterations 4 and 5
+4      Iterations 6 and 7
+5      Iteration 8
+6      Iterations 9 and 10, rounding to ``e``
+=====  ==========================================
 
 Without iteration 10 every angle is an even sum whose values nearest zero are
 -4 and 4, so ``e`` could never be 0 and a loop at rest would always be pushed.
@@ -399,7 +505,10 @@ or underflow, and ``CTRL.TRAIN`` is clear. ``hold`` is low in cycle *n* only if
 otherwise. While ``hold`` is high the integral keeps its value, the
 proportional and residual terms are zero and the variance window is frozen.
 The 32 cycles cover the deskew taps and the mixer, sum and detector
-pipeline, so that no stale or training word reaches the integral.
+pipeline, so that no stale or training word reaches the integral. The error
+used in cycle *n* comes from a word held in a buffer's read register in cycle
+n - 25 at the earliest (14 deskew taps, the deskew output register, and 2
+mixer, 2 sum and 6 detector cycles), which leaves 7 cycles in hand.
 
 4.8 Loop latency
 ----------------
@@ -414,16 +523,17 @@ Stage                                            Cycles
 ===============================================  ======
 Mixer multiply and complex add                   2
 Decimating sum                                   2
-Phase detector                                   5
+Phase detector                                   6
 Loop filter                                      2
 NCO accumulator                                  1
 Mixer phasor table                               2
-Total                                            14
+Total                                            15
 ===============================================  ======
 
-A word in the deskew output register in cycle 0 changes the error in cycle 9,
-the integral and proportional term in cycle 11, the tone phase in cycle 12,
-and the phasor that mixes the word in the deskew output register in cycle 14.
+A word in the deskew output register in cycle 0 changes the error in cycle
+10, the integral and proportional term in cycle 12, the tone phase in cycle
+13, and the phasor that mixes the word in the deskew output register in cycle
+15. One cycle of the budget is spare.
 
 4.9 Bandwidth select
 --------------------
@@ -459,7 +569,7 @@ expects, or fix the setting where the match must be exact.
 The next table gives, for each default setting, the closed-loop bandwidth
 at the 1.125 GHz core clock and the group delay of the tracked phase of cycle
 n - 2 against the tone phase of the word in the deskew output register in
-cycle n. They come from the linearised loop with its 14-cycle latency
+cycle n. They come from the linearised loop with its 15-cycle latency
 (``model/group_delay.py``). The group delay is zero at DC because the loop is
 of type 2, so the delay line matches the loop only for phase noise inside its
 bandwidth, where the delay at one tenth of the bandwidth is a good choice.
@@ -467,17 +577,17 @@ bandwidth, where the delay at one tenth of the bandwidth is a good choice.
 =======  ==  ==  ===============  ================================
 Setting  KP  KI  Bandwidth (MHz)  Group delay at 1/10 bandwidth
 =======  ==  ==  ===============  ================================
-0        5   12  12.36            32 cycles
-1        6   14  4.48             48 cycles
-2        7   16  1.95             82 cycles
-3        8   18  0.92             153 cycles
+0        5   12  12.79            33 cycles
+1        6   14  4.58             49 cycles
+2        7   16  1.97             83 cycles
+3        8   18  0.92             154 cycles
 4        9   20  0.45             296 cycles
 5        10  22  0.22             582 cycles
 6        11  24  0.11             1,154 cycles
-7        12  26  0.054            2,298 cycles
+7        12  26  0.054            2,299 cycles
 =======  ==  ==  ===============  ================================
 
-Setting 0 shows 1.9 dB of peaking because of the loop latency. The two
+Setting 0 shows 2.1 dB of peaking because of the loop latency. The two
 narrowest settings need more delay than the line holds.
 
 5. Delay line and derotator
@@ -495,7 +605,9 @@ are written on even cycles and read on odd cycles, so no SRAM sees two
 accesses in one cycle. Staging registers hold one word before each write and
 up to three words after each read, which aligns any delay, odd or even.
 Because a bank holds 512 words, a delay of 1,024 reads each pair five cycles
-before its row is written again.
+before its row is written again. In each cycle the delay line enables either
+no SRAM or the four SRAMs of one bank, with one write enable and one address,
+so an SRAM is enabled only in the cycle of its own write or read.
 
 The words read while the line refills are not defined. ``eq_valid`` covers
 them (section 6).
@@ -617,11 +729,38 @@ common multiple of the row height and the M4 track pitch. The channels hold
 the write staging and read registers of their lane, and signals cross the row
 on M5 to M7 above the SRAMs, whose obstructions stop at M4.
 
-The south band holds the four lane capture islands, each in a region with its
-elastic buffer and synchronizers under its pins, and the deskew and phase
-loop. The north band holds the derotator, the phasor generator, the
-``eq_data`` output registers and the residual input registers. The AXI
-interface and the register file sit at the west end.
+Two kinds of region are drawn. Each lane capture island holds its capture
+stage, elastic buffer and synchronizers under the lane's pins on the south
+edge, and a 5 um region at the west edge holds ``reset_pin_n`` beside
+``rst_core_n``. Every other unit is placed freely, and lands as follows in the
+placement of the RTL with the reset tree and the six-cycle phase detector.
+
+=====================  ==============================================================
+Band                   Units, by the centre of their cell area
+=====================  ==============================================================
+South                  Lane islands, deskew (east), phase detector (centre)
+SRAM row               Delay line staging and read registers and the clock muxes in
+                       the channels, decimating sum
+North                  Derotator (east), phasor generator (centre), NCO (west)
+West end               Register file, AXI interface, bandwidth select, loop filter,
+                       residual input
+Across the row         Mixer, over the west half north and south of the row
+=====================  ==============================================================
+
+The bands that the data flow suggests, with the whole loop in the south band
+beside the X lanes, do not fit. Above the islands the south band offers about
+4,840 um2, and the deskew (1,260 um2) with the loop's units (2,640 um2) would
+fill it to a density of 0.80 against the placement density of 0.62. The
+north band holds only about 2,130 um2 of derotator, phasor generator and
+residual input in 7,560 um2, so the placer uses its spare area for the
+mixer, the NCO and the loop filter. Regions of several boxes that would hold
+the loop and the deskew below 0.62 are taken by global placement as their
+bounding box, which covers the SRAM row, and legalization then failed.
+
+The free placement's misses are logic depth, not wire. In run full-3 the
+worst loop path was 23 gates inside one CORDIC stage, every path between two
+loop units was within 41 ps of meeting setup before repair, and the
+``eq_data`` and ``eq_phase_err`` paths had 45.5 ps and 158.3 ps of slack.
 
 7.4 Pins
 --------

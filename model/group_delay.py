@@ -7,7 +7,7 @@ import numpy as np
 from tru_model import DEFAULT_BW_TABLE
 
 CORE_CLOCK   = 1.125e9
-LOOP_LATENCY = 14
+LOOP_LATENCY = 15
 
 
 # ----------------------------------------------------------------------

@@ -130,13 +130,13 @@ def test_loop_latency():
     stepped = plain[:step] + [turned] * (200 - step)
     reference = record(TruModel(START_WORD, delay=16), plain, 150)
     changed = record(TruModel(START_WORD, delay=16), stepped, 150)
-    assert first_difference(reference, changed, "error") == step + 9
-    assert first_difference(reference, changed, "integral") == step + 11
-    assert first_difference(reference, changed, "proportional") == step + 11
-    assert first_difference(reference, changed, "tone_phase") == step + 12
-    assert first_difference(reference, changed, "mixer_phasor") == step + 14
+    assert first_difference(reference, changed, "error") == step + 10
+    assert first_difference(reference, changed, "integral") == step + 12
+    assert first_difference(reference, changed, "proportional") == step + 12
+    assert first_difference(reference, changed, "tone_phase") == step + 13
+    assert first_difference(reference, changed, "mixer_phasor") == step + 15
     # derotation phase 2 cycles, phasor 2 and derotator 3 after the NCO
-    assert first_difference(reference, changed, "eq_data") == step + 19
+    assert first_difference(reference, changed, "eq_data") == step + 20
 
 
 @pytest.mark.parametrize("delay", [8, 9, 300, 1024])

@@ -9,13 +9,19 @@ from collections import deque
 # Constants
 # ----------------------------------------------------------------------
 
-MASK24          = (1 << 24) - 1
-INTEGRAL_MAX    = (1 << 31) - 1
-INTEGRAL_MIN    = -(1 << 31)
-CORDIC_ANGLES   = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5)
-CORDIC_LAST     = 3
-WINDOW_LENGTH   = 1024
-SETTING_LATENCY = 8
+MASK24           = (1 << 24) - 1
+INTEGRAL_MAX     = (1 << 31) - 1
+INTEGRAL_MIN     = -(1 << 31)
+CORDIC_ANGLES    = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5)
+CORDIC_LAST      = 3
+
+# Iterations of each detector cycle. Every cycle but the last ends in a
+# register of the x, y and z vector, and the last in the error register.
+CORDIC_STAGES    = ((0, 1), (2, 3), (4, 5), (6, 7), (8,), (9, 10))
+CORDIC_REGISTERS = len(CORDIC_STAGES) - 1
+
+WINDOW_LENGTH    = 1024
+SETTING_LATENCY  = 8
 
 # Entries are (KP, KI, KR, LIMIT), the reset values of BW_TABLE.
 DEFAULT_BW_TABLE = (
@@ -96,13 +102,13 @@ def cordic_stage(stage, x, y, z):
             x, y, z = y, -x, 4096
         else:
             x, y, z = -y, x, -4096
-    for i in (2 * stage, 2 * stage + 1):
-        if y >= 0:
+    for i in CORDIC_STAGES[stage]:
+        if i == len(CORDIC_ANGLES):
+            z = z + CORDIC_LAST if y >= 0 else z - CORDIC_LAST
+        elif y >= 0:
             x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_ANGLES[i]
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_ANGLES[i]
-    if stage == 4:
-        z = z + CORDIC_LAST if y >= 0 else z - CORDIC_LAST
     return x, y, signed(z, 14)
 
 
@@ -112,7 +118,7 @@ def cordic_round(z):
 
 def phase_detector(x, y):
     z = 0
-    for stage in range(5):
+    for stage in range(len(CORDIC_STAGES)):
         x, y, z = cordic_stage(stage, x, y, z)
     return cordic_round(z)
 
@@ -252,10 +258,10 @@ class TruModel:
         self.pair = self.pair_sums(self.mixed)
         self.total = self.total_sum(self.pair)
         stages = [cordic_stage(0, self.total[0], self.total[1], 0)]
-        for stage in range(1, 4):
+        for stage in range(1, CORDIC_REGISTERS):
             stages.append(cordic_stage(stage, *stages[-1]))
         self.cordic = tuple(stages)
-        self.error = cordic_round(cordic_stage(4, *stages[-1])[2])
+        self.error = cordic_round(cordic_stage(CORDIC_REGISTERS, *stages[-1])[2])
 
         self.tracked_1 = 0
         self.product_a = 0
@@ -398,8 +404,8 @@ class TruModel:
         pair = self.pair_sums(self.mixed)
         total = self.total_sum(self.pair)
         cordic = (cordic_stage(0, self.total[0], self.total[1], 0),) + tuple(
-            cordic_stage(stage, *self.cordic[stage - 1]) for stage in range(1, 4))
-        error = cordic_round(cordic_stage(4, *self.cordic[3])[2])
+            cordic_stage(stage, *self.cordic[stage - 1]) for stage in range(1, CORDIC_REGISTERS))
+        error = cordic_round(cordic_stage(CORDIC_REGISTERS, *self.cordic[-1])[2])
 
         # loop filter and residual input
         proportional_1, delta_1 = self.filter_first_stage(

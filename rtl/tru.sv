@@ -87,6 +87,48 @@ module tru #(
     end
 
     // ------------------------------------------------------------------
+    // Core reset tree
+    // ------------------------------------------------------------------
+
+    // rst_core_n is registered beside its pin and then once more for each
+    // unit, so that no reset net crosses the die in the cycle after the pin.
+    // The second-stage registers share one input, and keep stops synthesis
+    // from merging them back into a single register.
+    logic       reset_pin_n;
+    logic       reset_deskew_n;
+    logic       reset_nco_n;
+    logic       reset_loop_filter_n;
+    logic       reset_bandwidth_n;
+    logic       reset_residual_n;
+    logic       reset_delay_line_n;
+    logic       reset_derotator_n;
+    logic       reset_registers_n;
+    logic       lane_reset_n;
+    logic       core_in_reset;
+
+    always_ff @(posedge core_clock) begin
+        reset_pin_n <= rst_core_n;
+    end
+
+    // Each lane's reset synchronizer samples lane_reset_n, not the pin,
+    // because the pin's budget leaves too little of the 500 ps crossing
+    // bound to reach the lane islands on the south edge. core_in_reset is
+    // high in exactly the cycles in which the units' resets are low.
+    (* keep *)
+    always_ff @(posedge core_clock) begin
+        reset_deskew_n      <= reset_pin_n;
+        reset_nco_n         <= reset_pin_n;
+        reset_loop_filter_n <= reset_pin_n;
+        reset_bandwidth_n   <= reset_pin_n;
+        reset_residual_n    <= reset_pin_n;
+        reset_delay_line_n  <= reset_pin_n;
+        reset_derotator_n   <= reset_pin_n;
+        reset_registers_n   <= reset_pin_n;
+        lane_reset_n        <= reset_pin_n;
+        core_in_reset       <= !reset_pin_n;
+    end
+
+    // ------------------------------------------------------------------
     // Lane capture and elastic buffers
     // ------------------------------------------------------------------
 
@@ -99,20 +141,19 @@ module tru #(
 
     assign lane_pins = {lane3_data, lane2_data, lane1_data, lane0_data};
 
-    // Each lane's reset synchronizer samples a core register, not the pin,
-    // because the pin's budget leaves too little of the 500 ps crossing bound
-    // to reach the lane islands on the south edge.
-    logic lane_reset_n;
-
-    always_ff @(posedge core_clock) begin
-        lane_reset_n <= rst_core_n;
-    end
-
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         logic [31:0] capture_data;
         logic        lane_rst_n;
         logic        lane_in_reset;
         logic        lane_toggle;
+        logic        reset_buffer_n;
+
+        // A register of its own for each buffer's core side, because
+        // synthesis merges the bits of one vector register even with keep
+        (* keep *)
+        always_ff @(posedge core_clock) begin
+            reset_buffer_n <= reset_pin_n;
+        end
 
         tru_lane_capture u_lane_capture (
             .lane_clk      (lane_clock[lane]),
@@ -131,7 +172,7 @@ module tru #(
             .lane_in_reset (lane_in_reset),
             .lane_toggle   (lane_toggle),
             .clk           (core_clock),
-            .rst_n         (rst_core_n),
+            .rst_n         (reset_buffer_n),
             .read_data     (buffer_words[32*lane +: 32]),
             .started       (started[lane]),
             .overflow      (overflow[lane]),
@@ -144,7 +185,6 @@ module tru #(
     // Register file and AXI4-Lite interface
     // ------------------------------------------------------------------
 
-    logic         core_in_reset;
     logic         axi_reset_held_n;
     logic         write_request;
     logic [11:0]  write_address;
@@ -218,10 +258,9 @@ module tru #(
         .PHASOR_WIDTH (PHASOR_WIDTH)
     ) u_registers (
         .clk               (core_clock),
-        .rst_n             (rst_core_n),
+        .rst_n             (reset_registers_n),
         .scan_en           (scan_en),
         .axi_rst_n         (axi_reset_held_n),
-        .core_in_reset     (core_in_reset),
         .write_request     (write_request),
         .write_address     (write_address),
         .write_data        (write_data),
@@ -267,7 +306,7 @@ module tru #(
 
     tru_deskew u_deskew (
         .clk         (core_clock),
-        .rst_n       (rst_core_n),
+        .rst_n       (reset_deskew_n),
         .scan_en     (scan_en),
         .words_in    (buffer_words),
         .train       (train),
@@ -338,7 +377,7 @@ module tru #(
 
     tru_bandwidth_select u_bandwidth_select (
         .clk               (core_clock),
-        .rst_n             (rst_core_n),
+        .rst_n             (reset_bandwidth_n),
         .scan_en           (scan_en),
         .error             (phase_error),
         .hold              (loop_hold),
@@ -356,7 +395,7 @@ module tru #(
 
     tru_residual_input u_residual_input (
         .clk                (core_clock),
-        .rst_n              (rst_core_n),
+        .rst_n              (reset_residual_n),
         .eq_phase_err       (eq_phase_err),
         .eq_phase_err_valid (eq_phase_err_valid),
         .hold               (loop_hold),
@@ -366,7 +405,7 @@ module tru #(
 
     tru_loop_filter u_loop_filter (
         .clk           (core_clock),
-        .rst_n         (rst_core_n),
+        .rst_n         (reset_loop_filter_n),
         .loop_ok       (loop_ok),
         .error         (phase_error),
         .residual_term (residual_term),
@@ -379,7 +418,7 @@ module tru #(
 
     tru_nco u_nco (
         .clk              (core_clock),
-        .rst_n            (rst_core_n),
+        .rst_n            (reset_nco_n),
         .seed             (seed),
         .integral         (integral),
         .proportional     (proportional),
@@ -402,7 +441,7 @@ module tru #(
 
     tru_delay_line u_delay_line (
         .clk           (core_clock),
-        .rst_n         (rst_core_n),
+        .rst_n         (reset_delay_line_n),
         .word_in       (aligned_word),
         .stream_ok     (stream_ok),
         .delay         (delay),
@@ -426,7 +465,7 @@ module tru #(
         .WIDTH (PHASOR_WIDTH)
     ) u_derotator (
         .clk        (core_clock),
-        .rst_n      (rst_core_n),
+        .rst_n      (reset_derotator_n),
         .scan_en    (scan_en),
         .word_in    (delayed_word),
         .valid_in   (delayed_valid),

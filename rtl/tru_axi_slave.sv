@@ -118,8 +118,10 @@ module tru_axi_slave (
     assign free = (state == IDLE) && !s_axi_bvalid && !s_axi_rvalid && !write_ack && !read_ack && !core_in_reset;
 
     assign take_read    = free && ar_valid;
-    assign take_address = (free && !ar_valid && aw_valid) || ((state == COLLECT) && !address_taken && aw_valid);
-    assign take_data    = (free && !ar_valid && w_valid) || ((state == COLLECT) && !data_taken && w_valid);
+    // The missing half of a started write also waits out a core reset, so
+    // that no ready rises while the register file is in reset.
+    assign take_address = (free && !ar_valid && aw_valid) || ((state == COLLECT) && !address_taken && aw_valid && !core_in_reset);
+    assign take_data    = (free && !ar_valid && w_valid) || ((state == COLLECT) && !data_taken && w_valid && !core_in_reset);
     assign halves_done  = (address_taken || take_address) && (data_taken || take_data);
 
     assign write_abort = transfer_error || core_in_reset;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// tru_phase_detector.sv    Vectoring CORDIC, two iterations a cycle
+// tru_phase_detector.sv    Vectoring CORDIC phase detector, six cycles
 // ----------------------------------------------------------------------
 
 module tru_phase_detector (
@@ -106,12 +106,12 @@ module tru_phase_detector (
     end
 
     // ------------------------------------------------------------------
-    // Iterations 2k and 2k + 1 in stage k, and 10 in the last
+    // Iterations 2k and 2k + 1 in stage k
     // ------------------------------------------------------------------
 
-    logic [55:0] stage [4];
+    logic [55:0] stage [5];
 
-    for (genvar k = 0; k < 5; k++) begin : g_stage
+    for (genvar k = 0; k < 4; k++) begin : g_stage
         logic [55:0] middle;
 
         if (k == 0) begin : g_first
@@ -120,46 +120,55 @@ module tru_phase_detector (
             assign middle = rotate_early(stage[k-1], 2 * k);
         end
 
-        if (k < 4) begin : g_register
-            always_ff @(posedge clk) begin
-                stage[k] <= rotate_late(middle, 2 * k + 1);
-            end
-        end else begin : g_last
-            logic signed [20:0] middle_x;
-            logic signed [20:0] middle_y;
-            logic        [13:0] middle_z;
-            logic signed [20:0] last_y;
-            logic        [13:0] angle_up_up;
-            logic        [13:0] angle_up_down;
-            logic        [13:0] angle_down_up;
-            logic        [13:0] angle_down_down;
-            logic        [13:0] last_z;
-
-            // Only the angle leaves the last stage. The four angles that
-            // iterations 9 and 10 can reach, with the rounding half, are
-            // formed beside the adders for y, and the signs of y after
-            // iterations 8 and 9 only select one.
-            always_comb begin
-                middle_x        = middle[55:35];
-                middle_y        = middle[34:14];
-                middle_z        = middle[13:0];
-                last_y          = middle_y >= 0 ? middle_y - (middle_x >>> 9) : middle_y + (middle_x >>> 9);
-                angle_up_up     = middle_z + angle(9) + angle(10) + 14'd2;
-                angle_up_down   = middle_z + angle(9) - angle(10) + 14'd2;
-                angle_down_up   = middle_z - angle(9) + angle(10) + 14'd2;
-                angle_down_down = middle_z - angle(9) - angle(10) + 14'd2;
-                case ({middle_y < 0, last_y < 0})
-                    2'b00:   last_z = angle_up_up;
-                    2'b01:   last_z = angle_up_down;
-                    2'b10:   last_z = angle_down_up;
-                    default: last_z = angle_down_down;
-                endcase
-            end
-
-            always_ff @(posedge clk) begin
-                error <= 12'(last_z >> 2);
-            end
+        always_ff @(posedge clk) begin
+            stage[k] <= rotate_late(middle, 2 * k + 1);
         end
+    end
+
+    // ------------------------------------------------------------------
+    // Iteration 8
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        stage[4] <= rotate_early(stage[3], 8);
+    end
+
+    // ------------------------------------------------------------------
+    // Iterations 9 and 10 and the rounding
+    // ------------------------------------------------------------------
+
+    logic signed [20:0] last_x;
+    logic signed [20:0] last_y;
+    logic        [13:0] last_z;
+    logic signed [20:0] final_y;
+    logic        [13:0] angle_up_up;
+    logic        [13:0] angle_up_down;
+    logic        [13:0] angle_down_up;
+    logic        [13:0] angle_down_down;
+    logic        [13:0] final_z;
+
+    // Only the angle leaves the last stage. The four angles that iterations
+    // 9 and 10 can reach, with the rounding half, are formed beside the adder
+    // for y, and the signs of y before and after iteration 9 only select one.
+    always_comb begin
+        last_x          = stage[4][55:35];
+        last_y          = stage[4][34:14];
+        last_z          = stage[4][13:0];
+        final_y         = last_y >= 0 ? last_y - (last_x >>> 9) : last_y + (last_x >>> 9);
+        angle_up_up     = last_z + angle(9) + angle(10) + 14'd2;
+        angle_up_down   = last_z + angle(9) - angle(10) + 14'd2;
+        angle_down_up   = last_z - angle(9) + angle(10) + 14'd2;
+        angle_down_down = last_z - angle(9) - angle(10) + 14'd2;
+        case ({last_y < 0, final_y < 0})
+            2'b00:   final_z = angle_up_up;
+            2'b01:   final_z = angle_up_down;
+            2'b10:   final_z = angle_down_up;
+            default: final_z = angle_down_down;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        error <= 12'(final_z >> 2);
     end
 
 endmodule

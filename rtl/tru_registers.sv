@@ -9,7 +9,6 @@ module tru_registers #(
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         axi_rst_n,
-    output logic         core_in_reset,
 
     // Requests from the AXI interface
     input  logic         write_request,
@@ -81,8 +80,7 @@ module tru_registers #(
     logic serve_read;
 
     always_ff @(posedge clk) begin
-        core_in_reset <= !rst_n;
-        axi_in_reset  <= !axi_rst_n;
+        axi_in_reset <= !axi_rst_n;
     end
 
     assign serve_read  = read_request && !read_ack && !write_ack && !axi_in_reset;
