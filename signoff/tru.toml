@@ -100,3 +100,16 @@ scheme = "qualified"
 from   = ["g_lane[*].u_elastic_buffer.storage"]
 to     = ["g_lane[*].u_elastic_buffer.read_data"]
 reason = "buffer words, read only once the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------
+# Probes
+# ----------------------------------------------------------------------
+
+# The design's own bench stays at the ports. This one wraps it and watches
+# the SRAM pins and the elastic buffers' read registers through core resets.
+[[extra_bench]]
+top       = "tru_tb_probes"
+files     = ["tb/tru_tb.sv", "tb/tru_tb_probes.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=restart", "+test=restart +seed=2"]

@@ -341,10 +341,35 @@ module tru_tb;
     // Core-domain monitors
     // ------------------------------------------------------------------
 
+    // Edge 0 is the first clk_core edge that samples rst_core_n low and
+    // edge L the first that samples it high again
     longint core_reset_first_low;
     longint core_reset_release;
     int     core_reset_length;
-    bit     core_reset_sampled;
+    int     core_reset_last_length;
+
+    // Index of the current edge from edge 0 of the last core reset, read in
+    // a process at a clk_core or clk_axi edge, before its updates
+    function automatic longint core_reset_edge();
+        if (!rst_core_n && core_reset_length == 0)
+            return 0;
+        return cycle - core_reset_first_low;
+    endfunction
+
+    function automatic int reset_length_now();
+        if (!rst_core_n || core_reset_length != 0)
+            return core_reset_length;
+        return core_reset_last_length;
+    endfunction
+
+    // True at edges `from` to L + `after` of the last core reset
+    function automatic bit in_core_reset(int from, int after);
+        if (core_reset_edge() < from || cycle < 1)
+            return 1'b0;
+        if (!rst_core_n)
+            return 1'b1;
+        return core_reset_edge() <= longint'(reset_length_now() + after);
+    endfunction
 
     // Lane timing at the last core reset, for the expected deskew taps
     longint start_offset [4];
@@ -358,14 +383,15 @@ module tru_tb;
                 core_reset_first_low <= cycle;
             core_reset_length <= core_reset_length + 1;
         end else begin
-            if (core_reset_length != 0)
-                core_reset_release <= cycle;
+            if (core_reset_length != 0) begin
+                core_reset_release     <= cycle;
+                core_reset_last_length <= core_reset_length;
+            end
             core_reset_length <= 0;
         end
 
-        if (core_reset_sampled && eq_valid === 1'b1)
-            fail("eq_valid high while rst_core_n is low");
-        core_reset_sampled <= !rst_core_n;
+        if (eq_valid === 1'b1 && in_core_reset(3, 2))
+            fail($sformatf("eq_valid high in cycle %0d of a core reset of %0d cycles", core_reset_edge() - 1, reset_length_now()));
 
         // The buffers start a few cycles after the reset ends, and the
         // lane phases of that moment decide their relative offsets.
@@ -446,10 +472,9 @@ module tru_tb;
             fail("an AXI ready or valid output is high while axi_aresetn is low");
         axi_reset_sampled <= !axi_aresetn;
 
-        // The slave's outputs are registered, so it learns of the core reset
-        // up to two core cycles after the first low sample.
-        if (((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready)) && core_reset_length >= 3)
-            fail($sformatf("AXI address accepted %0d core cycles into rst_core_n", core_reset_length));
+        if ((s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) && in_core_reset(4, 3))
+            fail($sformatf("AXI ready high (aw %b, w %b, ar %b) at edge %0d of a core reset of %0d cycles", s_axi_awready,
+                           s_axi_wready, s_axi_arready, core_reset_edge(), reset_length_now()));
 
         if (axi_aresetn && bvalid_held && !(s_axi_bvalid === 1'b1 && s_axi_bresp === bresp_held))
             fail("bvalid or bresp changed before the response was taken");
@@ -482,7 +507,7 @@ module tru_tb;
         core_reset_first_low = 0;
         core_reset_release   = 0;
         core_reset_length    = 0;
-        core_reset_sampled   = 1'b0;
+        core_reset_last_length = 0;
         axi_reset_sampled    = 1'b0;
         bvalid_held          = 1'b0;
         rvalid_held          = 1'b0;
@@ -559,6 +584,7 @@ module tru_tb;
             "residual":      selected = 9;
             "bandwidth":     selected = 10;
             "training":      selected = 11;
+            "restart":       selected = 12;
             default: begin
                 configured = 1'b1;
                 fail($sformatf("unknown test %s", test_name));
@@ -582,5 +608,6 @@ module tru_tb;
     initial begin wait (selected == 9);  test_residual();      finished = 1'b1; end
     initial begin wait (selected == 10); test_bandwidth();     finished = 1'b1; end
     initial begin wait (selected == 11); test_training();      finished = 1'b1; end
+    initial begin wait (selected == 12); test_restart();       finished = 1'b1; end
 
 endmodule

@@ -30,6 +30,7 @@
         longint      read_cycle;
         longint      read_data_seen;
         longint      read_data_cycle;
+        longint      start_cycle;
         bit          aborted;
     } axi_result_t;
 
@@ -92,6 +93,7 @@
         result.read_cycle      = -1;
         result.read_data_seen  = -1;
         result.read_data_cycle = -1;
+        result.start_cycle     = -1;
         result.aborted         = 1'b0;
 
         address_open   = 1'b0;
@@ -107,6 +109,7 @@
 
         if ($realtime < axi_edge_time + DRIVE_NS)
             #(axi_edge_time + DRIVE_NS - $realtime);
+        result.start_cycle = cycle - 1;
         s_axi_bready = request.write && request.response_wait == 0;
         s_axi_rready = request.read && request.read_wait == 0;
 

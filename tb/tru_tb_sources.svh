@@ -10,6 +10,7 @@
     localparam int  SOURCE_ZERO_X     = 5;
     localparam int  SOURCE_RANDOM     = 6;
     localparam int  SOURCE_PRBS_0     = 7;
+    localparam int  SOURCE_PRBS_FROM  = 8;
 
     localparam int  SCHEDULE_SIZE     = 512;
     localparam int  SCHEDULE_MARGIN   = 8;
@@ -26,6 +27,10 @@
     int     schedule_count;
 
     logic [31:0] prbs_words [127];
+
+    // First pattern index of each lane under SOURCE_PRBS_FROM, where lane 0
+    // sends the pattern throughout
+    longint      prbs_start [4];
 
     // ------------------------------------------------------------------
     // Setup
@@ -124,6 +129,8 @@
                 return lane == 3 ? quiet : prbs_word(index);
             SOURCE_PRBS_0:
                 return lane == 0 ? prbs_word(index) : quiet;
+            SOURCE_PRBS_FROM:
+                return (lane == 0 || index >= prbs_start[lane]) ? prbs_word(index) : quiet;
             SOURCE_PAYLOAD: begin
                 offset = index - schedule_from[entry];
                 if (offset >= 0 && offset < longint'(case_words))

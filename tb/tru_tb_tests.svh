@@ -166,6 +166,8 @@
     // loop
     // ------------------------------------------------------------------
 
+    localparam int LOOP_LATENCY = 15;
+
     task automatic measure_latency();
         int first;
         int changed;
@@ -200,10 +202,48 @@
         $display("FIGURE loop_latency_cycles %0d", latency);
         note($sformatf("first rotated word %0d, step at word %0d, d %0d: loop latency %0d (model %0d)",
                        changed, case_step, case_delay, latency, model_latency));
-        if (latency > 16)
-            fail($sformatf("loop latency %0d cycles exceeds 16", latency));
+        if (latency != LOOP_LATENCY)
+            fail($sformatf("loop latency %0d cycles, expected %0d", latency, LOOP_LATENCY));
         if (latency != model_latency)
             fail($sformatf("loop latency %0d differs from the model's %0d", latency, model_latency));
+    endtask
+
+    // With the X lanes at zero the error is constant, so the integral grows
+    // by a fixed step for the KI in use. A BW_TABLE write served in cycle W
+    // sets the gains of cycle W + 1, whose step the integral takes from
+    // cycle W + 2. Reads and writes presented alike are served alike, so
+    // the cycles follow from the presentation cycles.
+    task automatic check_table_next_cycle(input logic [31:0] entry);
+        axi_result_t first;
+        axi_result_t second;
+        axi_result_t write;
+        axi_result_t last;
+        longint      step;
+        longint      new_step;
+        longint      expected;
+        longint      error;
+        longint      grown;
+        write_register(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:9], 5'd18, entry[3:0]});
+        wait_core(40);
+        axi_sync();
+        axi_transfer(read_request(INTEGRAL_ADDRESS), first);
+        axi_transfer(read_request(INTEGRAL_ADDRESS), second);
+        step  = (longint'($signed(second.read_data)) - longint'($signed(first.read_data))) / (second.start_cycle - first.start_cycle);
+        error = step;
+        axi_transfer(write_request(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:9], 5'd15, entry[3:0]}), write);
+        axi_transfer(read_request(INTEGRAL_ADDRESS), last);
+        new_step = longint'($signed(32'(error << 18) >>> 15));
+        expected = 0;
+        for (longint c = second.start_cycle; c < last.start_cycle; c++)
+            expected += c <= write.start_cycle + 1 ? step : new_step;
+        grown = longint'($signed(last.read_data)) - longint'($signed(second.read_data));
+        note($sformatf("integral step %0d at KI 18, %0d at KI 15; grew by %0d, expected %0d", step, new_step, grown, expected));
+        if (step * (second.start_cycle - first.start_cycle) != longint'($signed(second.read_data)) - longint'($signed(first.read_data)))
+            fail("the integral did not grow by a constant step under a constant error");
+        else if (grown != expected)
+            fail($sformatf("BW_TABLE write: integral grew by %0d, expected %0d with the new KI from the next cycle (%0d per cycle off)",
+                           grown, expected, (grown - expected) / (new_step - step)));
+        write_register(TABLE_ADDRESS + 12'(4 * case_setting), entry);
     endtask
 
     task automatic test_loop();
@@ -259,11 +299,12 @@
             fail($sformatf("ADVANCE %0d, expected about %0d", $signed(value), 4 * expected_integral));
 
         // Integral saturation. With the X lanes at zero the detector sees
-        // x = y = 0 and gives e = 1135 whatever the NCO phase, so KI = 0
+        // x = y = 0 and gives e = 1136 whatever the NCO phase, so KI = 0
         // drives the integral up by about 2^28 per cycle.
         void'(schedule_source(SOURCE_ZERO_X));
         wait_core(40);
         entry = default_table(case_setting);
+        check_table_next_cycle(entry);
         write_register(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:9], 5'd0, entry[3:0]});
         for (int i = 0; i < 4; i++) begin
             wait_core(60);
@@ -379,6 +420,14 @@
         for (int k = 0; k < 8; k++)
             expect_register(TABLE_ADDRESS + 12'(4 * k), default_table(k), 32'hFFFF_FFFF, "after the SLVERR writes");
 
+        // Every table bit to its complement and back
+        for (int k = 0; k < 8; k++) begin
+            write_register(TABLE_ADDRESS + 12'(4 * k), ~default_table(k));
+            expect_register(TABLE_ADDRESS + 12'(4 * k), ~default_table(k) & 32'hFFFF_3FFF);
+            write_register(TABLE_ADDRESS + 12'(4 * k), default_table(k));
+            expect_register(TABLE_ADDRESS + 12'(4 * k), default_table(k));
+        end
+
         // Address before data, data before address, and both together
         for (int gap = -6; gap <= 6; gap += 3) begin
             request = write_request(SEED_ADDRESS, 32'h0000_1000 + 32'(gap + 6));
@@ -486,12 +535,141 @@
                            train_done_of(status), aligned_of(status), failed_of(status), aligned));
     endtask
 
+    // Training in which lane k of 1 to 3 sends the pattern from offset[k]
+    // lane 0 indices after the CTRL.TRAIN write was presented, and lane 0
+    // throughout. Another transfer may follow at a fixed core cycle after
+    // that write: a write of 1 to TRAIN_ENDED (1) or a read of EVENTS (2).
+    task automatic train_from(input longint offset [4], input int follow_kind, input int follow_at,
+                              output logic [31:0] status, output axi_result_t follow);
+        axi_result_t result;
+        longint      origin;
+        void'(schedule_source(SOURCE_PRBS_0));
+        wait_core(30);
+        write_register(CTRL_ADDRESS, 32'h0);
+        write_register(EVENTS_ADDRESS, EVENT_TRAINED);
+        axi_sync();
+        axi_transfer(write_request(CTRL_ADDRESS, CTRL_TRAIN), result);
+        origin = result.start_cycle + (lane_count[0] - cycle) - longint'(lane_skew[0]);
+        for (int k = 1; k < 4; k++)
+            prbs_start[k] = origin + offset[k];
+        void'(schedule_source(SOURCE_PRBS_FROM));
+        if (follow_kind != 0) begin
+            while (cycle < result.start_cycle + follow_at)
+                @(posedge clk_core);
+            axi_sync();
+            axi_transfer(follow_kind == 1 ? write_request(EVENTS_ADDRESS, EVENT_TRAINED) : read_request(EVENTS_ADDRESS), follow);
+        end
+        poll_status(32'h1, 32'h1, 1300, "TRAIN_DONE", status);
+    endtask
+
+    // A lane whose eighth agreeing comparison is the last of the 1,024 is
+    // aligned and not failed, one a cycle later is failed. The pattern's
+    // start is moved until both neighbours have been trained.
+    task automatic check_training_timeout_boundary();
+        longint      offset [4];
+        longint      aligned_most;
+        longint      failed_least;
+        longint      step;
+        logic [31:0] status;
+        axi_result_t unused;
+        bit          is_aligned;
+        bit          is_failed;
+        int          trials;
+        aligned_most = 980;
+        failed_least = 1040;
+        trials       = 0;
+        while (failed_least - aligned_most > 1 && trials < 8) begin
+            step = (failed_least - aligned_most) / 4;
+            if (step < 1)
+                step = 1;
+            for (int k = 1; k < 4; k++)
+                offset[k] = aligned_most + step * longint'(k);
+            if (offset[3] >= failed_least)
+                offset[3] = failed_least - 1;
+            train_from(offset, 0, 0, status, unused);
+            trials++;
+            for (int k = 1; k < 4; k++) begin
+                is_aligned = aligned_of(status)[k - 1];
+                is_failed  = failed_of(status)[k - 1];
+                if (is_aligned == is_failed)
+                    fail($sformatf("pattern from offset %0d: lane %0d ALIGNED %0b FAILED %0b", offset[k], k, is_aligned, is_failed));
+                else if (is_aligned && offset[k] >= failed_least || is_failed && offset[k] <= aligned_most)
+                    fail($sformatf("pattern from offset %0d: lane %0d %s, against offsets %0d aligned and %0d failed",
+                                   offset[k], k, is_aligned ? "aligned" : "failed", aligned_most, failed_least));
+                else if (is_aligned)
+                    aligned_most = offset[k];
+                else if (offset[k] < failed_least)
+                    failed_least = offset[k];
+            end
+        end
+        note($sformatf("pattern from offset %0d aligns at the last comparison, from %0d fails (%0d trainings)",
+                       aligned_most, failed_least, trials));
+        if (failed_least - aligned_most != 1)
+            fail($sformatf("the timeout boundary was not found: offsets %0d aligned and %0d failed", aligned_most, failed_least));
+
+        // Every lane at the boundary, then every lane one past it
+        for (int late = 0; late < 2; late++) begin
+            offset = '{0, aligned_most + late, aligned_most + late, aligned_most + late};
+            train_from(offset, 0, 0, status, unused);
+            if (aligned_of(status) !== (late ? 3'b000 : 3'b111) || failed_of(status) !== (late ? 3'b111 : 3'b000))
+                fail($sformatf("every lane's pattern from offset %0d: ALIGNED %03b FAILED %03b", offset[1],
+                               aligned_of(status), failed_of(status)));
+        end
+        write_register(CTRL_ADDRESS, 32'h0);
+    endtask
+
+    // TRAIN_ENDED set by training in the cycle in which a write of 1 clears
+    // it stays set. A read presented like the write is served in the same
+    // core cycle, so the bit is cleared exactly when that read already saw
+    // it set.
+    task automatic check_events_collision();
+        localparam int FOLLOW_AT = 80;
+        longint      offset [4];
+        logic [31:0] status;
+        logic [31:0] events;
+        axi_result_t follow;
+        bit          seen [48];
+        bit          kept;
+        int          boundary;
+        int          collisions;
+        boundary = -1;
+        for (int j = 0; j < 48 && boundary < 0; j++) begin
+            offset = '{0, longint'(j + 24), longint'(j + 24), longint'(j + 24)};
+            train_from(offset, 2, FOLLOW_AT, status, follow);
+            seen[j] = follow.read_data[1];
+            if (j > 0 && seen[j - 1] && !seen[j])
+                boundary = j;
+        end
+        if (boundary < 0) begin
+            fail("EVENTS read never passed from set to clear as training moved later");
+            return;
+        end
+        collisions = 0;
+        for (int j = boundary - 2; j <= boundary + 2; j++) begin
+            offset = '{0, longint'(j + 24), longint'(j + 24), longint'(j + 24)};
+            train_from(offset, 2, FOLLOW_AT, status, follow);
+            seen[j] = follow.read_data[1];
+            train_from(offset, 1, FOLLOW_AT, status, follow);
+            read_register(EVENTS_ADDRESS, events);
+            kept = events[1];
+            if (kept == seen[j])
+                fail($sformatf("pattern from offset %0d: the read saw TRAIN_ENDED %0b and the write of 1 left it %0b",
+                               j + 24, seen[j], kept));
+            if (kept && (j == boundary))
+                collisions++;
+        end
+        if (collisions != 1)
+            fail("no training set TRAIN_ENDED in the cycle of its clearing write");
+        write_register(CTRL_ADDRESS, 32'h0);
+        write_register(EVENTS_ADDRESS, EVENT_TRAINED);
+    endtask
+
     task automatic test_training();
         logic [31:0] value;
         logic [31:0] status;
         longint      start;
         longint      done;
-        watchdog_cycles = 12000;
+        watchdog_cycles = 24000;
 
         // The lanes start in one phase, so that the buffer starts add no
         // cycle and skews of -7 to 7 reach every tap
@@ -568,6 +746,15 @@
                            train_done_of(status), aligned_of(status), failed_of(status)));
         expect_register(TAPS_ADDRESS, value, 32'hFFFF_FFFF, "after training was stopped");
         expect_register(EVENTS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "after training was stopped");
+
+        // Lanes held in phase, so that a pattern index stays in one core cycle
+        for (int k = 0; k < 4; k++) begin
+            lane_targeted[k] = 1'b1;
+            lane_target[k]   = lane_offset[k];
+        end
+        set_skews(0, 0, 0, 0);
+        check_training_timeout_boundary();
+        check_events_collision();
     endtask
 
     // ------------------------------------------------------------------
@@ -657,27 +844,38 @@
     // resets
     // ------------------------------------------------------------------
 
-    // Outcome of a transfer that met a core reset
+    // Outcome of a transfer that met a core reset. A transfer started
+    // before edge L + 4 answers OKAY exactly when its response is seen by
+    // edge 3, and leaves every register at its reset value.
     task automatic judge_core_reset_transfer(input axi_result_t result, input bit write,
                                              input logic [31:0] value, input logic [31:0] written,
                                              input logic [31:0] reset_value, input string text);
-        longint accepted;
+        longint started;
         longint answered;
+        longint length;
         logic [1:0] response;
-        accepted = write ? result.address_cycle : result.read_cycle;
-        answered = write ? result.response_seen : result.read_data_seen;
+        started  = write ? result.address_cycle : result.read_cycle;
+        if (write && result.data_cycle >= 0 && (started < 0 || result.data_cycle < started))
+            started = result.data_cycle;
+        answered = (write ? result.response_seen : result.read_data_seen) - core_reset_first_low;
         response = write ? result.write_response : result.read_response;
-        if (accepted > core_reset_release) begin
+        length   = core_reset_last_length;
+        started -= core_reset_first_low;
+        if (started >= length + 4) begin
             if (response !== OKAY)
-                fail($sformatf("%s: accepted after the core reset but answered %02b", text, response));
+                fail($sformatf("%s: started at edge %0d, after the core reset, but answered %02b", text, started, response));
             if (value !== written)
-                fail($sformatf("%s: accepted after the core reset, value %08h, expected %08h", text, value, written));
+                fail($sformatf("%s: started after the core reset, value %08h, expected %08h", text, value, written));
+            if (result.start_cycle - core_reset_first_low < length && started > length + 5)
+                fail($sformatf("%s: held through the core reset of %0d cycles, taken at edge %0d, expected L + 4 or L + 5",
+                               text, length, started));
         end else begin
-            if (answered >= core_reset_first_low + 3 && response !== SLVERR)
-                fail($sformatf("%s: answered %02b %0d cycles into the core reset, expected SLVERR",
-                               text, response, answered - core_reset_first_low));
-            if (answered < core_reset_first_low && response !== OKAY)
-                fail($sformatf("%s: answered %02b before the core reset", text, response));
+            if (started > 3)
+                fail($sformatf("%s: taken at edge %0d of a core reset of %0d cycles", text, started, length));
+            if (answered <= 3 && response !== OKAY)
+                fail($sformatf("%s: answered %02b, seen at edge %0d of the core reset, expected OKAY", text, response, answered));
+            if (answered > 3 && response !== SLVERR)
+                fail($sformatf("%s: answered %02b, seen at edge %0d of the core reset, expected SLVERR", text, response, answered));
             if (write && value !== reset_value)
                 fail($sformatf("%s: value %08h after the core reset, expected %08h", text, value, reset_value));
             if (!write && response === OKAY && value !== written)
@@ -685,41 +883,62 @@
         end
     endtask
 
-    task automatic core_reset_during_transfer(input bit write, input int offset, input int data_at = 0);
+    // The last transfer of the AXI master, presented in the first clk_axi
+    // cycle after a reset, has the timing of any other
+    function automatic void check_first_access(input string text);
+        longint taken;
+        taken = job_result.read_cycle >= 0 ? job_result.read_cycle : job_result.address_cycle;
+        if (taken - job_result.start_cycle != 6)
+            fail($sformatf("first access %s taken %0d core cycles after it was presented, expected 6",
+                           text, taken - job_result.start_cycle));
+    endfunction
+
+    // Waits for the first clk_axi edge at or after edge L of a core reset
+    task automatic wait_core_reset_end();
+        wait_resets();
+        @(posedge clk_core);
+        axi_sync();
+    endtask
+
+    task automatic core_reset_during_transfer(input bit write, input int offset, input int data_at = 0, input int address_at = 0);
         axi_request_t request;
         axi_result_t result;
         logic [31:0] value;
         logic [31:0] written;
         string       text;
         written = write ? 32'h00A5_0000 | 32'(offset) : {ID_MAGIC, 8'(case_width)};
-        text    = $sformatf("%s with rst_core_n from core cycle %0d, data %0d cycles after the address",
-                            write ? "write" : "read", offset, data_at);
+        text    = $sformatf("%s with rst_core_n from core cycle %0d, address at %0d and data at %0d",
+                            write ? "write" : "read", offset, address_at, data_at);
         request = write ? write_request(SEED_ADDRESS, written) : read_request(ID_ADDRESS);
-        request.data_at = data_at;
+        request.data_at    = data_at;
+        request.address_at = address_at;
         axi_sync();
         request_core_reset(offset);
         axi_transfer(request, result);
-        wait_resets();
+        wait_core_reset_end();
 
         // First access in the first clk_axi cycle after the reset
-        axi_sync();
         if (write)
             read_register(SEED_ADDRESS, value);
         else begin
             expect_register(DELAY_ADDRESS, RESET_DELAY, 32'hFFFF_FFFF, "in the first cycle after rst_core_n");
             value = result.read_data;
         end
+        check_first_access(text);
         judge_core_reset_transfer(result, write, value, written, 32'h0, text);
     endtask
 
-    task automatic axi_reset_during_transfer(input bit write, input int offset, inout logic [31:0] current);
+    task automatic axi_reset_during_transfer(input bit write, input int offset, inout logic [31:0] current, input int address_at = 0);
+        axi_request_t request;
         axi_result_t result;
         logic [31:0] value;
         logic [31:0] written;
         written = write ? 32'h00C0_0000 | 32'(offset) : {ID_MAGIC, 8'(case_width)};
+        request = write ? write_request(SEED_ADDRESS, written) : read_request(ID_ADDRESS);
+        request.address_at = address_at;
         axi_sync();
         request_axi_reset(offset);
-        axi_transfer(write ? write_request(SEED_ADDRESS, written) : read_request(ID_ADDRESS), result);
+        axi_transfer(request, result);
         wait_resets();
 
         // The next access is presented with the reset release
@@ -737,6 +956,30 @@
                 fail($sformatf("read answered before axi_aresetn at cycle %0d returned %08h (%02b)",
                                offset, result.read_data, result.read_response));
         end
+    endtask
+
+    // The core reset returns the register whatever the AXI reset left of the
+    // write, and the first access after both is served normally
+    task automatic both_resets_during_write(input int offset);
+        axi_result_t result;
+        logic [31:0] written;
+        string       text;
+        written = 32'h00B0_0000 | 32'(offset);
+        text    = $sformatf("write with rst_core_n from core cycle %0d and axi_aresetn from clk_axi cycle %0d", offset, offset / 2);
+        write_register(DELAY_ADDRESS, 32'(100 + offset));
+        axi_sync();
+        request_core_reset(offset);
+        request_axi_reset(offset / 2);
+        axi_transfer(write_request(SEED_ADDRESS, written), result);
+        wait_resets();
+        @(posedge clk_core);
+        axi_sync();
+        expect_register(SEED_ADDRESS, 32'h0, 32'hFFFF_FFFF, text);
+        check_first_access(text);
+        expect_register(DELAY_ADDRESS, RESET_DELAY, 32'hFFFF_FFFF, text);
+        if (!result.aborted && result.response_seen - core_reset_first_low > 3 && result.write_response !== SLVERR)
+            fail($sformatf("%s: answered %02b at edge %0d of the core reset", text, result.write_response,
+                           result.response_seen - core_reset_first_low));
     endtask
 
     // A random state: lane phases, traffic, configuration and a transfer in
@@ -879,6 +1122,12 @@
             core_reset_during_transfer(1'b1, offset, 6);
         for (int offset = 0; offset < 26; offset++)
             core_reset_during_transfer(1'b0, offset);
+        for (int offset = 0; offset < 30; offset++)
+            core_reset_during_transfer(1'b1, offset, 0, 6);
+
+        // Both resets at their minimum length in each core cycle of a write
+        for (int offset = 0; offset < 26; offset++)
+            both_resets_during_write(offset);
 
         // axi_aresetn in each AXI cycle of a write and of a read, with the
         // stream running
@@ -891,6 +1140,8 @@
             axi_reset_during_transfer(1'b1, offset, current);
         for (int offset = 0; offset < 13; offset++)
             axi_reset_during_transfer(1'b0, offset, current);
+        for (int offset = 0; offset < 13; offset++)
+            axi_reset_during_transfer(1'b1, offset, current, 3);
         valid_required = 1'b0;
         void'(schedule_source(SOURCE_QUIET));
         core_reset(16);
@@ -1254,3 +1505,37 @@
             fail($sformatf("the noise steps gave %0d setting changes and %0d held candidates, expected 2 and at least 1",
                            changes, blocked));
     endtask
+
+    // ------------------------------------------------------------------
+    // restart
+    // ------------------------------------------------------------------
+
+    // Core resets at their minimum length in random traffic, at random lane
+    // phases, each followed by an access in its first clk_axi cycle and a
+    // restart of every lane
+    task automatic test_restart();
+        logic [31:0] status;
+        string       text;
+        watchdog_cycles = 6000;
+        randomize_lanes();
+        set_skews(random_range(-3, 3), random_range(-3, 3), random_range(-3, 3), random_range(-3, 3));
+        load_case("latency");
+        void'(schedule_at(-100, SOURCE_RANDOM));
+        power_up();
+        for (int i = 0; i < 5; i++) begin
+            text = $sformatf("core reset %0d in random traffic", i);
+            write_register(DELAY_ADDRESS, 32'(random_range(8, 40)));
+            write_register(SEED_ADDRESS, random_next() & 32'h00FF_FFFF);
+            wait_core(random_range(60, 200));
+            request_core_reset(random_range(0, 3));
+            wait_core_reset_end();
+            expect_register(DELAY_ADDRESS, RESET_DELAY, 32'hFFFF_FFFF, text);
+            check_first_access(text);
+            expect_register(SEED_ADDRESS, 32'h0, 32'hFFFF_FFFF, text);
+            poll_status(32'h000F_0000, 32'h000F_0000, 100, "every buffer started", status);
+            if (overflow_of(status) !== 4'h0 || underflow_of(status) !== 4'h0 || status[6:0] !== 7'h0)
+                fail($sformatf("%s: STATUS %08h", text, status));
+            check_valid_after_reset();
+        end
+    endtask
+
