@@ -144,7 +144,74 @@ The faults are listed below in the order in which they were found.
      - Bench ``loop``: PRBS continues after training is done, with
        ``CTRL.TRAIN`` still set.
 
-3. Weaknesses found later
+3. Review of the reset tree and the placement
+==============================================
+
+The reset tree and the six-cycle phase detector changed the architecture
+after the RTL freeze, and specification 7.3 was rewritten to describe the
+free placement. Both were read again against the requirements by a reviewer
+who had only the requirements and the specification. The faults found are
+below, with T1 fixed before the run that took the change to layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - The AXI interface decides its ready one ``clk_axi`` cycle ahead of
+       the handshake. With ``core_in_reset`` from the second reset stage, a
+       ready raised at edge 0 or 1 completed its handshake at edge 2 or 3,
+       after the register file had taken its reset at edge 2.
+     - High
+     - The interface refuses from the pin itself, ``rst_core_n`` low or
+       ``units_in_reset`` high, so the last handshake is at edge 0 or 1
+       (specification 2.2).
+     - Bench ``resets``: a reset swept over every cycle of a write and a
+       read, with a check that no handshake falls on edges 2 to L + 1.
+   * - T2
+     - 7.3 rejected guided bands for one arrangement only. A loop-only region
+       across the south band fits at 0.55.
+     - Medium
+     - That arrangement sends the deskew to the east end, whose column beside
+       the SRAM row (1,120 um2) cannot hold its 2,030 um2 at 0.62. Stated in
+       7.3, not run.
+     - Placement of run full-4 (free) against full-3.
+   * - T3
+     - 7.3's table and text disagreed on the residual input and the loop
+       filter, left out the mixer's phasor table, named no run, and gave the
+       end margin as 27 um.
+     - Low
+     - Table and text agree, the run is named (full-4) and the margin is
+       26.25 um of core.
+     - Reading.
+   * - T4
+     - 2.1 listed the lane-to-core crossings without the sticky overflow
+       flag's synchronizer.
+     - Low
+     - Added to 2.1.
+     - Sign-off ``crossings``, whose entry lists the flag.
+   * - T5
+     - 2.2 said that no reset net crosses the die in the cycle after the
+       pin, while ``reset_pin_n`` reaches registers 200 um away.
+     - Low
+     - Reworded: only ``reset_pin_n``'s net crosses the die, from a register
+       with a whole cycle.
+     - Reading.
+
+The reviewer also found points that the specification leaves to the reader
+and that stay open: which reset wins while both are low, the bound on the
+SLVERR response time and the read data returned with it, the clock in which
+the latency from ``axi_aresetn`` to the register file is counted, the lane
+edge at which a lane register takes its reset and the constraint that bounds
+``lane_reset_n``, the outcome of a lane clock that is absent during a core
+reset, and the bound on ``STATUS.CLK_PRESENT`` after reset.
+
+4. Weaknesses found later
 =========================
 
 The reference model showed two weaknesses of the fixed design that are not

@@ -102,9 +102,9 @@ and ``rdata`` holds the value that the register had in the core cycle in
 which the request was served.
 
 The responses are OKAY for every defined register and SLVERR for an address
-outside the map. The interface sees ``rst_core_n`` two core cycles after the
-pin, in the same cycles as the register file, and from then until the
-register file leaves reset it takes no address or data. A transfer started
+outside the map. The interface takes no address or data from the first
+``clk_core`` edge that samples ``rst_core_n`` low until the register file
+leaves reset, two core cycles after ``rst_core_n`` rises. A transfer started
 before then answers OKAY if its acknowledge came back first, and SLVERR
 otherwise. The missing half of a write started before the reset is taken
 after it. Either way the reset returns every register to its reset value. The cycle of

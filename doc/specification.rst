@@ -86,8 +86,9 @@ Clock                         Period      Source and relation
 
 Paths between ``clk_core`` and ``clk_axi`` are synchronous and are timed over
 one core period in each direction. Each lane clock crosses into ``clk_core``
-only through the elastic buffer's Gray pointers, its read data, the lane
-reset synchronizer and acknowledge, and the clock-present toggle.
+only through the elastic buffer's Gray pointers, its read data, its sticky
+overflow flag, the lane reset synchronizer and acknowledge, and the
+clock-present toggle.
 
 2.2 Resets
 ----------
@@ -98,8 +99,8 @@ Both resets are synchronous and active low. ``rst_core_n`` is timed against
 ``rst_core_n`` reaches the core through a tree of two register stages. The
 first register (``reset_pin_n``) is placed beside the pin on the west edge.
 Every unit with a reset takes it from a second-stage register of its own,
-which is placed with the unit, so that no reset net crosses the die in the
-cycle after the pin. The second stage holds the registers in the next table,
+which is placed with the unit. Only the net of ``reset_pin_n`` crosses the
+die, from a register and with a whole cycle, and no net from the pin does. The second stage holds the registers in the next table,
 each loaded from ``reset_pin_n``. The mixer, the decimating sum, the phase
 detector and the two phasor generators have no reset.
 
@@ -117,7 +118,7 @@ Second-stage register      Resets
 ``reset_buffer_n``         Core side of elastic buffer *k*, one in each
                            ``g_lane[k]`` for k = 0 to 3
 ``lane_reset_n``           Reset synchronizer of every lane
-``core_in_reset``          AXI interface, high while the core is in reset
+``units_in_reset``         AXI interface, high while the units are in reset
 =========================  ====================================================
 
 In the rest of this section, edge 0 is the first ``clk_core`` edge that
@@ -125,9 +126,12 @@ samples ``rst_core_n`` low and edge *L* the first that samples it high again,
 so the reset lasts *L* cycles. ``reset_pin_n`` is low in cycles 0 to L - 1
 and every second-stage register in cycles 1 to L. Every core register with a
 reset therefore takes its reset value at edges 2 to L + 1 and leaves reset at
-edge L + 2, so all core units leave reset in the same cycle. ``core_in_reset``
-is high in exactly the cycles in which the units' resets are low, and the AXI
-interface takes no address or data at any ``clk_axi`` edge from 2 to L + 1.
+edge L + 2, so all core units leave reset in the same cycle.
+``units_in_reset`` is high in exactly the cycles in which the units' resets
+are low. The AXI interface refuses transfers while ``rst_core_n`` is low or
+``units_in_reset`` is high, so it takes no address or data at any ``clk_axi``
+edge from 0 to L + 1. It samples the pin itself because it decides its ready
+one ``clk_axi`` cycle ahead of the handshake, and it lies beside the pin.
 
 Each lane domain samples ``lane_reset_n`` through a two-flop synchronizer
 (``tru_sync``) and resets its capture stage and write pointer. Each lane
@@ -150,7 +154,7 @@ that samples ``lane_reset_n`` low, which is low from cycle 1.
 Reset            Domain                                      Latency
 ===============  ==========================================  ===========================================
 ``rst_core_n``   Core units and register file                2 core cycles
-``rst_core_n``   AXI interface, refusal of transfers         2 core cycles
+``rst_core_n``   AXI interface, refusal of transfers         0, ending 2 core cycles after the pin
 ``rst_core_n``   Lane capture and write pointer              1 core cycle, then 2 lane edges
 ``axi_aresetn``  AXI interface                               0
 ``axi_aresetn``  Register file request handshake             2 core cycles
@@ -175,15 +179,16 @@ edge of either parity, since the clocks are aligned.
   at edges 2 to L + 1 are dropped, the integral is reset after samples at
   edges 0 and 1, and after the reset the loop holds (section 4.7), so the
   residual is used again only when ``hold`` falls.
-* The AXI interface can still take an address or data at a ``clk_axi`` edge
-  up to edge 1. Its ready is then high until the next ``clk_axi`` edge, so the
-  last handshake of the reset is at edge 2 or 3. No address or data is taken at
-  ``clk_axi`` edges 2 to L + 1, so no ``awready``, ``wready`` or
-  ``arready`` is seen high at a ``clk_axi`` edge from edge 4 to edge L + 3.
+* The AXI interface can still take an address or data at the last
+  ``clk_axi`` edge before edge 0. Its ready is then high until the next
+  ``clk_axi`` edge, so the last handshake is at edge 0 or 1, before the units
+  take their reset at edge 2. No address or data is taken at ``clk_axi`` edges
+  0 to L + 1, so no ``awready``, ``wready`` or ``arready`` is seen high at a
+  ``clk_axi`` edge from edge 2 to edge L + 3.
   The missing half of a write that was started before the reset is taken
   after it, and that write completes with SLVERR.
 * A transfer completes with OKAY only if the interface saw the register
-  file's acknowledge at a ``clk_axi`` edge up to edge 1, and with SLVERR
+  file's acknowledge at a ``clk_axi`` edge before edge 0, and with SLVERR
   otherwise. In either case every register holds its reset value after the
   reset.
 * The interface starts transfers again from the first ``clk_axi`` edge at
@@ -715,7 +720,7 @@ The outline is a 2:1 rectangle with the long edges north and south, sized for
 53% starting utilization of cells and SRAMs over the core. With 7,694 um2 of
 cells and 5,618 um2 of SRAM (eight 16.72 by 42.0 um macros), the core is
 25,108 um2 and the die is 230.58 by 115.29 um, with a core margin of 2.16 um.
-The SRAM row needs 173.76 um, so the width leaves about 27 um at each end.
+The SRAM row needs 173.76 um, so the core leaves 26.25 um at each end.
 
 7.3 SRAM row and bands
 ----------------------
@@ -733,7 +738,9 @@ Two kinds of region are drawn. Each lane capture island holds its capture
 stage, elastic buffer and synchronizers under the lane's pins on the south
 edge, and a 5 um region at the west edge holds ``reset_pin_n`` beside
 ``rst_core_n``. Every other unit is placed freely, and lands as follows in the
-placement of the RTL with the reset tree and the six-cycle phase detector.
+placement of run full-4, the RTL with the reset tree and the six-cycle phase
+detector. The phasor generator named here is the derotator's. The mixer's
+phasor table is part of the mixer.
 
 =====================  ==============================================================
 Band                   Units, by the centre of their cell area
@@ -751,9 +758,12 @@ The bands that the data flow suggests, with the whole loop in the south band
 beside the X lanes, do not fit. Above the islands the south band offers about
 4,840 um2, and the deskew (1,260 um2) with the loop's units (2,640 um2) would
 fill it to a density of 0.80 against the placement density of 0.62. The
-north band holds only about 2,130 um2 of derotator, phasor generator and
-residual input in 7,560 um2, so the placer uses its spare area for the
-mixer, the NCO and the loop filter. Regions of several boxes that would hold
+north band holds only about 2,100 um2 of derotator and its phasor generator
+in 7,560 um2, so the placer uses its spare area for the mixer and the NCO,
+and the loop filter, bandwidth select and residual input sit at the west
+end. A loop-only region across the south band (0.55) would send the deskew
+to the east end, whose column beside the SRAM row (1,120 um2) is too small
+for it at 0.62, and whose north part holds the derotator's Y half. Regions of several boxes that would hold
 the loop and the deskew below 0.62 are taken by global placement as their
 bounding box, which covers the SRAM row, and legalization then failed.
 

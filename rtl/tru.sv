@@ -104,6 +104,7 @@ module tru #(
     logic       reset_derotator_n;
     logic       reset_registers_n;
     logic       lane_reset_n;
+    logic       units_in_reset;
     logic       core_in_reset;
 
     always_ff @(posedge core_clock) begin
@@ -112,7 +113,7 @@ module tru #(
 
     // Each lane's reset synchronizer samples lane_reset_n, not the pin,
     // because the pin's budget leaves too little of the 500 ps crossing
-    // bound to reach the lane islands on the south edge. core_in_reset is
+    // bound to reach the lane islands on the south edge. units_in_reset is
     // high in exactly the cycles in which the units' resets are low.
     (* keep *)
     always_ff @(posedge core_clock) begin
@@ -125,8 +126,13 @@ module tru #(
         reset_derotator_n   <= reset_pin_n;
         reset_registers_n   <= reset_pin_n;
         lane_reset_n        <= reset_pin_n;
-        core_in_reset       <= !reset_pin_n;
+        units_in_reset      <= !reset_pin_n;
     end
+
+    // The AXI interface decides its ready a clk_axi cycle ahead of the
+    // handshake, so it refuses from the pin itself, which lies beside it on
+    // the west edge, and holds off until the units have left reset
+    assign core_in_reset = !rst_core_n || units_in_reset;
 
     // ------------------------------------------------------------------
     // Lane capture and elastic buffers

@@ -472,9 +472,17 @@ module tru_tb;
             fail("an AXI ready or valid output is high while axi_aresetn is low");
         axi_reset_sampled <= !axi_aresetn;
 
-        if ((s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) && in_core_reset(4, 3))
+        // Last ready of a core reset seen at edge 0 or 1
+        if ((s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) && in_core_reset(2, 3))
             fail($sformatf("AXI ready high (aw %b, w %b, ar %b) at edge %0d of a core reset of %0d cycles", s_axi_awready,
                            s_axi_wready, s_axi_arready, core_reset_edge(), reset_length_now()));
+
+        // No request handshake while the units take their reset
+        if (in_core_reset(2, 1) && (s_axi_awvalid && s_axi_awready === 1'b1 || s_axi_wvalid && s_axi_wready === 1'b1
+                                    || s_axi_arvalid && s_axi_arready === 1'b1))
+            fail($sformatf("AXI handshake (aw %b, w %b, ar %b) at edge %0d of a core reset of %0d cycles, while the units are in reset",
+                           s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready, s_axi_arvalid && s_axi_arready,
+                           core_reset_edge(), reset_length_now()));
 
         if (axi_aresetn && bvalid_held && !(s_axi_bvalid === 1'b1 && s_axi_bresp === bresp_held))
             fail("bvalid or bresp changed before the response was taken");

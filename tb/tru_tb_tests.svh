@@ -844,9 +844,11 @@
     // resets
     // ------------------------------------------------------------------
 
-    // Outcome of a transfer that met a core reset. A transfer started
-    // before edge L + 4 answers OKAY exactly when its response is seen by
-    // edge 3, and leaves every register at its reset value.
+    // Outcome of a transfer that met a core reset. One whose first
+    // handshake comes before edge L + 4 had it by edge 1, answers OKAY
+    // exactly when its response is seen by edge 1 (the interface saw the
+    // acknowledge at a clk_axi edge before edge 0), and leaves every
+    // register at its reset value.
     task automatic judge_core_reset_transfer(input axi_result_t result, input bit write,
                                              input logic [31:0] value, input logic [31:0] written,
                                              input logic [31:0] reset_value, input string text);
@@ -870,11 +872,11 @@
                 fail($sformatf("%s: held through the core reset of %0d cycles, taken at edge %0d, expected L + 4 or L + 5",
                                text, length, started));
         end else begin
-            if (started > 3)
+            if (started > 1)
                 fail($sformatf("%s: taken at edge %0d of a core reset of %0d cycles", text, started, length));
-            if (answered <= 3 && response !== OKAY)
+            if (answered <= 1 && response !== OKAY)
                 fail($sformatf("%s: answered %02b, seen at edge %0d of the core reset, expected OKAY", text, response, answered));
-            if (answered > 3 && response !== SLVERR)
+            if (answered > 1 && response !== SLVERR)
                 fail($sformatf("%s: answered %02b, seen at edge %0d of the core reset, expected SLVERR", text, response, answered));
             if (write && value !== reset_value)
                 fail($sformatf("%s: value %08h after the core reset, expected %08h", text, value, reset_value));
@@ -963,6 +965,7 @@
     task automatic both_resets_during_write(input int offset);
         axi_result_t result;
         logic [31:0] written;
+        longint      answered;
         string       text;
         written = 32'h00B0_0000 | 32'(offset);
         text    = $sformatf("write with rst_core_n from core cycle %0d and axi_aresetn from clk_axi cycle %0d", offset, offset / 2);
@@ -977,9 +980,9 @@
         expect_register(SEED_ADDRESS, 32'h0, 32'hFFFF_FFFF, text);
         check_first_access(text);
         expect_register(DELAY_ADDRESS, RESET_DELAY, 32'hFFFF_FFFF, text);
-        if (!result.aborted && result.response_seen - core_reset_first_low > 3 && result.write_response !== SLVERR)
-            fail($sformatf("%s: answered %02b at edge %0d of the core reset", text, result.write_response,
-                           result.response_seen - core_reset_first_low));
+        answered = result.response_seen - core_reset_first_low;
+        if (!result.aborted && result.write_response !== (answered > 1 ? SLVERR : OKAY))
+            fail($sformatf("%s: answered %02b, seen at edge %0d of the core reset", text, result.write_response, answered));
     endtask
 
     // A random state: lane phases, traffic, configuration and a transfer in
