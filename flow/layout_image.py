@@ -20,17 +20,17 @@ UNITS = [
     ("g_lane[", (230, 57, 70)),
     ("u_deskew", (244, 162, 97)),
     ("u_mixer", (233, 196, 106)),
-    ("u_decimator", (233, 196, 106)),
+    ("u_decimator", (188, 108, 37)),
     ("u_phase_detector", (138, 177, 125)),
-    ("u_loop_filter", (138, 177, 125)),
-    ("u_bandwidth_select", (42, 157, 143)),
+    ("u_loop_filter", (56, 102, 65)),
     ("u_nco", (42, 157, 143)),
-    ("u_residual_input", (42, 157, 143)),
+    ("u_bandwidth_select", (120, 220, 200)),
+    ("u_residual_input", (20, 33, 61)),
     ("u_delay_line", (69, 123, 157)),
     ("u_phasor", (155, 93, 229)),
     ("u_derotator", (241, 91, 181)),
     ("u_registers", (0, 187, 249)),
-    ("u_axi_slave", (0, 187, 249)),
+    ("u_axi_slave", (0, 100, 200)),
 ]
 OTHER = (150, 150, 150)
 BACKGROUND = (255, 255, 255)
@@ -38,6 +38,27 @@ CORE = (236, 236, 236)
 SRAM = (60, 60, 60)
 PIN = (0, 0, 0)
 REGION = (200, 0, 0)
+
+
+# 5 x 7 glyphs of the legend, one row of five bits per line
+GLYPHS = {
+    "a": "00000 00000 01110 00001 01111 10001 01111", "b": "10000 10000 11110 10001 10001 10001 11110",
+    "c": "00000 00000 01110 10000 10000 10001 01110", "d": "00001 00001 01111 10001 10001 10001 01111",
+    "e": "00000 00000 01110 10001 11111 10000 01110", "f": "00110 01001 01000 11100 01000 01000 01000",
+    "g": "00000 01111 10001 10001 01111 00001 01110", "h": "10000 10000 10110 11001 10001 10001 10001",
+    "i": "00100 00000 01100 00100 00100 00100 01110", "j": "00010 00000 00110 00010 00010 10010 01100",
+    "k": "10000 10000 10010 10100 11000 10100 10010", "l": "01100 00100 00100 00100 00100 00100 01110",
+    "m": "00000 00000 11010 10101 10101 10001 10001", "n": "00000 00000 10110 11001 10001 10001 10001",
+    "o": "00000 00000 01110 10001 10001 10001 01110", "p": "00000 00000 11110 10001 11110 10000 10000",
+    "q": "00000 00000 01101 10011 01111 00001 00001", "r": "00000 00000 10110 11001 10000 10000 10000",
+    "s": "00000 00000 01110 10000 01110 00001 11110", "t": "01000 01000 11100 01000 01000 01001 00110",
+    "u": "00000 00000 10001 10001 10001 10011 01101", "v": "00000 00000 10001 10001 10001 01010 00100",
+    "w": "00000 00000 10001 10001 10101 10101 01010", "x": "00000 00000 10001 01010 00100 01010 10001",
+    "y": "00000 10001 10001 01111 00001 10001 01110", "z": "00000 00000 11111 00010 00100 01000 11111",
+    "_": "00000 00000 00000 00000 00000 00000 11111", "[": "01110 01000 01000 01000 01000 01000 01110",
+    "]": "01110 00010 00010 00010 00010 00010 01110", " ": "00000 00000 00000 00000 00000 00000 00000",
+}
+TEXT = (0, 0, 0)
 
 
 class Canvas:
@@ -59,6 +80,17 @@ class Canvas:
         self.fill(x1, y2 - thickness, x2, y2, colour)
         self.fill(x1, y1, x1 + thickness, y2, colour)
         self.fill(x2 - thickness, y1, x2, y2, colour)
+
+    # Text from its top left corner, in pixels from the top of the picture
+    def text(self, x, top, string, colour, size=2):
+        for char in string:
+            rows = GLYPHS.get(char, GLYPHS[" "]).split()
+            for row, bits in enumerate(rows):
+                for column, bit in enumerate(bits):
+                    if bit == "1":
+                        y = self.height - top - (row + 1) * size
+                        self.fill(x + column * size, y, x + (column + 1) * size, y + size, colour)
+            x += 6 * size
 
     def write_png(self, path):
         raw = b"".join(b"\x00" + bytes(self.pixels[3 * y * self.width:3 * (y + 1) * self.width])
@@ -94,7 +126,8 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     scale = args.scale / dbu
     die = block.getDieArea()
-    canvas = Canvas(int(die.dx() * scale) + 1, int(die.dy() * scale) + 1)
+    legend_width = 260
+    canvas = Canvas(int(die.dx() * scale) + 1 + legend_width, int(die.dy() * scale) + 1)
 
     def box(rect, colour):
         canvas.fill(rect.xMin() * scale, rect.yMin() * scale, rect.xMax() * scale, rect.yMax() * scale, colour)
@@ -116,6 +149,18 @@ def main():
             rect = bpin.getBBox()
             x, y = (rect.xMin() + rect.xMax()) / 2 * scale, (rect.yMin() + rect.yMax()) / 2 * scale
             canvas.fill(x - 1, y - 3, x + 2, y + 3, PIN)
+
+    # Legend beside the die
+    left = int(die.dx() * scale) + 20
+    entries = [(prefix.rstrip("["), colour) for prefix, colour in UNITS]
+    entries += [("other", OTHER), ("sram", SRAM), ("region", REGION)]
+    for row, (label, colour) in enumerate(entries):
+        top = 20 + 28 * row
+        if label == "region":
+            canvas.outline(left, canvas.height - top - 16, left + 24, canvas.height - top, colour)
+        else:
+            canvas.fill(left, canvas.height - top - 16, left + 24, canvas.height - top, colour)
+        canvas.text(left + 34, top + 1, label.replace("g_lane", "lanes").removeprefix("u_"), TEXT)
 
     canvas.write_png(args.png)
     print(f"layout_image: {args.png}, {canvas.width} x {canvas.height} pixels")
