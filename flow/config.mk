@@ -91,7 +91,11 @@ export ENABLE_DPO = 0
 export TRU_SHIFT_SDC          = $(TRU_ROOT)/constraints/tru_shift.sdc
 export PRE_CTS_TCL            = $(TRU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(TRU_FLOW)/cts_post.tcl
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired again on the routed design with extracted wires, so the
+# tree stage needs only a small margin. At 15 ps it took 4,753 buffers in
+# shift mode, mostly on scan hops that met hold with the SDC's 10 ps of
+# uncertainty alone.
+export HOLD_SLACK_MARGIN      = 5
 
 # Clusters of up to 30 registers within 80 um take one level off the core
 # tree: 294 to 346 ps in place of 306 to 403 ps (estimated, SS)

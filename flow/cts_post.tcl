@@ -103,23 +103,27 @@ proc mean_arrival {pins} {
 }
 
 # insert_buffer stops in the module hierarchy (a crash in makeNewInstName),
-# so the chain is built in the database
-proc add_delay {mux_pin count} {
+# so chains are built in the database, one buffer at a time just ahead of
+# the pin
+proc insert_ahead {pin x y name {cell BUFx2_ASAP7_75t_L}} {
     set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    set pin    [sta::sta_to_db_pin [get_pins $mux_pin]]
+    set master [[ord::get_db] findMaster $cell]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+proc add_delay {mux_pin count} {
+    set pin [sta::sta_to_db_pin [get_pins $mux_pin]]
     lassign [[$pin getInst] getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
-        set name   "clkdly_[incr ::delay_buffers]"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net    [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$pin getNet]
-        [$buffer findITerm Y] connect $net
-        $pin disconnect
-        $pin connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        insert_ahead $pin $x $y "clkdly_[incr ::delay_buffers]"
     }
     estimate_parasitics -placement
 }
@@ -176,6 +180,66 @@ set ::clock_tree_built 0
 sta::clear_sta
 read_sdc $::env(TRU_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+
+# Under the functional constraints test_clk is a data input, so placement
+# gave it a data buffer tree of BUFx2 and BUFx3, whose longest wire (122 um)
+# had 121 ps of clock slew at SS. That tree is taken out, and each clock
+# mux's test input gets a chain of its own from the port buffer, with a
+# BUFx4f beside the port buffer and then one at most every 40 um. The
+# balance below lengthens the chains at the muxes.
+set port_loads [[[$block findBTerm test_clk] getNet] getITerms]
+set port_buffer [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    error "cts_post: test_clk does not enter through one port buffer"
+}
+set root [[$port_buffer findITerm Y] getNet]
+
+set test_inputs {}
+set data_buffers {}
+set todo [list $root]
+while {[llength $todo] > 0} {
+    set net  [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend data_buffers $inst
+            lappend todo [[$inst findITerm Y] getNet]
+        } elseif {[string match *u_clock_mux*/u_select [$inst getName]] && [[$load getMTerm] getName] eq "B1"} {
+            lappend test_inputs $load
+        } else {
+            error "cts_post: test_clk reaches [$inst getName], which is no buffer or clock mux test input"
+        }
+    }
+}
+foreach pin $test_inputs {
+    $pin disconnect
+}
+foreach inst $data_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+set spacing [expr {40 * [$block getDbUnitsPerMicron]}]
+lassign [$port_buffer getLocation] source_x source_y
+set test_buffers 0
+foreach pin $test_inputs {
+    $pin connect $root
+    lassign [[$pin getInst] getLocation] x y
+    set count [expr {max(1, int(ceil((abs($x - $source_x) + abs($y - $source_y)) / double($spacing))))}]
+    for {set k 0} {$k < $count} {incr k} {
+        set fraction [expr {double($k) / $count}]
+        insert_ahead $pin [expr {round($source_x + $fraction * ($x - $source_x))}] \
+            [expr {round($source_y + $fraction * ($y - $source_y))}] "clktest_[incr test_buffers]" BUFx4f_ASAP7_75t_L
+    }
+}
+puts "cts_post: test_clk tree of [llength $data_buffers] data buffers replaced by $test_buffers buffers\
+      on [llength $test_inputs] chains"
+detailed_placement
 estimate_parasitics -placement
 
 set core_arrival [mean_arrival [dict get $tree_pins clk_core]]

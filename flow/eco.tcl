@@ -23,6 +23,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Margins from the shift between this stage's estimate and the extracted
+# sign-off figures of repair eco-1: setup moved from +0.3 to -23.4 ps and
+# hold from +5.0 to -0.3 ps, so the repair aims 25 ps and 10 ps beyond zero
+set setup_margin 25
+set hold_margin  10
+
 # Buffer removal, pin swaps and gate cloning change connections on cells
 # that keep their place and master, which the rerouting below would miss
 set repair_args {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
@@ -68,7 +74,7 @@ if {$step eq "shift"} {
     remove_fillers
     load_mode $::env(TRU_SHIFT_SDC) $spef
     report_mode "shift before the repair"
-    repair_timing -hold -hold_margin 5 {*}$repair_args
+    repair_timing -hold -hold_margin $hold_margin {*}$repair_args
     report_mode "shift after the repair, estimated on changed nets"
 
     write_db $eco_dir/5_4_shift.odb
@@ -135,8 +141,8 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_args
-repair_timing -hold -hold_margin 5 {*}$repair_args
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$repair_args
+repair_timing -hold -hold_margin $hold_margin {*}$repair_args
 report_mode "func after the repair, estimated on changed nets"
 
 # ======================================================================
@@ -144,9 +150,7 @@ report_mode "func after the repair, estimated on changed nets"
 # ======================================================================
 
 # Cells that kept their master and place are locked, so that only new and
-# resized cells move in legalization. Incremental global routing starts
-# here, after the repair: started before it, it stopped the repair's
-# parasitic update (GRT-0703) in a session read from a database.
+# resized cells move in legalization
 set placed {}
 set snapshot [open $before]
 while {[gets $snapshot line] >= 0} {
@@ -154,7 +158,7 @@ while {[gets $snapshot line] >= 0} {
 }
 close $snapshot
 
-set moved {}
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -163,37 +167,27 @@ foreach inst [$block getInsts] {
             $inst setPlacementStatus LOCKED
         }
     } elseif {![[$inst getMaster] isBlock]} {
-        lappend moved $inst
+        incr moved
     }
 }
 
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
     }
 }
-puts "eco: [llength $moved] new or resized cells"
+puts "eco: $moved new or resized cells"
 
 # ======================================================================
 # Routing
 # ======================================================================
 
-# A move by one site and back marks each new or resized cell's nets for
-# the incremental global route, whether or not legalization moved it
-set site [[lindex [$block getRows] 0] getSite]
-foreach inst $moved {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + [$site getWidth]}] $y
-    $inst setLocation $x $y
-}
-
-# With the old wires of untouched nets kept, the detailed router routed
-# every net again over them and reported 640,000 violations in its first
-# pass. Every signal wire is removed, and the router works from the
-# global route's guides.
+# The detailed router cannot keep the wires of untouched nets: read back
+# beside new guides, 9,005 of them lost pins ("pin not visited") and its
+# first pass ended at 1.6 million violations. Every signal wire is removed
+# and every net is routed again from a new global route, which also gives
+# the repair's new nets their guides.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -204,10 +198,13 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
         incr rerouted
     }
+    $net clearGuides
 }
 puts "eco: wires of $rerouted nets removed"
 
-global_route -end_incremental -congestion_report_file $eco_dir/congestion_eco.rpt
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_report_file $eco_dir/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [list -output_drc $eco_dir/5_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args

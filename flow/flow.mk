@@ -5,7 +5,7 @@
 FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TRU_ROOT     := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_WORK    := $(TRU_ROOT)/build/flow
+FLOW_WORK    ?= $(TRU_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tru/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/tru/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/tru/base

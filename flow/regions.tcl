@@ -103,3 +103,36 @@ foreach lane {0 1 2 3} {
     puts [format "regions: lane %d island %.1f x %.1f um, %d cells of %.1f um2" \
               $lane $island_width $height [dict size $members] $area]
 }
+
+# ======================================================================
+# Reset register beside its pin
+# ======================================================================
+
+# The register that samples rst_core_n has half a core period from the
+# pin, and its loads are the reset tree's second stage across the die, so
+# the placer would pull it to the middle. It is held in a small region at
+# the pin.
+set reset_size 5.0
+set reset_port [$block findBTerm rst_core_n]
+set reset_registers {}
+foreach load [[$reset_port getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        lappend reset_registers [$load getInst]
+    }
+}
+if {[llength $reset_registers] != 1} {
+    error "regions.tcl: rst_core_n drives [llength $reset_registers] registers, expected one"
+}
+
+set reset_pin [[lindex [$reset_port getBPins] 0] getBBox]
+set centre [expr {([$reset_pin yMin] + [$reset_pin yMax]) / 2}]
+set rows   [expr {round($reset_size / $row_height)}]
+set pitch  [expr {round($row_height * $dbu)}]
+set y1     [expr {[$core yMin] + $pitch * (($centre - [$core yMin]) / $pitch - $rows / 2)}]
+set y2     [expr {$y1 + $rows * $pitch}]
+set region [odb::dbRegion_create $block reset_register]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] $y1 [expr {[$core xMin] + round($reset_size * $dbu)}] $y2
+set group [odb::dbGroup_create $region reset_register]
+$group addInst [lindex $reset_registers 0]
+puts "regions: [[lindex $reset_registers 0] getName] held beside rst_core_n"
