@@ -26,6 +26,10 @@ set_clock_uncertainty -setup 25 [get_clocks {clk_core lane_clk*}]
 set_clock_uncertainty -setup 40 [get_clocks clk_axi]
 set_clock_uncertainty -hold  10 [all_clocks]
 
+# Above 80 ps the slower edge at a leaf buffer and its flops would take more
+# than a third of the 80 ps skew budget at SS
+set_max_transition -clock_path 80 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -14,6 +14,10 @@ create_clock -name test_clk -period $test_period [get_ports test_clk]
 set_clock_uncertainty -setup 25 [get_clocks test_clk]
 set_clock_uncertainty -hold  10 [get_clocks test_clk]
 
+# The functional limit holds here too, because test_clk drives the same trees
+# and the limit rests on their skew and hold figures, not on the period
+set_max_transition -clock_path 80 [get_clocks test_clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -797,7 +797,10 @@ and from M8 to M9 use the cut pitches that the kit's spacing rules need.
 so their trees start at one point and the farthest register is about 200 um
 away. Each lane clock enters in the middle of its lane's pins and drives only
 its island. The tree builder puts up to 30 registers within 80 um under each
-leaf buffer, and the nets between clock buffers of ``clk_core`` and
+leaf buffer and a buffer at least every 40 um along a branch. Branch points
+that fall on the SRAM row stay there and are legalized into the row's
+channels, because moved off the row they drove wires across it whose slew
+broke the limit of section 7.8. The nets between clock buffers of ``clk_core`` and
 ``clk_axi``, from the clock mux to the level above the leaves, take a rule of
 double spacing on M4 to M7. Each SRAM clock pin has a leaf buffer of its own,
 driven by the same net as the leaf of the nearest delay line register, so the
@@ -808,7 +811,10 @@ the core tree. A chain of BUFx2 delay buffers at the functional input of its
 clock mux brings its mean insertion delay to that of ``clk_core``. In shift
 mode ``test_clk`` drives all six trees, and chains at the test inputs of the
 AXI and lane clock muxes bring each tree to the core tree's mean arrival, so
-that paths between trees do not need hold buffers. These chains lie ahead of
+that paths between trees do not need hold buffers. ``test_clk`` reaches each
+mux's test input through a chain of its own of BUFx4f from its port buffer,
+with at most 40 um between buffers, in place of the data buffers that
+placement gives it as an input of the functional constraints. These chains lie ahead of
 the muxes and leave the functional trees unchanged. Their lengths are set by
 the flow after the trees are built, from the measured arrivals.
 
@@ -845,3 +851,50 @@ Cells and SRAMs   13,312 um2 at synthesis (53.0% of the core)
 
 From the freeze on, every RTL change names in its commit the report, review
 item or failing test that calls for it.
+
+7.8 Clock transition limit
+--------------------------
+
+The transition at every pin of every clock tree is at most 80 ps, in both
+modes and at both corners. The limit covers the clock ports and clock muxes,
+the buffers, inverters and delay chains, the clock gates, and the clock pins
+of the flops, lockup latches and SRAMs. Each mode's constraints set it with
+``set_max_transition -clock_path``, and the trees are built to meet it at SS.
+
+The limit is derived from the skew budget. A slow edge makes the cell that it
+enters late, so a branch with slow edges arrives late against one with sharp
+edges, by more than the tree builder's wire estimate shows. The next table
+gives, from the kit's LVT Liberty at SS, the delay of the tree's leaf buffer
+(BUFx24 at 20 fF), the clock-to-output delay of the scan flop (SDFHx1 at
+1.5 fF) and two constraints that grow with the transition at the clock input.
+
+===================================  =====  =====  =====  =====
+Transition at the clock input (ps)      20     40     80    160
+===================================  =====  =====  =====  =====
+BUFx24, A to Y rising (ps)            32.4   37.9   45.8   56.1
+SDFHx1, CLK to QN rising (ps)         63.5   68.1   74.1   82.0
+SDFHx1, hold of D falling (ps)         3.4    9.0   12.8   21.6
+ICGx2, setup of ENA rising (ps)       49.2   51.7   56.8   72.3
+===================================  =====  =====  =====  =====
+
+The sharp case is a leaf buffer and its flops at 20 ps, close to the 24 ps
+that a BUFx24 gives its own 20 fF load. Where both see 80 ps instead, the
+branch arrives 24.0 ps later (13.4 ps in the buffer and 10.6 ps in the flop),
+or 25.2 ps with the 5% OCV derate. That is under a third of the 80 ps skew
+budget and leaves the rest to the wire and load imbalance between branches.
+At 160 ps the same two stages would take 44.3 ps, over half of the budget, so
+80 ps is the largest point of the tables that keeps the share under a third.
+At 80 ps the scan flop's hold grows by 9.4 ps and the clock gate's enable
+setup by 7.6 ps, against 18.2 ps and 23.1 ps at 160 ps. The limit is 9% of
+the 888.9 ps period, and it lies in the part of the tables' range (5 to
+320 ps) whose points are at most 40 ps apart.
+
+A net whose transition is set by its wire rather than its driver keeps it at
+FF, where the pin loads are larger, so the limit is checked at both corners.
+
+In shift mode ``test_clk`` drives the same six trees through the muxes' test
+inputs. The derivation above rests on the skew between branches and on hold,
+not on the period, and shift mode is bound by hold between flops of these
+same trees, so the same 80 ps applies. It also covers the part that only
+shift mode uses, from the ``test_clk`` port through its buffers and the delay
+chains to the muxes' test inputs.

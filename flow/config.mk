@@ -98,9 +98,15 @@ export POST_CTS_TCL           = $(TRU_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 5
 
 # Clusters of up to 30 registers within 80 um take one level off the core
-# tree: 294 to 346 ps in place of 306 to 403 ps (estimated, SS)
-export CTS_CLUSTER_SIZE       = 30
-export CTS_CLUSTER_DIAMETER   = 80
+# tree: 294 to 346 ps in place of 306 to 403 ps (estimated, SS). Branch
+# points that fall on the SRAM row stay there and are legalized into its
+# channels. Moved off the row by the tree builder, they drove nets of 106
+# and 118 um across it, with up to 105 ps of clock slew at SS. The branches
+# also take a buffer every 40 um. ORFS has no variable for
+# -no_obstruction_aware, so the arguments are given whole.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
+                  -distance_between_buffers 40 -no_obstruction_aware
 export SETUP_SLACK_MARGIN     = 0
 
 # Port budgets move with the built tree, so repair waits for the constraints

@@ -93,6 +93,7 @@ clock-report-negative:
 	$(call expect_fail,cd $(CHECKS_ROOT) && ODB=$(CLOCK_ODB) MODE=func CORNER=SS CLOCKS=$(CHECK_CLOCKS) CORE_INSERTION_PS=1 \
 	    $(CHECK_OPENROAD) scripts/clock_report.tcl,$(CHECKS_OUT)/negative/clock_report.txt,clock_report)
 
+# Every clock tree pin against each mode's clock-path transition limit
 clock-slew:
 	@mkdir -p $(CHECKS_OUT)/clock_slew
 	@cd $(CHECKS_ROOT) && failed=0; \
@@ -105,7 +106,8 @@ clock-slew:
 	done; done; \
 	exit $$failed
 
-# A copy of the functional constraints with a 20 ps clock-path slew limit
+# A copy of the functional constraints with a 20 ps clock-path limit, far
+# below the slew at most tree pins
 clock-slew-negative:
 	@mkdir -p $(CHECKS_OUT)/negative
 	cp $(CHECKS_ROOT)/constraints/tru_func.sdc $(CHECKS_OUT)/negative/tight_slew.sdc
