@@ -50,9 +50,12 @@ test: model-test mutants flow-ci
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
-# The whole sign-off: the command's checks, then the project's own
+# The whole sign-off: the command's checks, recorded in runs/signoff.csv,
+# then the project's own checks and the hand-off views
 signoff: eco
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) ; status=$$? ; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record ; status=$$? ; \
 	$(MAKE) own-checks || status=1 ; \
+	$(MAKE) handoff || status=1 ; \
 	exit $$status

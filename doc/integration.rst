@@ -1,0 +1,447 @@
+.. ----------------------------------------------------------------------
+.. integration.rst    Orbetello-TRU integration notes
+.. ----------------------------------------------------------------------
+
+===============================
+Orbetello-TRU integration notes
+===============================
+
+``tru`` is one flat ASAP7 block with eight ``fakeram_256x64`` SRAMs. It takes
+four ADC lanes on its south edge, delivers one derotated 128-bit word per
+``clk_core`` cycle to the equalizer on its north edge, and is configured over
+AXI4-Lite on its west edge. Its function, registers and reset behaviour
+are specified in the Orbetello-TRU block specification and the Orbetello-TRU
+interface document, which are cited here by section.
+
+Every figure below comes from run full-3 after its first repair on the routed
+database (eco-1), as recorded in the run record *Run full-3 to GDS and
+sign-off* and its excerpts, or from ``make handoff`` on that database. That
+database is not signed off, since setup at SS misses by 23.4 ps on three
+paths from ``rst_core_n`` and shift-mode hold at FF by 0.3 ps on one scan
+input.
+The figures are replaced by those of the final run when its views are built.
+
+1. Outline
+==========
+
+The block is a 2:1 rectangle with its long edges north and south, placed in
+orientation R0. Its origin is the lower left corner of the die.
+
+===========================  =========================================
+Item                         Value
+===========================  =========================================
+Die                          230.58 um by 115.29 um
+Core                         2.16 um to 228.42 um, 2.16 um to 113.13 um
+Margin between core and die  2.16 um on every side
+Pin size                     0.024 um by 0.240 um, at the die edge
+Pin tracks                   0.048 um pitch, 0.012 um offset, on M4 and M5
+===========================  =========================================
+
+The pins sit on the block's M4 and M5 tracks, so the top must place the block
+at an origin on the 0.048 um grid to keep them on its own tracks. A mirrored
+or rotated placement moves every pin to another edge or order and is not
+supported.
+
+2. Pins
+=======
+
+2.1 Order by edge
+-----------------
+
+Each edge is counted from the west on the north and south edges and from the
+south on the west and east edges. Positions are pin centres in block
+coordinates. The complete list, with every pin's layer and position, is the
+view ``tru_pins.csv``.
+
+=====  =====  ====  ==========  ===============  ===================================
+Edge   Layer  Pins  Pitch (um)  Span (um)        Order
+=====  =====  ====  ==========  ===============  ===================================
+North  M5     144   1.44        12.35 to 218.27  ``eq_data[63:0]``, centre group,
+                                                 ``eq_data[127:64]``
+South  M5     132   0.96        34.43 to 195.47  lanes 0 to 3 from west to east, each
+                                                 ``laneN_data[15:0]``, ``lane_clkN``,
+                                                 ``laneN_data[31:16]``
+West   M4     111   0.96        4.86 to 110.46   AR and R channels, resets and test,
+                                                 AW, W and B channels
+East   M4     32    2.40        20.46 to 94.86   ``scan_in[k]``, ``scan_out[k]`` for
+                                                 k = 0 to 15
+=====  =====  ====  ==========  ===============  ===================================
+
+Each lane's pins are centred under its SRAM pair, so that its capture
+island lies under them. The lane clocks are at x = 49.788, 93.228, 136.668
+and 180.108 um, each the 17th of its lane's 33 pins.
+
+2.2 North edge
+--------------
+
+The north edge order is set by the team, since the equalizer's pins must
+mirror it. ``eq_data`` runs in bit order with lane 0 at the west end, and
+the residual inputs and both core clocks sit at the centre, in the order of
+the next table.
+
+=======  ================================  ==================
+Order    Pins                              Centre x (um)
+=======  ================================  ==================
+1-64     ``eq_data[0]`` to ``[63]``        12.348 to 103.068
+65       ``eq_valid``                      104.508
+66       ``eq_phase_err_valid``            105.948
+67-71    ``eq_phase_err[0]`` to ``[4]``    107.388 to 113.148
+72       ``clk_core``                      114.588
+73       ``clk_axi``                       116.028
+74-80    ``eq_phase_err[5]`` to ``[11]``   117.468 to 126.108
+81-144   ``eq_data[64]`` to ``[127]``      127.548 to 218.268
+=======  ================================  ==================
+
+2.3 West edge
+-------------
+
+The west edge carries the AXI4-Lite port split around the resets and test
+inputs, in the order below.
+
+=======  ==========================================================
+Order    Pins
+=======  ==========================================================
+1-50     ``s_axi_araddr[11:0]``, ``arvalid``, ``arready``,
+         ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``
+51-55    ``rst_core_n``, ``axi_aresetn``, ``test_clk``, ``test_mode``,
+         ``scan_en``
+56-111   ``s_axi_awaddr[11:0]``, ``awvalid``, ``awready``,
+         ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``,
+         ``bresp[1:0]``, ``bvalid``, ``bready``
+=======  ==========================================================
+
+3. Supplies
+===========
+
+The block has one supply pair, VDD and VSS, with no level shifter and no
+power switch. Its supply pins are its M9 straps, which run north to south
+over the core from y = 2.151 um to 113.139 um. The straps are listed below
+by their west edge.
+
+======  =========  ======  ======  =================================
+Net     Straps     Width   Pitch   West edge (um)
+======  =========  ======  ======  =================================
+VSS     11         1.6 um  21.6    3.36 + 21.6 k, k = 0 to 10
+VDD     11         1.6 um  21.6    6.56 + 21.6 k, k = 0 to 10
+======  =========  ======  ======  =================================
+
+Under the straps the block's own grid runs on M8 (21.6 um pitch), M7, M6 and
+M5 down to the M1 and M2 rails, and its SRAMs are strapped on M5 by a macro
+grid (block specification, section 7.5). M8 is closed over the core in the
+abstract, so the top's M8 must not cross the block. The top joins its grid
+to the straps on M9 only. Either its own M9 straps run on the block's
+positions and nets and overlap the straps, or a macro grid over the block
+connects from the layer above with ``add_pdn_connect`` alone. The block was
+analysed with every strap as an ideal source (section 10), so a top that
+feeds only a few straps adds the difference to its own drop.
+
+4. Routing layers and halo
+==========================
+
+The block routes its signals on M2 to M7 and its supply on M1, M2 and M5 to
+M9. The abstract closes every layer that the top could otherwise use over
+the block, as the next table shows.
+
+=====  ===================================  ===================================
+Layer  Inside the block                     In the abstract
+=====  ===================================  ===================================
+M1     Rails                                Closed over the core
+M2     Signals, rails                       Closed over the core
+M3     Signals                              Closed over the core
+M4     Signals, SRAM pins, west and east    Closed over the core, pins open
+       pins
+M5     Signals, grid, north and south pins  Closed over the core, pins open
+M6     Signals, grid                        Closed over the core
+M7     Signals, grid                        Closed over the core
+M8     Grid                                 Closed over the core
+M9     Supply straps                        VDD and VSS pins, open between
+=====  ===================================  ===================================
+
+The block's wires in its 2.16 um margin (about 1,900 short pieces on M1 to
+M5, mostly pin stubs) are obstructions of their own, cut back where they
+touch a pin, so the top can route in the rest of the margin. The top should
+keep its cells out of a halo of 2.16 um around the outline, the block's own
+core margin, so that every pin keeps a clear approach on its layer from
+outside the block. Signals reach the pins on M4 (west and east) or M5 (north
+and south). No top signal crosses the block.
+
+5. Clocks
+=========
+
+5.1 Clocks and their relationships
+----------------------------------
+
+Every clock passes through a clock mux at its entry, which selects
+``test_clk`` while ``test_mode`` is high (block specification, sections 2.1
+and 7.6). The clock ports are listed below.
+
+===============  =====  ==========  =======================================
+Clock            Edge   Period      Relationship
+===============  =====  ==========  =======================================
+``clk_core``     North  888.9 ps    Core PLL
+``clk_axi``      North  1,777.8 ps  Synchronous 2:1 with ``clk_core``,
+                                    rising edges aligned, trees balanced
+``lane_clk0-3``  South  888.9 ps    Forwarded by each ADC slice,
+                                    asynchronous to the core and to each
+                                    other
+``test_clk``     West   10 ns       Scan shift, replaces every clock
+===============  =====  ==========  =======================================
+
+The top must deliver ``clk_core`` and ``clk_axi`` with their rising edges
+aligned at the block's pins, since the block times the paths between them as
+synchronous over one core period. The lane clocks need no relation to any
+other clock. The block's constraints limit the transition on every clock
+path, the clock ports included, to the value of the block specification,
+section 7.8, so the top delivers its clocks to the pins within that limit.
+
+5.2 Insertion and skew
+----------------------
+
+The figures below are what the neighbours balance against. They are the
+project's clock report (``scripts/clock_report.tcl``) on the extracted
+database of run full-3 eco-1, in functional mode. Each is the late arrival
+of the rising edge at a register's clock pin, counted from the clock port,
+with the constraints' 5% OCV derate. The SRAM clock pins of ``clk_core``
+arrive at 281.2 to 295.1 ps at SS and 174.9 to 186.4 ps at FF, among the
+registers.
+
+===============  =========  ==============  ========  ===============  ========
+Clock            Registers  SS min-max      SS skew   FF min-max       FF skew
+===============  =========  ==============  ========  ===============  ========
+``clk_core``     5,699      271.5-317.0 ps  45.5 ps   165.8-212.9 ps   47.1 ps
+``clk_axi``      109        279.9-284.1 ps  4.2 ps    164.8-169.1 ps   4.3 ps
+``lane_clk0``    313        127.9-139.4 ps  11.4 ps   77.4-88.8 ps     11.4 ps
+``lane_clk1``    313        129.9-140.0 ps  10.1 ps   78.7-89.3 ps     10.5 ps
+``lane_clk2``    313        128.8-139.0 ps  10.2 ps   78.0-88.8 ps     10.8 ps
+``lane_clk3``    313        128.9-136.5 ps  7.7 ps    78.1-86.2 ps     8.1 ps
+===============  =========  ==============  ========  ===============  ========
+
+Together, ``clk_core`` and ``clk_axi`` span 45.5 ps at SS and 48.0 ps at FF,
+with the ``clk_axi`` mean 7.4 ps and 15.7 ps earlier than the ``clk_core``
+mean. The Liberty models carry each tree as a minimum and a maximum clock
+tree path arc on its clock pin, which a top that reads them balances
+against.
+
+In shift mode every tree starts at ``test_clk`` on the west edge, and the
+registers see it 412 to 483 ps after the pin at SS. Those figures are over
+the functional limits, which are judged in functional mode only.
+
+6. Resets
+=========
+
+Both resets are synchronous and active low, and each is timed against its
+own clock. The block specification, section 2.2, gives their tree, latencies,
+minimum lengths and the behaviour of every port around them. That section
+is being revised for a pipelined reset tree, and its current text binds. The
+top-level view of the two resets is as follows.
+
+===============  =========  ===================================  ====================
+Reset            Clock      Clears                               While low
+===============  =========  ===================================  ====================
+``rst_core_n``   clk_core   Core units, register file, each      ``eq_valid`` low,
+                            lane's capture stage and write       AXI refuses
+                            pointer (through its synchronizer)   transfers
+``axi_aresetn``  clk_axi    AXI handshake, register file         Core runs with its
+                            request handshake                    configuration
+===============  =========  ===================================  ====================
+
+The lane clocks must run for the whole of ``rst_core_n``, since each lane
+takes its reset through a synchronizer on its own clock and the core waits
+for its acknowledge. Each reset is held for at least the minimum length of
+section 2.2, counted in cycles of its own clock with that clock running.
+Either reset may be asserted alone, and an access in the first ``clk_axi``
+cycle after a reset ends is accepted.
+
+7. Port budgets
+===============
+
+Every input is driven in the constraints by ``BUFx4_ASAP7_75t_L``, every
+output is loaded with 4 fF, and ``eq_data`` and ``eq_valid`` with 10 fF. The
+budgets in functional mode are listed below. "Registers" means the clock's
+arrival at the register nearest the mean arrival of its tree, early for the
+minimum and late for the maximum.
+
+=================================  =========  ==========  ========  =======
+Ports                              Clock      Counted at  Max (ps)  Min (ps)
+=================================  =========  ==========  ========  =======
+``laneN_data[31:0]``, input        lane_clkN  Pin         400       120
+``eq_phase_err*``, input           clk_core   Registers   578       0
+``eq_data``, ``eq_valid``, output  clk_core   Registers   578       0
+``s_axi_*`` inputs and outputs     clk_axi    Registers   889       0
+``rst_core_n``, ``test_clk``,      clk_core   Registers   444.45    0
+``test_mode``, ``scan_en``
+``axi_aresetn``                    clk_axi    Registers   888.9     0
+``scan_in``, ``scan_out``          clk_core   Registers   444.45    0
+=================================  =========  ==========  ========  =======
+
+In shift mode every port but ``test_clk`` has 5,000 ps, half the test period,
+counted at the ``test_clk`` registers, with a minimum of 0.
+
+The hand-off constraints resolve "Registers" to the numbers below, measured
+on the database at each corner. A ``set_input_delay -max`` is the budget
+plus the late arrival, and a ``set_output_delay -max`` the budget less it.
+
+=====  ==========  ==================  ==================
+Mode   Clock       SS early, late      FF early, late
+=====  ==========  ==================  ==================
+func   clk_core    245.369, 289.981    156.119, 182.964
+func   clk_axi     243.052, 282.531    145.157, 167.431
+shift  test_clk    374.133, 437.434    225.921, 260.948
+=====  ==========  ==================  ==================
+
+The constraints name each register. The lane crossings keep their
+``set_max_delay`` of 500 ps with a false path for hold, each with its reason,
+and no clock groups are used.
+
+8. Scan
+=======
+
+The block has full scan in 16 chains, which the flow inserts and stitches by
+location (block specification, sections 2.3 and 7.6). The scan interface is
+listed below.
+
+================  ======================================================
+Item              Value
+================  ======================================================
+Chains            ``scan_in[15:0]`` to ``scan_out[15:0]``, 437 or 438
+                  flops each, every chain from and to a ``clk_core`` flop
+Shift clock       ``test_clk``, 100 MHz, on the west edge
+Mode select       ``test_mode`` high selects ``test_clk`` in all six clock
+                  muxes. It is static in each mode.
+Scan enable       ``scan_en`` high shifts. In shift mode it is timed at
+                  100 MHz for shift and capture.
+Lockup latches    10 ``DLLx1``, two on each of chains 0 to 4, where the
+                  chain passes to a lane or the AXI tree and back
+Scan flops        ``SDFHx1`` family, QN only, so each chain inverts
+                  between flops
+================  ======================================================
+
+In functional operation the top holds ``test_mode`` and ``scan_en`` at 0.
+``scan_out`` is low in the RTL and carries a chain only in the netlist, so
+an RTL simulation of the top sees 0 there.
+
+9. Bring-up
+===========
+
+The block comes up in the following sequence. The registers are those of
+the Orbetello-TRU interface document, section 3, and each step's timing is
+given in the block specification, in the section cited.
+
+1. Start ``clk_core``, ``clk_axi`` and the four lane clocks, with
+   ``test_mode`` and ``scan_en`` low.
+2. Hold ``rst_core_n`` and ``axi_aresetn`` low for their minimum lengths and
+   release them (section 2.2).
+3. Read ``STATUS``, whose ``CLK_PRESENT`` shows each running lane clock
+   (section 3.1) and ``STARTED`` each buffer that has started (section 3.2).
+4. Have the ADC slices send PRBS-7 on every lane and write ``CTRL.TRAIN`` to
+   1 (section 3.4). Wait for ``STATUS.TRAIN_DONE`` or
+   ``EVENTS.TRAIN_ENDED``, then read ``ALIGNED``, ``FAILED`` and ``TAPS``.
+5. Write ``NCO_SEED``, the ``BW_TABLE`` entries if the reset values do not
+   suit, ``CTRL.BW_FIXED`` and ``CTRL.BW_SELECT`` if the setting is to be
+   fixed, and ``DELAY`` from the group delay of the expected setting
+   (section 4.10). Written while ``CTRL.TRAIN`` is still set, ``DELAY`` costs
+   no second refill.
+6. Stop the ADC pattern, then clear ``CTRL.TRAIN``. The loop pipeline
+   flushes, the delay line refills, and ``eq_valid`` rises (sections 4.7 and
+   6). From then on the equalizer takes a word in every cycle with
+   ``eq_valid`` high and may return its residual.
+
+A lane that fails training keeps its previous tap, so training is repeated
+from step 4 once the slice is fixed. The bandwidth setting then moves with
+the measured phase-error variance unless it is fixed (section 4.9).
+
+10. Static IR drop
+==================
+
+The block's own static drop was analysed by sign-off at SS (0.63 V) on the
+workload, with each SRAM at 4 mW and every M9 strap as an ideal source. The
+top's drop from its supply to the straps adds to it, so the top's share of
+the 3% limit is what the block leaves, as the next table shows.
+
+======  =================  ======================  =====================
+Rail    Block drop         Limit (3% of 0.63 V)    Left for the top
+======  =================  ======================  =====================
+VDD     15.8 mV (2.51%)    18.9 mV                 3.1 mV (0.49%)
+VSS     12.8 mV (2.03%)    18.9 mV                 6.1 mV (0.97%)
+======  =================  ======================  =====================
+
+The block's power on the same workload is 88.1 mW at SS. Both worst points
+lie at a clock buffer near the centre of the die (133.65 um, 59.9 um), so the
+top's drop to the straps over the centre counts most.
+
+11. Estimates from the SRAM view
+================================
+
+The kit gives ``fakeram_256x64`` a typical Liberty view only, a LEF and no
+layout. The following figures and views therefore rest on it and are
+estimates.
+
+- Every block path that starts or ends at an SRAM is timed with the typical
+  view at both corners, with a derate of 10% in place of 5%. No port path
+  passes through an SRAM, so the Liberty models' port arcs do not depend on
+  it, but the block's own closure does.
+- Power and static IR drop count each SRAM at 4 mW, as the target specifies.
+- The SRAM cells of the GDS are empty, as the flow streams them, and DRC and
+  LVS took each SRAM as a black box with its LEF pins. The top must merge the
+  SRAM layout from its provider before tape-out.
+
+12. Views
+=========
+
+The hand-off views are built by ``make handoff`` from the routed and
+repaired database (``build/flow/results/asap7/tru/eco``) into
+``build/handoff``. ``HANDOFF_OUT`` names another folder and
+``HANDOFF_RESULTS`` another database. ``make signoff`` builds them after the
+repair and before the sign-off run. Generated views are not committed. The
+views are listed below.
+
+==================  ===========================================================
+File                Contents
+==================  ===========================================================
+``tru.gds``         Layout merged with the cell libraries, the flow's
+                    ``6_final.gds``
+``tru.lef``         Abstract with the pins as placed, M1 to M8 closed over
+                    the core, and VDD and VSS on M9
+``tru_SS.lib``      Timing model in functional mode at SS, 0.63 V, 100 C
+``tru_FF.lib``      Timing model in functional mode at FF, 0.77 V, 0 C
+``tru.v``           Netlist without supply pins
+``tru.pg.v``        Netlist with VDD and VSS
+``tru_SS.spef``     Parasitics for SS
+``tru_FF.spef``     Parasitics for FF
+``tru_func.sdc``    Functional mode constraints, stand-alone
+``tru_shift.sdc``   Shift mode constraints, stand-alone
+``tru_pins.csv``    Edge, order, layer and position of every signal pin
+==================  ===========================================================
+
+The views are read as follows.
+
+- The netlists leave out taps, fill and decaps, as the flow's own netlist
+  and sign-off's LVS do.
+- The parasitics are extracted by OpenROAD's ``extract_parasitics`` with the
+  platform's RC rules (``rcx_patterns.rules``) and via resistances. The kit
+  has one set of rules, so the SS and FF files are equal, as are sign-off's
+  own extractions of the two corners.
+- The constraints set their register arrivals by corner, so each is read in
+  one session for one corner, with ``tru_corner`` set first
+  (``set tru_corner SS``). They source no other file. Every exception keeps
+  its reason as a comment.
+- The timing models were written from the functional constraints without
+  ``set_driving_cell``, one corner in each OpenROAD session. They include
+  the block's 5% OCV derate, so a top that derates every cell by 5% counts it
+  twice on the block's arcs. VDD and VSS are supply pins with the corner's
+  voltage.
+
+``make handoff`` fails when a view is missing or empty, or when the views
+disagree. Its check compares the signal ports and their directions in the
+LEF, both netlists, both models, both SPEF files and the pin order. It
+checks the supply pins and obstruction layers of the LEF, the pin order
+against the LEF's pin shapes, and the GDS's top cell, extent and SRAM count
+against the netlist. It times the database under the hand-off constraints
+and under the project's own at both corners and in both modes, and requires
+the same worst slacks and the same arrival or required time at every port.
+It then reads the LEF and both models in OpenROAD. The check is seen to fail
+on a copy of the views whose pin order lacks ``eq_valid``
+(``make handoff-check-negative``, run by ``make handoff``).
+
+On run full-3 eco-1 the whole target took 332 s from an empty folder on one
+job, and 108 s with ``make -j4``, with two threads in each OpenROAD session.
