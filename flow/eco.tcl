@@ -74,6 +74,73 @@ if {$step eq "shift"} {
     remove_fillers
     load_mode $::env(TRU_SHIFT_SDC) $spef
     report_mode "shift before the repair"
+
+    # Clock leaves over the transition target
+    # Sign-off holds register clock pins to 60 ps at TT, which SS exceeds by
+    # about 4%, and the constraints hold every tree pin to 80 ps. A leaf whose
+    # routed wire gives a clock pin more than 55 ps at SS or FF is split in
+    # two. A second buffer of the driver's kind takes the loads beyond the
+    # median along the longer side of their spread, and each buffer moves to
+    # the centre of its loads. Run full-4 had two such leaves, at 80.6 and
+    # 86.1 ps, each a BUFx24 with 30 loads spread over 50 to 84 um around
+    # the lane 2 and 3 SRAMs, so a stronger driver could not help.
+    set slew_target 55.0
+    set over_nets {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $slew_target} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            dict set over_nets [$net getName] $net
+        }
+    }
+
+    set split_index 0
+    foreach net [dict values $over_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            puts "eco: [$net getName] is over the clock transition target but has no buffer driver to split"
+            continue
+        }
+        set source [$driver getInst]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+            }
+        }
+        set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+        set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $loads]
+        set middle [expr {[llength $sorted] / 2}]
+
+        set name   "clkbuf_split_[incr split_index]"
+        set buffer [odb::dbInst_create $block [$source getMaster] $name]
+        set half   [odb::dbNet_create $block "clknet_split_$split_index"]
+        $half setSigType CLOCK
+        [$buffer findITerm A] connect [[$source findITerm A] getNet]
+        [$buffer findITerm Y] connect $half
+        foreach load [lrange $sorted $middle end] {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $half
+        }
+
+        foreach inst [list $source $buffer] part [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / double([llength $part]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]))}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        puts "eco: [$net getName] split, [expr {[llength $sorted] - $middle}] of [llength $sorted] loads to $name"
+    }
+    if {$split_index > 0} {
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+        report_mode "shift after the clock leaves were split"
+    }
+
     repair_timing -hold -hold_margin $hold_margin {*}$repair_args
     report_mode "shift after the repair, estimated on changed nets"
 

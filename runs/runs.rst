@@ -226,3 +226,58 @@ area without SRAMs, fill and taps, where the run recorded it.
      - --
      - --
      - ``full3.rst``
+   * - bands-1, bands-2
+     - 8
+     - global placement, legalization (failed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``bands.rst``
+   * - eco-3
+     - 8
+     - repair on the routed design keeping wires (stopped)
+     - --
+     - --
+     - --
+     - --
+     - 1,620,320
+     - --
+     - --
+     - ``eco_incremental.rst``
+   * - full-4
+     - 8
+     - placement
+     - +2.0
+     - 0
+     - --
+     - --
+     - --
+     - 61,858
+     - 8,435
+     - ``full4.rst``
+   * - full-4
+     - 8
+     - clock tree and repair
+     - +0.14 (estimated)
+     - --
+     - +5 (margin)
+     - --
+     - --
+     - 64,111
+     - 8,725
+     - ``full4.rst``
+   * - full-4
+     - 8
+     - GDS, slack at sign-off
+     - -28.2
+     - -135
+     - -103.7 (shift, SS)
+     - 0
+     - 0
+     - 64,111
+     - 8,725
+     - ``full4.rst``

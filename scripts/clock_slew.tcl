@@ -187,7 +187,11 @@ proc net_summary {pin} {
     if {$net eq ""} {
         return ""
     }
-    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    # Escaped hierarchical names differ between the timer and the database
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || $db_net eq ""} {
+        return "net [get_full_name $net]"
+    }
     set driver [$db_net getFirstOutput]
     if {$driver eq "NULL" || $driver eq ""} {
         set driver_name "port [get_full_name $net]"
