@@ -13,13 +13,11 @@ AXI4-Lite on its west edge. Its function, registers and reset behaviour
 are specified in the Orbetello-TRU block specification and the Orbetello-TRU
 interface document, which are cited here by section.
 
-Every figure below comes from run full-3 after its first repair on the routed
-database (eco-1), as recorded in the run record *Run full-3 to GDS and
-sign-off* and its excerpts, or from ``make handoff`` on that database. That
-database is not signed off, since setup at SS misses by 23.4 ps on three
-paths from ``rst_core_n`` and shift-mode hold at FF by 0.3 ps on one scan
-input.
-The figures are replaced by those of the final run when its views are built.
+Every figure below comes from run full-4, the RTL with the two-stage reset
+tree and the six-cycle phase detector, after its repair on the routed
+database. They are taken from the run record *Run full-4: reset tree, clock
+tree and repair*, from the sign-off report and the project's own checks on
+that database, and from ``make handoff`` on it.
 
 1. Outline
 ==========
@@ -157,9 +155,9 @@ M8     Grid                                 Closed over the core
 M9     Supply straps                        VDD and VSS pins, open between
 =====  ===================================  ===================================
 
-The block's wires in its 2.16 um margin (about 1,900 short pieces on M1 to
-M5, mostly pin stubs) are obstructions of their own, cut back where they
-touch a pin, so the top can route in the rest of the margin. The top should
+The block's wires in its 2.16 um margin (1,970 short pieces on M1 to M5 in
+run full-4, mostly pin stubs) are obstructions of their own, cut back where
+they touch a pin, so the top can route in the rest of the margin. The top should
 keep its cells out of a halo of 2.16 um around the outline, the block's own
 core margin, so that every pin keeps a clear approach on its layer from
 outside the block. Signals reach the pins on M4 (west and east) or M5 (north
@@ -190,67 +188,118 @@ Clock            Edge   Period      Relationship
 The top must deliver ``clk_core`` and ``clk_axi`` with their rising edges
 aligned at the block's pins, since the block times the paths between them as
 synchronous over one core period. The lane clocks need no relation to any
-other clock. The block's constraints limit the transition on every clock
-path, the clock ports included, to the value of the block specification,
-section 7.8, so the top delivers its clocks to the pins within that limit.
+other clock.
+
+The transition at every pin of every clock tree is limited to 80 ps, in both
+modes and at SS and FF (block specification, section 7.8). The limit covers
+the clock ports and clock muxes as well as the buffers and the clock pins of
+the flops, latches and SRAMs, so the top must deliver its clocks to the pins
+within 80 ps. Sign-off holds the register clock pins to 60 ps at TT.
 
 5.2 Insertion and skew
 ----------------------
 
 The figures below are what the neighbours balance against. They are the
 project's clock report (``scripts/clock_report.tcl``) on the extracted
-database of run full-3 eco-1, in functional mode. Each is the late arrival
-of the rising edge at a register's clock pin, counted from the clock port,
-with the constraints' 5% OCV derate. The SRAM clock pins of ``clk_core``
-arrive at 281.2 to 295.1 ps at SS and 174.9 to 186.4 ps at FF, among the
+database of run full-4, in functional mode at SS and FF. Each is the late
+arrival of the rising edge at a clock pin, counted from the clock port, with
+the constraints' 5% OCV derate. The SRAM clock pins are listed apart from the
+registers of ``clk_core``.
+
+======================  =========  ==============  =======  ==============  =======
+Clock pins              Count      SS min-max      SS skew  FF min-max      FF skew
+======================  =========  ==============  =======  ==============  =======
+``clk_core`` registers  5,758      303.4-345.1 ps  41.7 ps  182.3-218.2 ps  35.9 ps
+``clk_core`` SRAMs      8          314.6-331.5 ps  16.9 ps  192.1-208.0 ps  15.9 ps
+``clk_axi`` registers   109        333.2-338.3 ps  5.1 ps   196.1-201.2 ps  5.1 ps
+``lane_clk0``           313        126.7-136.4 ps  9.7 ps   76.4-86.6 ps    10.3 ps
+``lane_clk1``           313        128.5-136.7 ps  8.2 ps   77.2-85.9 ps    8.7 ps
+``lane_clk2``           313        129.1-140.8 ps  11.7 ps  78.2-90.5 ps    12.2 ps
+``lane_clk3``           313        129.1-139.7 ps  10.7 ps  77.9-89.0 ps    11.1 ps
+======================  =========  ==============  =======  ==============  =======
+
+The two synchronous trees are compared in the next table, over their
 registers.
 
-===============  =========  ==============  ========  ===============  ========
-Clock            Registers  SS min-max      SS skew   FF min-max       FF skew
-===============  =========  ==============  ========  ===============  ========
-``clk_core``     5,699      271.5-317.0 ps  45.5 ps   165.8-212.9 ps   47.1 ps
-``clk_axi``      109        279.9-284.1 ps  4.2 ps    164.8-169.1 ps   4.3 ps
-``lane_clk0``    313        127.9-139.4 ps  11.4 ps   77.4-88.8 ps     11.4 ps
-``lane_clk1``    313        129.9-140.0 ps  10.1 ps   78.7-89.3 ps     10.5 ps
-``lane_clk2``    313        128.8-139.0 ps  10.2 ps   78.0-88.8 ps     10.8 ps
-``lane_clk3``    313        128.9-136.5 ps  7.7 ps    78.1-86.2 ps     8.1 ps
-===============  =========  ==============  ========  ===============  ========
+===================================  ==============  ==============
+Item (run full-4)                    SS              FF
+===================================  ==============  ==============
+``clk_core`` and ``clk_axi``         303.4-345.1 ps  182.3-218.2 ps
+Skew of the two together             41.7 ps         35.9 ps
+``clk_axi`` less ``clk_core`` means  +18.8 ps        +3.1 ps
+===================================  ==============  ==============
 
-Together, ``clk_core`` and ``clk_axi`` span 45.5 ps at SS and 48.0 ps at FF,
-with the ``clk_axi`` mean 7.4 ps and 15.7 ps earlier than the ``clk_core``
-mean. The Liberty models carry each tree as a minimum and a maximum clock
-tree path arc on its clock pin, which a top that reads them balances
-against.
+The Liberty models carry each tree as a minimum and a maximum clock tree
+path arc on its clock pin, which a top that reads them balances against.
 
-In shift mode every tree starts at ``test_clk`` on the west edge, and the
-registers see it 412 to 483 ps after the pin at SS. Those figures are over
-the functional limits, which are judged in functional mode only.
+In shift mode every tree starts at ``test_clk`` on the west edge. The same
+report gives the arrivals below. They are over the functional limits, which
+are judged in functional mode only.
+
+======================  ==============  ==============
+Tree (run full-4)       SS min-max      FF min-max
+======================  ==============  ==============
+``clk_core``            403.3-445.0 ps  234.2-270.1 ps
+``clk_axi``             455.0-460.0 ps  255.6-260.7 ps
+``lane_clk0``           438.6-448.3 ps  246.9-257.1 ps
+``lane_clk1``           443.0-451.2 ps  249.1-257.8 ps
+``lane_clk2``           423.4-435.1 ps  239.1-251.3 ps
+``lane_clk3``           431.8-442.5 ps  243.1-254.2 ps
+Every tree              403.3-460.0 ps  234.2-270.1 ps
+======================  ==============  ==============
+
+5.3 Clock transition
+--------------------
+
+The worst clock transitions of run full-4 are listed below, from the
+project's clock transition report at SS and FF and from sign-off at TT. Both
+modes give the same figures. Every pin over its limit is a register clock
+pin under one of two ``clk_core`` leaf buffers beside the lane 2 and lane 3
+SRAMs, and every other pin of every tree is within both limits.
+
+======  ===========================  ========  ==========  ================
+Corner  Pins                         Limit     Worst pin   Pins over limit
+======  ===========================  ========  ==========  ================
+SS      Every tree pin               80 ps     86.1 ps     15
+FF      Every tree pin               80 ps     82.8 ps     11
+TT      Register clock pins          60 ps     82.7 ps     20 of 7,119
+======  ===========================  ========  ==========  ================
 
 6. Resets
 =========
 
 Both resets are synchronous and active low, and each is timed against its
-own clock. The block specification, section 2.2, gives their tree, latencies,
-minimum lengths and the behaviour of every port around them. That section
-is being revised for a pipelined reset tree, and its current text binds. The
-top-level view of the two resets is as follows.
+own clock. The block specification, section 2.2, gives the latency of each
+reset to each domain and the behaviour of every port around them.
+
+``rst_core_n`` reaches the core through a tree of two register stages. The
+first register (``reset_pin_n``) is placed beside the pin on the west edge,
+and every unit with a reset takes it from a second-stage register of its
+own, placed with the unit. Only the net of ``reset_pin_n`` crosses the die,
+and it has a whole core cycle. The AXI interface lies beside the pin and
+samples ``rst_core_n`` itself, so it refuses transfers from the pin, ahead of
+the units' reset. ``axi_aresetn`` has no tree, and the AXI interface takes it
+directly from the pin. The top-level view of the two resets is as follows.
 
 ===============  =========  ===================================  ====================
 Reset            Clock      Clears                               While low
 ===============  =========  ===================================  ====================
-``rst_core_n``   clk_core   Core units, register file, each      ``eq_valid`` low,
-                            lane's capture stage and write       AXI refuses
-                            pointer (through its synchronizer)   transfers
+``rst_core_n``   clk_core   Core units and register file         AXI refuses
+                            through the second stage, each       transfers from the
+                            lane's capture stage and write       pin, ``eq_valid``
+                            pointer through its synchronizer     falls
 ``axi_aresetn``  clk_axi    AXI handshake, register file         Core runs with its
-                            request handshake                    configuration
+                            request handshake                    configuration, AXI
+                                                                 ready and valid
+                                                                 outputs low
 ===============  =========  ===================================  ====================
 
-The lane clocks must run for the whole of ``rst_core_n``, since each lane
-takes its reset through a synchronizer on its own clock and the core waits
-for its acknowledge. Each reset is held for at least the minimum length of
-section 2.2, counted in cycles of its own clock with that clock running.
-Either reset may be asserted alone, and an access in the first ``clk_axi``
-cycle after a reset ends is accepted.
+Each reset must be held low for at least 16 cycles of its own clock, with
+that clock running. The tree passes ``rst_core_n`` at its full length and
+only adds latency. The lane clocks must run for the whole of ``rst_core_n``,
+since each lane takes its reset through a synchronizer on its own clock and
+the core waits for its acknowledge. Either reset may be asserted alone, and
+an access in the first ``clk_axi`` cycle after a reset ends is accepted.
 
 7. Port budgets
 ===============
@@ -277,16 +326,17 @@ Ports                              Clock      Counted at  Max (ps)  Min (ps)
 In shift mode every port but ``test_clk`` has 5,000 ps, half the test period,
 counted at the ``test_clk`` registers, with a minimum of 0.
 
-The hand-off constraints resolve "Registers" to the numbers below, measured
-on the database at each corner. A ``set_input_delay -max`` is the budget
-plus the late arrival, and a ``set_output_delay -max`` the budget less it.
+The hand-off constraints resolve "Registers" to the numbers below, in ps,
+measured on the database of run full-4 at each corner. A
+``set_input_delay -max`` is the budget plus the late arrival, and a
+``set_output_delay -max`` the budget less it.
 
 =====  ==========  ==================  ==================
 Mode   Clock       SS early, late      FF early, late
 =====  ==========  ==================  ==================
-func   clk_core    245.369, 289.981    156.119, 182.964
-func   clk_axi     243.052, 282.531    145.157, 167.431
-shift  test_clk    374.133, 437.434    225.921, 260.948
+func   clk_core    271.436, 316.718    167.928, 195.358
+func   clk_axi     290.049, 335.855    172.609, 198.569
+shift  test_clk    357.818, 422.115    213.398, 248.035
 =====  ==========  ==================  ==================
 
 The constraints name each register. The lane crossings keep their
@@ -303,8 +353,9 @@ listed below.
 ================  ======================================================
 Item              Value
 ================  ======================================================
-Chains            ``scan_in[15:0]`` to ``scan_out[15:0]``, 437 or 438
-                  flops each, every chain from and to a ``clk_core`` flop
+Chains            ``scan_in[15:0]`` to ``scan_out[15:0]``, 441 or 442
+                  flops each in run full-4 (7,061 in all), every chain
+                  from and to a ``clk_core`` flop
 Shift clock       ``test_clk``, 100 MHz, on the west edge
 Mode select       ``test_mode`` high selects ``test_clk`` in all six clock
                   muxes. It is static in each mode.
@@ -356,18 +407,20 @@ the measured phase-error variance unless it is fixed (section 4.9).
 The block's own static drop was analysed by sign-off at SS (0.63 V) on the
 workload, with each SRAM at 4 mW and every M9 strap as an ideal source. The
 top's drop from its supply to the straps adds to it, so the top's share of
-the 3% limit is what the block leaves, as the next table shows.
+the 3% limit is what the block leaves. The figures of run full-4 are in the
+next table.
 
-======  =================  ======================  =====================
-Rail    Block drop         Limit (3% of 0.63 V)    Left for the top
-======  =================  ======================  =====================
-VDD     15.8 mV (2.51%)    18.9 mV                 3.1 mV (0.49%)
-VSS     12.8 mV (2.03%)    18.9 mV                 6.1 mV (0.97%)
-======  =================  ======================  =====================
+======  ===============  ====================  ================  ===============
+Rail    Block drop       Limit (3% of 0.63 V)  Left for the top  Worst point
+======  ===============  ====================  ================  ===============
+VDD     14.9 mV (2.37%)  18.9 mV               4.0 mV (0.63%)    176.66, 65.61
+VSS     12.6 mV (2.01%)  18.9 mV               6.3 mV (0.99%)    177.07, 78.30
+======  ===============  ====================  ================  ===============
 
-The block's power on the same workload is 88.1 mW at SS. Both worst points
-lie at a clock buffer near the centre of the die (133.65 um, 59.9 um), so the
-top's drop to the straps over the centre counts most.
+The worst points are given in um in block coordinates. Both lie at clock
+tree cells in the channel between the two lane 3 SRAMs, so the top's drop to
+the straps over that channel counts most. The block's power on the same
+workload is 87.9 mW at SS in run full-4.
 
 11. Estimates from the SRAM view
 ================================
@@ -392,8 +445,8 @@ The hand-off views are built by ``make handoff`` from the routed and
 repaired database (``build/flow/results/asap7/tru/eco``) into
 ``build/handoff``. ``HANDOFF_OUT`` names another folder and
 ``HANDOFF_RESULTS`` another database. ``make signoff`` builds them after the
-repair and before the sign-off run. Generated views are not committed. The
-views are listed below.
+sign-off run and the project's own checks. Generated views are not
+committed. The views are listed below.
 
 ==================  ===========================================================
 File                Contents
@@ -419,8 +472,8 @@ The views are read as follows.
   and sign-off's LVS do.
 - The parasitics are extracted by OpenROAD's ``extract_parasitics`` with the
   platform's RC rules (``rcx_patterns.rules``) and via resistances. The kit
-  has one set of rules, so the SS and FF files are equal, as are sign-off's
-  own extractions of the two corners.
+  has one set of rules, so the SS and FF files differ only in their date
+  line, as sign-off's own extractions of the two corners are equal.
 - The constraints set their register arrivals by corner, so each is read in
   one session for one corner, with ``tru_corner`` set first
   (``set tru_corner SS``). They source no other file. Every exception keeps
@@ -443,5 +496,16 @@ It then reads the LEF and both models in OpenROAD. The check is seen to fail
 on a copy of the views whose pin order lacks ``eq_valid``
 (``make handoff-check-negative``, run by ``make handoff``).
 
-On run full-3 eco-1 the whole target took 332 s from an empty folder on one
-job, and 108 s with ``make -j4``, with two threads in each OpenROAD session.
+The views of run full-4 were built from its repaired database into an
+empty folder, as in the next table.
+
+=====================  ===============================================
+Item                   Value
+=====================  ===============================================
+``HANDOFF_RESULTS``    ``build/flow4/results/asap7/tru/eco``
+``HANDOFF_OUT``        ``build/handoff4``
+Jobs and threads       ``make -j2``, 2 threads in each OpenROAD session
+Wall time              191 s
+Result                 11 views agree, and the check fails on the copy
+                       without ``eq_valid``
+=====================  ===============================================

@@ -806,7 +806,7 @@ double spacing on M4 to M7. Each SRAM clock pin has a leaf buffer of its own,
 driven by the same net as the leaf of the nearest delay line register, so the
 SRAMs are clocked with the registers that they exchange data with.
 
-The ``clk_axi`` tree has only 108 registers and is about 130 ps shorter than
+The ``clk_axi`` tree has only 109 registers and is about 130 ps shorter than
 the core tree. A chain of BUFx2 delay buffers at the functional input of its
 clock mux brings its mean insertion delay to that of ``clk_core``. In shift
 mode ``test_clk`` drives all six trees, and chains at the test inputs of the
