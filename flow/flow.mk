@@ -5,6 +5,9 @@
 FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TRU_ROOT     := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME    ?= /opt/orfs/flow
+
+# The repair's OpenROAD sessions read the flow's variables, which name it
+export FLOW_HOME
 FLOW_WORK    ?= $(TRU_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tru/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/tru/base
