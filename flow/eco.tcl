@@ -113,17 +113,31 @@ if {$step eq "shift"} {
         set sorted [lsort -integer -index $axis $loads]
         set middle [expr {[llength $sorted] / 2}]
 
+        # Both halves go on new nets, so that neither keeps the extracted
+        # parasitics of the whole leaf. Kept on the old net, the first half
+        # was timed with the long wire, its clock late, and hold from its
+        # registers missed by 9.1 ps at FF once routed (run full-5).
         set name   "clkbuf_split_[incr split_index]"
         set buffer [odb::dbInst_create $block [$source getMaster] $name]
-        set half   [odb::dbNet_create $block "clknet_split_$split_index"]
-        $half setSigType CLOCK
+        set halves {}
+        foreach suffix {a b} {
+            set half [odb::dbNet_create $block "clknet_split_${split_index}_$suffix"]
+            $half setSigType CLOCK
+            lappend halves $half
+        }
         [$buffer findITerm A] connect [[$source findITerm A] getNet]
-        [$buffer findITerm Y] connect $half
-        foreach load [lrange $sorted $middle end] {
+        [$source findITerm Y] disconnect
+        [$source findITerm Y] connect [lindex $halves 0]
+        [$buffer findITerm Y] connect [lindex $halves 1]
+        set index 0
+        foreach load $sorted {
             set iterm [lindex $load 2]
             $iterm disconnect
-            $iterm connect $half
+            $iterm connect [lindex $halves [expr {$index >= $middle}]]
+            incr index
         }
+        puts "eco: [$net getName] split, [expr {[llength $sorted] - $middle}] of [llength $sorted] loads to $name"
+        odb::dbNet_destroy $net
 
         foreach inst [list $source $buffer] part [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
             set x [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / double([llength $part]))}]
@@ -131,7 +145,6 @@ if {$step eq "shift"} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
         }
-        puts "eco: [$net getName] split, [expr {[llength $sorted] - $middle}] of [llength $sorted] loads to $name"
     }
     if {$split_index > 0} {
         estimate_parasitics -placement
@@ -205,7 +218,11 @@ foreach corner $::env(CORNERS) {
 # test_mode is held constant in both modes, so no repair has seen its
 # net. Its case analysis is lifted for a slew repair of that net.
 unset_case_analysis [get_ports test_mode]
-repair_design
+
+# The full reroute can lengthen a wire. In run full-5 a net of a lane
+# buffer came out at 326.6 ps against the 320 ps limit, so slew is repaired
+# to 10% inside it.
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$repair_args
