@@ -110,3 +110,40 @@ The fix is in the routed repair (commit ee44e69): its shift session splits
 every leaf whose clock pins read over 55 ps at SS or FF between two buffers
 of the driver's kind, each at the centre of its half of the loads. It is
 taken to layout by run full-5, ``make signoff`` from a clean checkout.
+
+Run full-5: make signoff from a clean checkout
+==============================================
+
+``make signoff`` ran in a clone of commit ee44e69 with an empty environment
+and HOME. It stopped at the repair stage, since the repair's OpenROAD
+sessions read the flow's variables file, which needs ``FLOW_HOME``::
+
+    Error: eco.tcl, 8 can't read "::env(FLOW_HOME)": no such variable
+
+With ``FLOW_HOME`` exported (commit 71c3b80), the same checkout, updated,
+ran ``make signoff`` again, which restarted at the repair because the inputs
+of the earlier stages were unchanged. The repair split three leaves::
+
+    eco: clknet_leaf_62_core_clock_regs split, 15 of 30 loads to clkbuf_split_1
+    eco: clknet_leaf_12_u_derotator\/g_polarization\[0\].gated_clk split, 15 of 30 loads to clkbuf_split_2
+    eco: clknet_leaf_14_u_derotator\/g_polarization\[0\].gated_clk split, 7 of 13 loads to clkbuf_split_3
+
+Detailed routing after the repair::
+
+    16849 1815 1089 36 1 1 0
+
+Sign-off passed clocks and 24 other checks and failed two::
+
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 13 pins over; worst g_lane[2].u_elastic_buffer/_2507_/A2 0.3266 ns (at most 0.32)
+    FAIL  slack        32 of 36 items passed
+            fail hold/func/FF: -0.009105 ns (at least 0), u_derotator/g_polarization[0].in_phase[3][6]$_DFF_P_/QN to u_delay_line/g_channel[0].output_word[30]$_DFF_P_/SI; 10 of 14711 endpoints miss
+
+The project's checks passed, the clock transition at most 72.9 ps at SS in
+both modes. The hold misses start at registers of the first half of the
+split derotator leaf. That half stayed on the old net, whose extracted
+parasitics still described the whole leaf, so the repair timed its clock
+late and the hold paths from its registers optimistic. The slew miss is a
+net of the lane 2 buffer that the full reroute lengthened past the limit.
+Both are fixed in the repair (commit 3a1c868): the two halves of a split go
+on new nets, and slew is repaired to 10% inside the limit.

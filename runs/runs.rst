@@ -281,3 +281,25 @@ area without SRAMs, fill and taps, where the run recorded it.
      - 64,111
      - 8,725
      - ``full4.rst``
+   * - full-4 repair
+     - 8
+     - repair on the routed design, GDS, whole sign-off (fails clocks)
+     - +10.7
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 66,031
+     - 8,866
+     - ``full4.rst``
+   * - full-5
+     - 8
+     - make signoff from a clean checkout (fails slack, electrical)
+     - +17.8
+     - 0
+     - -9.1 (FF)
+     - 0
+     - 0
+     - 66,091
+     - 8,872
+     - ``full4.rst``
