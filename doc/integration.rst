@@ -251,18 +251,19 @@ Every tree              403.3-460.0 ps  234.2-270.1 ps
 5.3 Clock transition
 --------------------
 
-The worst clock transitions of run full-4 are listed below, from the
+The worst clock transitions of run full-6, the repair of full-4 that splits
+the leaves whose routed wire broke the limit, are listed below, from the
 project's clock transition report at SS and FF and from sign-off at TT. Both
-modes give the same figures. Every pin over its limit is a register clock
-pin under one of two ``clk_core`` leaf buffers beside the lane 2 and lane 3
-SRAMs, and every other pin of every tree is within both limits.
+modes give the same figures. The clock figures of section 5.2 are full-4's,
+from which full-6 differs by those three split leaves (``clk_core`` 293.8 to
+340.4 ps with 46.6 ps of skew at SS).
 
 ======  ===========================  ========  ==========  ================
 Corner  Pins                         Limit     Worst pin   Pins over limit
 ======  ===========================  ========  ==========  ================
-SS      Every tree pin               80 ps     86.1 ps     15
-FF      Every tree pin               80 ps     82.8 ps     11
-TT      Register clock pins          60 ps     82.7 ps     20 of 7,119
+SS      Every tree pin               80 ps     73.6 ps     0
+FF      Every tree pin               80 ps     70.6 ps     0
+TT      Register clock pins          60 ps     pass        0
 ======  ===========================  ========  ==========  ================
 
 6. Resets

@@ -147,3 +147,42 @@ late and the hold paths from its registers optimistic. The slew miss is a
 net of the lane 2 buffer that the full reroute lengthened past the limit.
 Both are fixed in the repair (commit 3a1c868): the two halves of a split go
 on new nets, and slew is repaired to 10% inside the limit.
+
+Run full-6: the corrected repair on full-4's routed design
+===========================================================
+
+full-6 is the repair of commit 3a1c868 (``make eco``) on full-4's routed
+design, whose base stages are identical to full-5's, then the whole
+sign-off with ``--record``, the project's checks and ``make handoff``. The
+repair split the same three leaves, each half on a new net, and repaired
+2,096 cells in all. Detailed routing::
+
+    16985 1839 1061 16 1 1 0
+
+Sign-off passed electrical and clocks and failed slack alone::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.008391 ns (at least 0), u_derotator/g_polarization[1].quadrature[1][5]$_DFF_P_/QN to u_delay_line/g_channel[3].output_word[13]$_DFF_P_/SI; 10 of 14711 endpoints miss
+            fail hold/shift/FF: -0.008391 ns (at least 0), (same path); 10 of 21825 endpoints miss
+
+The ten paths are scan hops into delay line registers that sit on a split
+leaf. The repair estimates the new nets of the split from placement, and
+their routed wires delay the capture clock by about 18 ps more than that,
+past the repair's hold margin of 10 ps. A fix would time the split leaves
+on their routed wires before the hold repair, or split them at the tree
+stage; neither was run. The project's checks and the hand-off views passed.
+
+=====================  =====================  =====================  =====================
+Item                   full-4 repair          full-5                 full-6
+=====================  =====================  =====================  =====================
+Setup, worst           +10.7 ps               +17.8 ps               +19.0 ps
+Hold, worst            +2.0 ps                -9.1 ps, 10 at FF      -8.4 ps, 10 at FF
+Clock-pin slew, TT     82.7 ps, 2 leaves      under 60 ps            under 60 ps
+Slew, data nets        pass                   326.6 ps, 13 pins      pass
+Clock transition, SS   86.1 ps                72.9 ps                73.6 ps
+clk_core, SS           303.4-345.1, 41.7 ps   297.6-344.4, 46.7 ps   293.8-340.4, 46.6 ps
+Gray pointers          191.1 ps, 40.6 ps      192.0 ps, 33.5 ps      190.8 ps, 30.1 ps
+IR, VDD and VSS        2.37%, 2.01%           2.35%, 1.99%           2.29%, 2.00%
+Power                  87.9 mW                87.9 mW                87.9 mW
+Cells                  66,031, 8,866 um2      66,091, 8,872 um2      66,084, 8,871 um2
+=====================  =====================  =====================  =====================

@@ -303,3 +303,14 @@ area without SRAMs, fill and taps, where the run recorded it.
      - 66,091
      - 8,872
      - ``full4.rst``
+   * - full-6
+     - 8
+     - repair of full-4's routed design, GDS, whole sign-off and release run (fail slack)
+     - +19.0
+     - 0
+     - -8.4 (FF)
+     - 0
+     - 0
+     - 66,084
+     - 8,871
+     - ``full4.rst``

@@ -10,18 +10,20 @@ OpenROAD-flow-scripts and judged in the modes `func` and `shift`.
 
 ![Routed design](doc/images/tru_routed.png)
 
-The routed design of run full-5 after its repair on the routed database
+The routed design of run full-6 after its repair on the routed database
 (230.58 x 115.29 um), M2 to M7: M2 blue, M3 green, M4 yellow, M5 red, M6 purple
 and M7 cyan. The power straps on M5 to M7 form the regular grid, and the SRAM
 row of four mirrored pairs crosses the middle, with signals passing over it on
 M5 to M7. The placement by unit, with its legend, is in
 `doc/images/tru_placed.png`.
 
-**The design is not signed off.** `make signoff` from a clean checkout
-(run full-5) ends in SIGNOFF FAIL on two checks: hold at FF misses by 9.1 ps
-on 10 scan paths, and 13 pins of one lane-buffer net have 326.6 ps of slew
-against 320 ps. The project's own checks pass on it. What is closed and open
-is listed below.
+**The design is not signed off.** The whole sign-off of the best routed
+database (run full-6) fails slack alone: hold at FF misses by 8.4 ps on 10
+scan paths into registers of a split clock leaf. `make signoff` from a clean
+checkout (run full-5) failed that hold check by 9.1 ps and one net's slew by
+6.6 ps, which the repair of full-6 fixed. The project's own checks and the
+hand-off views pass on both. Release 1.0 is made from full-6 with that miss
+open (below). What is closed and open is listed below.
 
 ## Documents
 
@@ -61,11 +63,13 @@ results in `build/flow/results/asap7/tru/eco`.
 The RTL is that of commit 789ab02: the frozen RTL of commit ccc1332 with the
 pipelined reset tree and the six-cycle phase detector, changed after the
 freeze for the sign-off timing report of run full-3 (specification, sections
-2.2, 4.4 and 7.7). Run full-5 is `make signoff` from a clean checkout of
-commit 71c3b80; its base stages are identical to those of run full-4. The
-figures below come from its sign-off and the project's checks on the same
-database, unless a row names another run; `runs/full4.rst` has each run's
-figures. SRAM figures rest on the SRAM's typical-only view and are estimates.
+2.2, 4.4 and 7.7). Run full-6 is the repair of commit 3a1c868 on the routed
+design of run full-4, whose base stages equal those of run full-5, `make
+signoff` from a clean checkout of commit 71c3b80. The figures below come
+from full-6's whole sign-off (`runs/signoff.csv`) and the project's checks
+on the same database, unless a row names another run; `runs/full4.rst` has
+each run's figures. SRAM figures rest on the SRAM's typical-only view and
+are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -77,20 +81,20 @@ figures. SRAM figures rest on the SRAM's typical-only view and are estimates.
 | Gate-level simulation, equivalence, RTL match | pass | pass | sign-off `gatesim`, `equiv`, `rtl` |
 | Crossings and structure | pass | pass (10 lockup latches listed) | sign-off |
 | Outline | 2:1, 53% at the start | 230.58 x 115.29 um (26,584 um2), 53.3% from synthesis | sign-off `goals`, floorplan check |
-| Placed instances | about 50,000 (estimate) | 66,091 cells and 3,673 taps at `PHASOR_WIDTH` 8 | run full-5 |
+| Placed instances | about 50,000 (estimate) | 66,084 cells and 3,673 taps at `PHASOR_WIDTH` 8 | run full-6 |
 | Setup at SS after placement | -44 ps or better | +2.0 ps, TNS 0 | run full-4, ideal clocks |
-| Setup, func, SS | 0 | +17.8 ps | sign-off `slack` |
-| Hold, func and shift, SS to FF | 0 | **-9.1 ps**, 10 endpoints at FF | sign-off `slack` |
-| Slew, capacitance, port buffers | pass | **slew 326.6 ps against 320 ps**, 13 pins of one net | sign-off `electrical` |
-| clk_core insertion, skew | 350 ps, 80 ps | 344.4 ps, 46.7 ps (SS, func) | `clock_report.tcl`, extracted |
-| Lane clock insertion, skew | 150 ps, 80 ps | 140.8 ps, 11.6 ps (SS, func) | `clock_report.tcl`, extracted |
-| clk_axi against clk_core | balanced | 20.5 ps late, 46.7 ps of skew together | `clock_report.tcl`, extracted |
-| Clock transition | 80 ps on every tree pin, SS and FF, both modes | 72.9 ps | `clock_slew.tcl`, extracted |
+| Setup, func, SS | 0 | +19.0 ps | sign-off `slack` |
+| Hold, func and shift, SS to FF | 0 | **-8.4 ps**, 10 scan endpoints at FF (full-5: -9.1 ps) | sign-off `slack` |
+| Slew, capacitance, port buffers | pass | pass (full-5: 326.6 ps against 320 ps on one net) | sign-off `electrical` |
+| clk_core insertion, skew | 350 ps, 80 ps | 340.4 ps, 46.6 ps (SS, func) | `clock_report.tcl`, extracted |
+| Lane clock insertion, skew | 150 ps, 80 ps | 140.5 ps, 11.6 ps (SS, func) | `clock_report.tcl`, extracted |
+| clk_axi against clk_core | balanced | 23.5 ps late, 46.6 ps of skew together | `clock_report.tcl`, extracted |
+| Clock transition | 80 ps on every tree pin, SS and FF, both modes | 73.6 ps | `clock_slew.tcl`, extracted |
 | Clock-pin slew at TT | 60 ps (sign-off) | pass | sign-off `clocks` |
-| Gray pointer delay, skew | 500 ps, 100 ps | 192.0 ps, 33.5 ps | `gray_report.tcl`, extracted |
+| Gray pointer delay, skew | 500 ps, 100 ps | 190.8 ps, 30.1 ps | `gray_report.tcl`, extracted |
 | SLVT share | at most 35% | 15.0% of cells | `vt_report.py` |
 | Utilization | 53% at the start | 53.3% from synthesis, 56.2% in the floorplan database with taps, 58.1% at the end | floorplan check, `vt_report.py` |
-| Static IR drop at SS, SRAMs at 4 mW | 3% | 2.35% on VDD, 1.99% on VSS | sign-off `ir` |
+| Static IR drop at SS, SRAMs at 4 mW | 3% | 2.29% on VDD, 2.00% on VSS | sign-off `ir` |
 | Power at SS on the workload | -- | 87.9 mW | sign-off `power` |
 | Routing, DRC, LVS, grid | pass | pass | sign-off |
 | Antennas | no violation | the kit has no antenna rules for sign-off; the flow's `check_antennas` finds none | flow log |
@@ -103,10 +107,17 @@ figures. SRAM figures rest on the SRAM's typical-only view and are estimates.
 
 Open items also stand in `signoff/pending`.
 
-- Hold at FF misses by 9.1 ps on 10 scan paths from registers of a split
-  clock leaf, and 13 pins of one lane-buffer net exceed the slew limit by
-  6.6 ps (run full-5). The repair now puts both halves of a split leaf on
-  new nets and repairs slew 10% inside the limit (commit 3a1c868).
+- Hold at FF misses by 8.4 ps on 10 scan paths into delay line registers of
+  a split clock leaf (run full-6; full-5, before the repair's fix of its
+  split, -9.1 ps). The repair splits leaves whose routed wire breaks the
+  transition target, but times the new nets from placement, and the routed
+  leaf delays the capture clock by about 18 ps more than the estimate, past
+  the repair's 10 ps hold margin. Timing the split on routed wires before
+  the hold repair, or splitting at the tree stage, was not run.
+- The best routed database (full-6) comes from the repair rerun on full-4's
+  routed design. `make signoff` from a clean checkout (full-5) was run once,
+  at the commit before that fix, and restarted once at the repair after
+  `FLOW_HOME` was exported; no clean-checkout run includes the fix.
 - The repair on the routed database cannot keep the wires of untouched nets
   (run eco-3, `runs/eco_incremental.rst`). It removes every wire and routes
   again from a new global route, 26 to 30 minutes.
@@ -123,3 +134,12 @@ Open items also stand in `signoff/pending`.
   large residual step slips the loop at setting 0 (W1 and W2 of the review).
   The review of the reset tree left six ambiguities open (design review,
   section 3).
+
+## Release 1.0
+
+Release 1.0 of `tru` is the commit that carries this section, with the
+views of `make handoff` built from run full-6. It is **not signed off**:
+`signoff run signoff/tru.toml --release` on full-6 ends in SIGNOFF FAIL, with 28 checks passed and slack failed,
+because hold at FF misses by 8.4 ps on 10 scan paths, which stands in
+`signoff/pending`. Every other sign-off check, the project's checks and the
+hand-off consistency check pass on that database.
