@@ -21,9 +21,9 @@ M5 to M7. The placement by unit, with its legend, is in
 database (run full-6) fails slack alone: hold at FF misses by 8.4 ps on 10
 scan paths into registers of a split clock leaf. `make signoff` from a clean
 checkout (run full-5) failed that hold check by 9.1 ps and one net's slew by
-6.6 ps, which the repair of full-6 fixed. The project's own checks and the
-hand-off views pass on both. Release 1.0 is made from full-6 with that miss
-open (below). What is closed and open is listed below.
+6.6 ps, and full-6's repair fixed the slew. The project's own checks and the
+hand-off views pass on both. Release 1.0 is made from full-6 with the hold
+miss open. What is closed and open is listed below.
 
 ## Documents
 
