@@ -90,6 +90,152 @@ foreach net [$block getNets] {
 puts "cts_post: $trunk_nets trunk nets take the double spacing rule"
 
 # ======================================================================
+# Long clock leaves
+# ======================================================================
+
+# Run full-4 routed two leaves at 86.3 and 85.1 ps of clock slew at SS,
+# against 80 ps on every tree pin, which this stage had estimated at 46.6
+# and 76.7 ps. The first clustered 8 registers of one channel of the SRAM
+# row with 22 of the next channel, 40 um away behind an SRAM: routed on M2
+# and M3 around the SRAM, its wire took 111 um. The second gathered 30
+# scattered registers of one derotator clock gate over 84 um. Over all 259
+# leaves, routing added 9% to this stage's estimate. Split after routing,
+# such a leaf's new nets were timed from placement in the repair, and hold
+# missed by 8.4 ps at FF once they were routed (run full-6). So a leaf is
+# split here, before routing, where an SRAM lies between its driver and a
+# load, with both inside the SRAM's span across the line between them, or
+# where a clock pin of its has over 45 ps at SS, which leaves the 55 ps
+# target of the routed repair (flow/eco.tcl) about 20% for the route.
+# Inside this stage, the pins of a split leaf read the same slews after
+# the split as before it, even with its parasitics estimated again (two
+# leaves went on at 76.6 and 48.9 ps through three rounds of splits, while
+# a session of its own read 21.0 and 35.5 ps after the first), so slew
+# decides in the first round only, and SRAMs in every round.
+# A second buffer of the driver's kind takes the loads on one side of the
+# widest gap between them, along the longer side of their spread, and
+# within their middle half. Each buffer moves to the centre of its loads.
+set leaf_slew_limit 45.0
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend ::macro_boxes [$inst getBBox]
+    }
+}
+
+proc blocked_by_macro {x0 y0 x1 y1} {
+    foreach box $::macro_boxes {
+        if {[$box xMin] > min($x0, $x1) && [$box xMax] < max($x0, $x1) &&
+            [$box yMin] < min($y0, $y1) && [$box yMax] > max($y0, $y1)} {
+            return 1
+        }
+        if {[$box yMin] > min($y0, $y1) && [$box yMax] < max($y0, $y1) &&
+            [$box xMin] < min($x0, $x1) && [$box xMax] > max($x0, $x1)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc split_leaf {net index} {
+    set block  [ord::get_db_block]
+    set source [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+        }
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set count [llength $sorted]
+    set cut [expr {$count / 2}]
+    set widest -1
+    for {set k [expr {max(1, $count / 4)}]} {$k <= $count - max(1, $count / 4)} {incr k} {
+        set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut    $k
+        }
+    }
+    set buffer [odb::dbInst_create $block [$source getMaster] "clkbuf_leaf_split_$index"]
+    set half   [odb::dbNet_create $block "clknet_leaf_split_$index"]
+    $half setSigType CLOCK
+    [$buffer findITerm A] connect [[$source findITerm A] getNet]
+    [$buffer findITerm Y] connect $half
+    foreach load [lrange $sorted $cut end] {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $half
+    }
+    foreach inst [list $source $buffer] part [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / double([llength $part]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    return "[$net getName] split, [expr {$count - $cut}] of $count loads to [$buffer getName]"
+}
+
+set_propagated_clock [all_clocks]
+set leaf_splits 0
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $leaves $name]} {
+            dict set leaves $name [list $net 0.0]
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > [lindex [dict get $leaves $name] 1]} {
+            dict set leaves $name [list $net $slew]
+        }
+    }
+    set split_now 0
+    dict for {name entry} $leaves {
+        lassign $entry net slew
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 4} {
+            continue
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+        set blocked 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] lx ly
+            if {[blocked_by_macro $dx $dy $lx $ly]} {
+                set blocked 1
+                break
+            }
+        }
+        if {$blocked || ($round == 1 && $slew > $leaf_slew_limit)} {
+            set reason [expr {$blocked ? "an SRAM between driver and load" : [format "%.1f ps at SS" $slew]}]
+            puts "cts_post: round $round, [split_leaf $net [incr leaf_splits]] ($reason)"
+            incr split_now
+        }
+    }
+    if {$split_now == 0} {
+        break
+    }
+    detailed_placement
+}
+puts "cts_post: $leaf_splits long clock leaves split"
+
+# ======================================================================
 # Tree balance
 # ======================================================================
 

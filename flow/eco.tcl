@@ -83,7 +83,10 @@ if {$step eq "shift"} {
     # median along the longer side of their spread, and each buffer moves to
     # the centre of its loads. Run full-4 had two such leaves, at 80.6 and
     # 86.1 ps, each a BUFx24 with 30 loads spread over 50 to 84 um around
-    # the lane 2 and 3 SRAMs, so a stronger driver could not help.
+    # the lane 2 and 3 SRAMs, so a stronger driver could not help. The tree
+    # stage now splits such leaves before routing (flow/cts_post.tcl), since
+    # new nets here are timed from placement; this split stays for a leaf
+    # that routing still takes over the target.
     set slew_target 55.0
     set over_nets {}
     foreach pin [all_registers -clock_pins] {
