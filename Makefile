@@ -30,7 +30,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-	    --top-module tru sim/fakeram_256x64.sv $(RTL_FILES)
+	    --top-module tru sim/fakeram_256x64.sv sim/kit_cells_lint.sv $(RTL_FILES)
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
