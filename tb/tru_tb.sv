@@ -495,6 +495,40 @@ module tru_tb;
         rdata_held  <= s_axi_rdata;
     end
 
+    // A new address is taken only once every earlier transfer has had its
+    // response taken. Counts of handshakes still without a response.
+    int writes_addressed;
+    int writes_with_data;
+    int reads_addressed;
+
+    always @(posedge clk_axi) begin
+        bit address_taken;
+        bit data_taken;
+        bit response_taken;
+        bit read_taken;
+        bit read_data_taken;
+        address_taken   = s_axi_awvalid && s_axi_awready === 1'b1;
+        data_taken      = s_axi_wvalid && s_axi_wready === 1'b1;
+        response_taken  = s_axi_bvalid === 1'b1 && s_axi_bready;
+        read_taken      = s_axi_arvalid && s_axi_arready === 1'b1;
+        read_data_taken = s_axi_rvalid === 1'b1 && s_axi_rready;
+
+        if (!axi_aresetn) begin
+            writes_addressed <= 0;
+            writes_with_data <= 0;
+            reads_addressed  <= 0;
+        end else begin
+            if (address_taken && (writes_addressed != 0 || reads_addressed != 0))
+                fail($sformatf("write address %03h taken while %0d write and %0d read responses were still to be taken",
+                               s_axi_awaddr, writes_addressed, reads_addressed));
+            if (read_taken && (writes_addressed != 0 || writes_with_data != 0 || reads_addressed != 0))
+                fail($sformatf("read address %03h taken while a write or read response was still to be taken", s_axi_araddr));
+            writes_addressed <= writes_addressed + int'(address_taken) - int'(response_taken && writes_addressed != 0);
+            writes_with_data <= writes_with_data + int'(data_taken) - int'(response_taken && writes_with_data != 0);
+            reads_addressed  <= reads_addressed + int'(read_taken) - int'(read_data_taken && reads_addressed != 0);
+        end
+    end
+
     // ------------------------------------------------------------------
     // Stimulus, AXI master, cases and tests
     // ------------------------------------------------------------------
@@ -519,6 +553,9 @@ module tru_tb;
         axi_reset_sampled    = 1'b0;
         bvalid_held          = 1'b0;
         rvalid_held          = 1'b0;
+        writes_addressed     = 0;
+        writes_with_data     = 0;
+        reads_addressed      = 0;
         valid_rise           = 0;
         valid_fall           = 0;
         valid_rises          = 0;

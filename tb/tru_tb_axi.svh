@@ -224,6 +224,141 @@
     endtask
 
     // ------------------------------------------------------------------
+    // Two writes with overlapping channels
+    // ------------------------------------------------------------------
+
+    // The first write keeps its own timing. The second write's address and
+    // data are presented address_at and data_at cycles after the first
+    // write's own handshakes on those channels, so a second address can
+    // wait while the first write still lacks its data or its response.
+    // Responses are taken in order, each response_wait cycles after its
+    // bvalid.
+    task automatic run_write_pair(input axi_request_t first, input axi_request_t second,
+                                  output axi_result_t first_result, output axi_result_t second_result);
+        axi_request_t request [2];
+        axi_result_t  result [2];
+        int           t;
+        int           address_index;
+        int           data_index;
+        int           response_index;
+        int           address_from;
+        int           data_from;
+        int           response_at;
+        bit           address_open;
+        bit           data_open;
+
+        request[0] = first;
+        request[1] = second;
+        for (int i = 0; i < 2; i++) begin
+            result[i].write_response  = 2'bxx;
+            result[i].read_response   = 2'bxx;
+            result[i].read_data       = 'x;
+            result[i].address_cycle   = -1;
+            result[i].data_cycle      = -1;
+            result[i].response_seen   = -1;
+            result[i].response_cycle  = -1;
+            result[i].read_cycle      = -1;
+            result[i].read_data_seen  = -1;
+            result[i].read_data_cycle = -1;
+            result[i].aborted         = 1'b0;
+        end
+
+        address_index  = 0;
+        data_index     = 0;
+        response_index = 0;
+        address_from   = first.address_at;
+        data_from      = first.data_at;
+        response_at    = -1;
+        address_open   = 1'b0;
+        data_open      = 1'b0;
+
+        if ($realtime < axi_edge_time + DRIVE_NS)
+            #(axi_edge_time + DRIVE_NS - $realtime);
+        result[0].start_cycle = cycle - 1;
+        result[1].start_cycle = cycle - 1;
+
+        t = 0;
+        forever begin
+            if (address_index < 2 && !address_open && t >= address_from) begin
+                s_axi_awaddr  = request[address_index].write_address;
+                s_axi_awvalid = 1'b1;
+                address_open  = 1'b1;
+            end
+            if (data_index < 2 && !data_open && t >= data_from) begin
+                s_axi_wdata  = request[data_index].write_data;
+                s_axi_wstrb  = request[data_index].write_strobe;
+                s_axi_wvalid = 1'b1;
+                data_open    = 1'b1;
+            end
+            s_axi_bready = response_index < 2 && (request[response_index].response_wait == 0
+                                                  || (response_at >= 0 && t - response_at >= request[response_index].response_wait));
+
+            @(posedge clk_axi);
+            t++;
+
+            if (!axi_aresetn) begin
+                #(DRIVE_NS);
+                s_axi_awvalid = 1'b0;
+                s_axi_wvalid  = 1'b0;
+                s_axi_bready  = 1'b0;
+                result[0].aborted = 1'b1;
+                result[1].aborted = 1'b1;
+                break;
+            end
+
+            if (address_open && s_axi_awready === 1'b1) begin
+                result[address_index].address_cycle = cycle;
+                address_open = 1'b0;
+                address_index++;
+                address_from = t + second.address_at;
+            end
+            if (data_open && s_axi_wready === 1'b1) begin
+                result[data_index].data_cycle = cycle;
+                data_open = 1'b0;
+                data_index++;
+                data_from = t + second.data_at;
+            end
+            if (response_index < 2 && s_axi_bvalid === 1'b1) begin
+                if (response_at < 0) begin
+                    response_at = t;
+                    result[response_index].response_seen = cycle;
+                    if (address_index <= response_index || data_index <= response_index)
+                        fail("bvalid before the write address and data were taken");
+                end
+                if (s_axi_bready) begin
+                    result[response_index].write_response = s_axi_bresp;
+                    result[response_index].response_cycle = cycle;
+                    response_index++;
+                    response_at = -1;
+                end
+            end
+
+            // Garbage on a channel between its two writes
+            #(DRIVE_NS);
+            if (!address_open && s_axi_awvalid) begin
+                s_axi_awvalid = 1'b0;
+                s_axi_awaddr  = 12'(random_next());
+            end
+            if (!data_open && s_axi_wvalid) begin
+                s_axi_wvalid = 1'b0;
+                s_axi_wdata  = random_next();
+                s_axi_wstrb  = 4'(random_next());
+            end
+
+            if (address_index == 2 && data_index == 2 && response_index == 2)
+                break;
+            if (t > AXI_TIMEOUT) begin
+                fail($sformatf("overlapping writes to %03h and %03h timed out: %0d addresses, %0d data and %0d responses taken",
+                               first.write_address, second.write_address, address_index, data_index, response_index));
+                finish_run();
+            end
+        end
+        s_axi_bready  = 1'b0;
+        first_result  = result[0];
+        second_result = result[1];
+    endtask
+
+    // ------------------------------------------------------------------
     // Register access
     // ------------------------------------------------------------------
 
@@ -302,6 +437,7 @@
     localparam int JOB_TRANSFER = 0;
     localparam int JOB_WRITE    = 1;
     localparam int JOB_READ     = 2;
+    localparam int JOB_PAIR     = 3;
 
     int           jobs_requested = 0;
     int           jobs_completed = 0;
@@ -313,7 +449,9 @@
     logic [1:0]   job_response;
     string        job_text;
     axi_request_t job_request;
+    axi_request_t job_second;
     axi_result_t  job_result;
+    axi_result_t  job_second_result;
 
     initial begin : axi_master
         logic [1:0]  response;
@@ -324,10 +462,13 @@
                 job_request = write_request(job_address, job_data, job_strobe);
             else if (job_kind == JOB_READ)
                 job_request = read_request(job_address);
-            run_transfer(job_request, job_result);
+            if (job_kind == JOB_PAIR)
+                run_write_pair(job_request, job_second, job_result, job_second_result);
+            else
+                run_transfer(job_request, job_result);
             response = job_kind == JOB_WRITE ? job_result.write_response : job_result.read_response;
             value    = job_result.read_data;
-            if (job_kind != JOB_TRANSFER && response !== job_response)
+            if ((job_kind == JOB_WRITE || job_kind == JOB_READ) && response !== job_response)
                 fail($sformatf("%s of %s answered %02b, expected %02b %s", job_kind == JOB_WRITE ? "write" : "read",
                                register_name(job_address), response, job_response, job_text));
             else if (job_kind == JOB_READ && response == OKAY) begin
@@ -359,6 +500,15 @@
         job_request = request;
         axi_job(JOB_TRANSFER, '0, '0, '0, '0, OKAY, "");
         result = job_result;
+    endtask
+
+    task automatic axi_write_pair(input axi_request_t first, input axi_request_t second,
+                                  output axi_result_t first_result, output axi_result_t second_result);
+        job_request = first;
+        job_second  = second;
+        axi_job(JOB_PAIR, '0, '0, '0, '0, OKAY, "");
+        first_result  = job_result;
+        second_result = job_second_result;
     endtask
 
     task automatic write_register(input logic [11:0] address, input logic [31:0] data,

@@ -379,6 +379,99 @@
         expect_step(SEED_ADDRESS, 32'h0000_0777)
     };
 
+    // Two writes whose channels overlap: the first write's address, data
+    // and response wait, then the second write's address and data after
+    // the first write's own handshakes
+    localparam int COLLISIONS = 5;
+    localparam int COLLISION_TIMING [COLLISIONS][5] = '{
+        '{0, 6, 0, 0, 0},
+        '{0, 3, 8, 0, 2},
+        '{4, 0, 0, 0, 0},
+        '{5, 0, 6, 1, 0},
+        '{0, 0, 10, 0, 4}
+    };
+
+    // A second address presented while the first write waits for its data
+    // or its response. The AXI monitor checks that it is taken only after
+    // that response, and each write must land at its own address.
+    task automatic check_address_collision();
+        axi_request_t first;
+        axi_request_t second;
+        axi_result_t  first_result;
+        axi_result_t  second_result;
+        string        text;
+        for (int i = 0; i < COLLISIONS; i++) begin
+            first  = write_request(i % 2 ? TABLE_ADDRESS + 12'(4 * i) : SEED_ADDRESS, 32'h00A1_0100 | 32'(i));
+            second = write_request(i % 2 ? SEED_ADDRESS : TABLE_ADDRESS + 12'(4 * i), 32'h0052_0200 | 32'(i));
+            first.address_at     = COLLISION_TIMING[i][0];
+            first.data_at        = COLLISION_TIMING[i][1];
+            first.response_wait  = COLLISION_TIMING[i][2];
+            second.address_at    = COLLISION_TIMING[i][3];
+            second.data_at       = COLLISION_TIMING[i][4];
+            text = $sformatf("(overlapping writes %0d to %s and %s)", i, register_name(first.write_address),
+                             register_name(second.write_address));
+            write_register(first.write_address, 32'h0);
+            write_register(second.write_address, 32'h0);
+            axi_sync();
+            axi_write_pair(first, second, first_result, second_result);
+            note($sformatf("overlapping writes %0d: first address %0d, data %0d, response %0d; second address %0d, data %0d, response %0d",
+                           i, first_result.address_cycle, first_result.data_cycle, first_result.response_cycle,
+                           second_result.address_cycle, second_result.data_cycle, second_result.response_cycle));
+            if (first_result.write_response !== OKAY || second_result.write_response !== OKAY)
+                fail($sformatf("writes answered %02b and %02b %s", first_result.write_response, second_result.write_response, text));
+            expect_register(first.write_address, first.write_data, 32'hFFFF_FFFF, text);
+            expect_register(second.write_address, second.write_data, 32'hFFFF_FFFF, text);
+        end
+        for (int i = 0; i < COLLISIONS; i++)
+            write_register(TABLE_ADDRESS + 12'(4 * i), default_table(i));
+        write_register(SEED_ADDRESS, 32'h0);
+    endtask
+
+    // An NCO_SEED write served in cycle W is used by the NCO in cycle W + 1,
+    // so the frequency register holds it from W + 2, its phasor mixes the
+    // deskew word of W + 4, the error changes in W + 14 and the integral
+    // in W + 16. The X lanes carry a tone at a quarter of the sample rate.
+    // Under a zero seed the four mixed samples cancel and e = 1136, while
+    // a seed of a quarter turn per sample leaves the tone phase step at 0
+    // and turns the samples into one vector with e about -10. With KI = 31
+    // the integral then falls by exactly 1 in every cycle, and KP = 15 keeps
+    // the NCO phase within the first table step.
+    localparam int SEED_LATENCY = 15;
+
+    task automatic check_seed_next_cycle();
+        axi_result_t write;
+        axi_result_t read;
+        logic [31:0] status;
+        logic [31:0] entry;
+        longint      lag;
+        longint      expected;
+        void'(schedule_source(SOURCE_TONE, 0.25, 100.0, 0.0));
+        wait_core(40);
+        core_reset(16);
+        entry = default_table(0);
+        write_register(TABLE_ADDRESS, {entry[31:9], 5'd31, 4'd15});
+        poll_status(32'h80, 32'h0, 200, "LOOP_HOLD clear before the seed write", status);
+        wait_core(40);
+        expect_register(INTEGRAL_ADDRESS, 32'h0, 32'hFFFF_FFFF, "with a quarter-rate tone and a zero seed");
+
+        axi_sync();
+        axi_transfer(write_request(SEED_ADDRESS, 32'h0040_0000), write);
+        for (int i = 1; i <= 5; i++) begin
+            while (cycle < write.start_cycle + 8 * i)
+                @(posedge clk_core);
+            axi_sync();
+            axi_transfer(read_request(INTEGRAL_ADDRESS), read);
+            lag      = read.start_cycle - write.start_cycle;
+            expected = lag > SEED_LATENCY ? SEED_LATENCY - lag : 0;
+            if (longint'($signed(read.read_data)) != expected)
+                fail($sformatf("INTEGRAL %0d read %0d cycles after the NCO_SEED write, expected %0d with the seed used from the next cycle",
+                               $signed(read.read_data), lag, expected));
+        end
+        note($sformatf("NCO_SEED write: INTEGRAL %0d, %0d cycles after it", $signed(read.read_data), lag));
+        write_register(SEED_ADDRESS, 32'h0);
+        write_register(TABLE_ADDRESS, entry);
+    endtask
+
     task automatic test_axi();
         logic [31:0] value;
         logic [31:0] status;
@@ -511,6 +604,9 @@
         expect_register(EVENTS_ADDRESS, EVENT_TRAINED, 32'hFFFF_FFFF, "after writing 0");
         write_register(EVENTS_ADDRESS, 32'hFFFF_FFFF);
         expect_register(EVENTS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "after writing ones");
+
+        check_address_collision();
+        check_seed_next_cycle();
     endtask
 
     // ------------------------------------------------------------------
