@@ -159,6 +159,7 @@ proc split_leaf {net index} {
             set cut    $k
         }
     }
+    lappend ::split_parents [[$source findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$source getMaster] "clkbuf_leaf_split_$index"]
     set half   [odb::dbNet_create $block "clknet_leaf_split_$index"]
     $half setSigType CLOCK
@@ -180,6 +181,7 @@ proc split_leaf {net index} {
 
 set_propagated_clock [all_clocks]
 set leaf_splits 0
+set ::split_parents {}
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     set leaves {}
@@ -233,7 +235,35 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     detailed_placement
 }
-puts "cts_post: $leaf_splits long clock leaves split"
+
+# Each split hangs one more buffer on the leaf's parent, away from the
+# others. In run full-7 five splits fell on one parent of 15 buffers beside
+# the lane 2 and 3 SRAMs, whose far inputs then had 108.9 ps of transition
+# at SS once routed, and its leaves 354.2 ps of insertion against 350 ps.
+# Timed in a session of its own, this stage's result had read 108.4 ps
+# there. A parent that takes a split and has more than 10 loads is split
+# the same way.
+set parent_splits 0
+foreach parent [lsort -unique $::split_parents] {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$parent getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 10} {
+        puts "cts_post: [split_leaf $parent [incr leaf_splits]] (parent of split leaves)"
+        incr parent_splits
+    }
+}
+if {$parent_splits > 0} {
+    detailed_placement
+}
+puts "cts_post: $leaf_splits long clock leaves and parents split"
 
 # ======================================================================
 # Tree balance

@@ -69,31 +69,44 @@ final:
 # ======================================================================
 
 # The ECO reads the routed database of the base run and writes its own run
-# variant, which the flow then fills, reports and streams. It is redone when
-# the routed database or a file that it reads changes.
+# variant, which the flow then fills, reports and streams. The repair is
+# redone when the routed database or a file that it reads changes, and the
+# threshold swaps after it when their script or the repaired design does.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/tru/eco
 ECO_LOGS    := $(FLOW_WORK)/logs/asap7/tru/eco
 ECO_INPUTS  := $(FLOW_DIR)/eco.tcl $(TRU_ROOT)/constraints/tru_func.sdc $(TRU_ROOT)/constraints/tru_shift.sdc
+VT_INPUTS   := $(FLOW_DIR)/eco_vt.tcl $(TRU_ROOT)/constraints/tru_func.sdc $(TRU_ROOT)/constraints/tru_shift.sdc
+
+ECO_SESSION = cd $(FLOW_HOME) && TRU_VARS=$(FLOW_OBJECTS)/vars.tcl TRU_ECO_RESULTS=$(ECO_RESULTS) TRU_ECO_STEP=$(2) \
+                  openroad -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/$(1) > $(ECO_LOGS)/$(3)_$(2).log 2>&1
 
 .PHONY: eco
 
 eco: final
-	@digest=$$(cat $(ECO_INPUTS) $(FLOW_RESULTS)/5_route.odb | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco_inputs 2>/dev/null)" = "$$digest" ]; then \
-	    echo "eco: inputs unchanged"; exit 0; \
+	@set -e; digest=$$(cat $(ECO_INPUTS) $(FLOW_RESULTS)/5_route.odb | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/5_route.odb ] && [ "$$(cat $(ECO_RESULTS)/eco_inputs 2>/dev/null)" = "$$digest" ]; then \
+	    echo "eco: repair inputs unchanged"; \
+	else \
+	    rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/tru/eco $(FLOW_WORK)/objects/asap7/tru/eco; \
+	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
+	    $(ORFS) vars; \
+	    for step in shift func; do $(call ECO_SESSION,eco.tcl,$$step,5_4_eco); done; \
+	    echo $$digest > $(ECO_RESULTS)/eco_inputs; \
 	fi; \
-	set -e; rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/tru/eco $(FLOW_WORK)/objects/asap7/tru/eco; \
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
+	[ -f $(ECO_RESULTS)/5_route_repaired.odb ] || cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_repaired.odb; \
+	vt_digest=$$(cat $(VT_INPUTS) $(ECO_RESULTS)/5_route_repaired.odb | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/vt_inputs 2>/dev/null)" = "$$vt_digest" ]; then \
+	    echo "eco: threshold swap inputs unchanged"; exit 0; \
+	fi; \
+	rm -f $(ECO_RESULTS)/vt_inputs $(ECO_RESULTS)/6_*; \
 	$(ORFS) vars; \
-	cd $(FLOW_HOME); \
-	for step in shift func; do \
-	    TRU_VARS=$(FLOW_OBJECTS)/vars.tcl TRU_ECO_RESULTS=$(ECO_RESULTS) TRU_ECO_STEP=$$step \
-	        openroad -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco.tcl > $(ECO_LOGS)/5_4_eco_$$step.log 2>&1; \
-	done; \
+	for step in func shift; do $(call ECO_SESSION,eco_vt.tcl,$$step,5_5_vt); done; \
+	cp $(ECO_RESULTS)/5_route_vt_shift.odb $(ECO_RESULTS)/5_route.odb; \
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/; \
+	rm -rf $(FLOW_WORK)/objects/asap7/tru/eco; \
 	cp -a $(FLOW_OBJECTS) $(FLOW_WORK)/objects/asap7/tru/eco; \
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds; \
-	echo $$digest > $(ECO_RESULTS)/eco_inputs
+	echo $$vt_digest > $(ECO_RESULTS)/vt_inputs
 
 # ======================================================================
 # Continuous integration
