@@ -16,25 +16,29 @@ set spef    $eco_dir/5_route_vt.spef
 set swaps   $eco_dir/vt_swaps.txt
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-if {$step eq "func"} {
-    read_db $eco_dir/5_route_repaired.odb
-} else {
+if {$step eq "shift"} {
     read_db $eco_dir/5_route_vt_func.odb
+} else {
+    read_db $eco_dir/5_route_repaired.odb
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# Extraction drops the router's patches from the wires (run full-8 lost
+# them and failed 16,503 minimum area checks on M2), so it has a session of
+# its own that writes the parasitics and no database
+if {$step eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    exit
+}
+
 # Setup is held 10 ps clear of zero and hold 5 ps, against extracted wires
 # that sign-off reads the same way
 set setup_target 10.0
 set hold_target  5.0
-
-if {$step eq "func"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-}
 
 set ::clock_tree_built 1
 read_sdc [expr {$step eq "func" ? $::env(TRU_SDC) : $::env(TRU_SHIFT_SDC)}]
