@@ -17,7 +17,10 @@ Every figure below comes from run full-4, the RTL with the two-stage reset
 tree and the six-cycle phase detector, after its repair on the routed
 database. They are taken from the run record *Run full-4: reset tree, clock
 tree and repair*, from the sign-off report and the project's own checks on
-that database, and from ``make handoff`` on it.
+that database, and from ``make handoff`` on it. Section 5.3 gives the
+figures of run full-9, the signed-off database, whose tree and repair
+differ from full-4's (run record *Runs full-7 to full-9*); the other
+sections have not been measured again on it.
 
 1. Outline
 ==========
@@ -251,18 +254,19 @@ Every tree              403.3-460.0 ps  234.2-270.1 ps
 5.3 Clock transition
 --------------------
 
-The worst clock transitions of run full-6, the repair of full-4 that splits
-the leaves whose routed wire broke the limit, are listed below, from the
-project's clock transition report at SS and FF and from sign-off at TT. Both
-modes give the same figures. The clock figures of section 5.2 are full-4's,
-from which full-6 differs by those three split leaves (``clk_core`` 293.8 to
-340.4 ps with 46.6 ps of skew at SS).
+The worst clock transitions of run full-9, the signed-off database, whose
+tree stage splits the leaves that an SRAM divides or that exceed 45 ps and
+their crowded parents, are listed below, from the project's clock
+transition report at SS and FF in functional mode and from sign-off at TT.
+The clock figures of section 5.2 are full-4's. In full-9, ``clk_core``
+runs from 298.1 to 348.9 ps with 50.9 ps of skew at SS, ``clk_axi`` is
+20.6 ps later on average, and the lane trees end at 140.1 ps at most.
 
 ======  ===========================  ========  ==========  ================
 Corner  Pins                         Limit     Worst pin   Pins over limit
 ======  ===========================  ========  ==========  ================
-SS      Every tree pin               80 ps     73.6 ps     0
-FF      Every tree pin               80 ps     70.6 ps     0
+SS      Every tree pin               80 ps     73.8 ps     0
+FF      Every tree pin               80 ps     69.4 ps     0
 TT      Register clock pins          60 ps     pass        0
 ======  ===========================  ========  ==========  ================
 

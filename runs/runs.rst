@@ -314,3 +314,36 @@ area without SRAMs, fill and taps, where the run recorded it.
      - 66,084
      - 8,871
      - ``full4.rst``
+   * - full-7
+     - 8
+     - make signoff from a clean checkout, leaves split at the tree stage (fails setup, own clock checks)
+     - -5.7
+     - -6.3
+     - +5.8
+     - 0
+     - 0
+     - 66,329
+     - 8,894
+     - ``full7.rst``
+   * - full-8
+     - 8
+     - make signoff from a clean checkout, parents split, swap step (fails routing, LVS; stopped)
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0
+     - --
+     - 8,866
+     - ``full7.rst``
+   * - full-9
+     - 8
+     - make signoff restarted in full-8's checkout at the fixed swap step (SIGNOFF PASS)
+     - +17.2
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - see record
+     - 8,866
+     - ``full7.rst``
