@@ -22,8 +22,9 @@ commit e4820b7 (run full-8) and, after the fix of its threshold swap step,
 again in the same checkout at commit c4e8907 (run full-9), restarting at
 that step. Sign-off ended in SIGNOFF PASS in `func` and `shift` at SS and
 FF, with setup +17.2 ps and hold +3.2 ps. The project's own checks passed on the
-same database, and `make handoff` built the views from it (see the
-hand-off row). What is closed and open is listed below.
+same database, and `make handoff` built its views, which its consistency
+check found to agree (11 views), in the same command, which ended with
+status 0. What is closed and open is listed below.
 
 ## Documents
 
