@@ -71,7 +71,7 @@ gray-report-negative:
 
 # The insertion and skew limits are the functional clocks' own. In shift
 # mode every tree starts at test_clk on the west edge, so its figures are
-# reported, and only a failure to run fails there.
+# reported without a bound.
 clock-report:
 	@mkdir -p $(CHECKS_OUT)/clock_report
 	@cd $(CHECKS_ROOT) && failed=0; \
@@ -80,11 +80,7 @@ clock-report:
 	        $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS_OUT)/clock_report/$${mode}_$${corner}.txt 2>&1; \
 	    report=$(CHECKS_OUT)/clock_report/$${mode}_$${corner}.txt; \
 	    if grep -q "^clock_report: database" $$report; then sed -n '/^clock_report: database/,$$p' $$report; else tail -n 20 $$report; fi; \
-	    if [ $$mode = func ]; then \
-	        tail -n 1 $$report | grep -q "^clock_report: PASS" || failed=1; \
-	    else \
-	        tail -n 1 $$report | grep -Eq "^clock_report: (PASS|FAIL, [0-9]+ items? over)" || failed=1; \
-	    fi; \
+	    tail -n 1 $$report | grep -q "^clock_report: PASS" || failed=1; \
 	done; done; \
 	exit $$failed
 

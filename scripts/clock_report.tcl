@@ -27,10 +27,18 @@ set clock_note [load_constraints $sdc $clocks]
 
 # Each functional clock enters through its own clock mux, whose output is
 # the root of its tree in both modes. Latency counts from the mode's clock
-# port, which in shift mode is test_clk for every tree.
-set trees [dict create clk_core [list $core_insertion_bound $core_skew_bound] clk_axi {}]
+# port, which in shift mode is test_clk for every tree. The limits are the
+# functional clocks' own, so shift mode reports every tree without a bound.
+set functional [expr {$mode ne "shift"}]
+set trees [dict create clk_core {} clk_axi {}]
 foreach lane {0 1 2 3} {
-    dict set trees lane_clk$lane [list $lane_insertion_bound $lane_skew_bound]
+    dict set trees lane_clk$lane {}
+}
+if {$functional} {
+    dict set trees clk_core [list $core_insertion_bound $core_skew_bound]
+    foreach lane {0 1 2 3} {
+        dict set trees lane_clk$lane [list $lane_insertion_bound $lane_skew_bound]
+    }
 }
 
 set rows     {}
@@ -139,14 +147,19 @@ set pair     [concat [dict get $arrivals clk_core] [dict get $arrivals clk_axi]]
 set pair_min [tcl::mathfunc::min {*}$pair]
 set pair_max [tcl::mathfunc::max {*}$pair]
 set balance  [expr {[dict get $means clk_axi] - [dict get $means clk_core]}]
-set verdict  ok
-if {$pair_max - $pair_min > $core_skew_bound} {
-    incr failures
-    set verdict OVER
+set pair_bound -
+set verdict    "no bound"
+if {$functional} {
+    set pair_bound $core_skew_bound
+    set verdict    ok
+    if {$pair_max - $pair_min > $core_skew_bound} {
+        incr failures
+        set verdict OVER
+    }
 }
 puts ""
 puts "clk_axi mean insertion less clk_core mean insertion: [format_ps $balance] ps"
 puts [format "clk_core and clk_axi together: min %s ps, max %s ps, skew %s ps, limit %s ps  %s" \
-          [format_ps $pair_min] [format_ps $pair_max] [format_ps [expr {$pair_max - $pair_min}]] $core_skew_bound $verdict]
+          [format_ps $pair_min] [format_ps $pair_max] [format_ps [expr {$pair_max - $pair_min}]] $pair_bound $verdict]
 puts ""
 finish $failures
