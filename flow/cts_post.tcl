@@ -50,6 +50,40 @@ foreach inst [dict keys $::sram_clocks] {
 detailed_placement
 
 # ======================================================================
+# Tree roots beside the clock muxes
+# ======================================================================
+
+# The tree builder places the root of the core's register tree by its
+# sinks, 36 um east of the clock mux, so the mux's AO22x2 drove that wire
+# and a second root: 57 ps at SS with 67 ps of slew in run full-9, the
+# slowest stage of the tree. Every buffer that a mux drives is moved beside
+# it, and the stronger root buffer drives the wire instead.
+set root_moves 0
+foreach inst [$block getInsts] {
+    if {![string match *u_clock_mux*/u_select [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] mux_x mux_y
+    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        set root [$load getInst]
+        if {[$load isOutputSignal] || ![string match BUF* [[$root getMaster] getName]]} {
+            continue
+        }
+        lassign [$root getLocation] x y
+        if {abs($x - $mux_x) + abs($y - $mux_y) <= $reach} {
+            continue
+        }
+        $root setLocation $mux_x $mux_y
+        $root setPlacementStatus PLACED
+        puts "cts_post: [$root getName] moved beside [$inst getName]"
+        incr root_moves
+    }
+}
+puts "cts_post: $root_moves tree roots moved beside their clock muxes"
+detailed_placement
+
+# ======================================================================
 # Trunk rule
 # ======================================================================
 
