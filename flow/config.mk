@@ -18,8 +18,10 @@ export VERILOG_FILES      = $(addprefix $(TRU_ROOT)/,$(shell python3 -c "import 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# LVT gives the flops and the clock tree, SLVT is left to timing repair
-export ASAP7_USE_VT = LVT SLVT
+# LVT gives the flops and the clock tree, SLVT is left to timing repair.
+# RVT is loaded but kept from every stage (flow/flow.mk), so that the
+# threshold swap step after the routed repair can slow hold-short paths.
+export ASAP7_USE_VT = LVT SLVT RVT
 
 # Setup at SS and hold at SS and FF. The SRAM has one view, which serves both.
 export CORNER        = WC

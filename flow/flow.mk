@@ -19,8 +19,8 @@ FLOW_THREADS ?= 8
 # The platform sets DONT_USE_CELLS in its own config, after ours, so the list
 # goes on the command line. DFFHQx4 has no scan twin. The platform's ban on
 # SDF* is lifted so that repair can size the scan flops, which synthesis
-# cannot map to.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+# cannot map to. RVT cells are left to the threshold swap step.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && \
        $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -100,8 +100,8 @@ eco: final
 	fi; \
 	rm -f $(ECO_RESULTS)/vt_inputs $(ECO_RESULTS)/6_*; \
 	$(ORFS) vars; \
-	for step in extract func shift; do $(call ECO_SESSION,eco_vt.tcl,$$step,5_5_vt); done; \
-	cp $(ECO_RESULTS)/5_route_vt_shift.odb $(ECO_RESULTS)/5_route.odb; \
+	for step in extract func shift check; do $(call ECO_SESSION,eco_vt.tcl,$$step,5_5_vt); done; \
+	cp $(ECO_RESULTS)/5_route_vt.odb $(ECO_RESULTS)/5_route.odb; \
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/; \
 	rm -rf $(FLOW_WORK)/objects/asap7/tru/eco; \
 	cp -a $(FLOW_OBJECTS) $(FLOW_WORK)/objects/asap7/tru/eco; \
