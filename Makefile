@@ -53,9 +53,15 @@ include scripts/checks.mk
 include flow/handoff.mk
 
 # The whole sign-off: the command's checks, recorded in runs/signoff.csv,
-# then the project's own checks and the hand-off views
+# the project's own checks and the hand-off views, side by side on the
+# final database, each with its own log
+SIGNOFF_LOGS := build/logs
+
 signoff: eco
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record ; status=$$? ; \
-	$(MAKE) own-checks || status=1 ; \
-	$(MAKE) handoff || status=1 ; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1 & views=$$!; \
+	wait $$run || status=1; wait $$checks || status=1; wait $$views || status=1; \
+	for log in signoff own-checks handoff; do echo "==== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
 	exit $$status

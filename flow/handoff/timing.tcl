@@ -124,8 +124,13 @@ if {$step eq "slack"} {
 # ======================================================================
 
 # The constraints of this step have no set_driving_cell, which the model
-# would otherwise count into every arc from the clock port
+# would otherwise count into every arc from the clock port. The model also
+# carries no OCV, since the top applies its own. The writer leaves the
+# derate out of the clock tree arcs, and puts it into the data arcs only
+# when timing was updated before it, so the derates are set to 1 here.
 if {$step eq "model"} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
     write_timing_model -library_name tru_$corner -cell_name tru $work/tru_$corner.raw.lib
     exit
 }
