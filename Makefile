@@ -51,6 +51,7 @@ test: model-test mutants flow-ci
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include formal/formal.mk
 
 # The whole sign-off: the command's checks, recorded in runs/signoff.csv,
 # the project's own checks and the hand-off views, side by side on the
