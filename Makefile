@@ -19,8 +19,10 @@ all: test
 cases:
 	$(PYTHON) model/make_cases.py
 
+# The closed-loop residual tests of ECO 1 take about four minutes, so they
+# run with the ECO's own checks and not in CI
 model-test:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model --ignore=model/test_residual_limit.py
 
 # ----------------------------------------------------------------------
 # RTL checks
@@ -51,6 +53,7 @@ test: model-test mutants flow-ci
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco1.mk
 include formal/formal.mk
 
 # The whole sign-off: the command's checks, recorded in runs/signoff.csv,

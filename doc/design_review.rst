@@ -215,7 +215,8 @@ reset, and the bound on ``STATUS.CLK_PRESENT`` after reset.
 =========================
 
 The reference model showed two weaknesses of the fixed design that are not
-faults of the plan's rules. They are listed here and stay open.
+faults of the plan's rules, and the review of ECO 1 a third. They are
+listed here with their status.
 
 .. list-table::
    :header-rows: 1
@@ -240,5 +241,158 @@ faults of the plan's rules. They are listed here and stay open.
      - At setting 0 a residual step above 300 (26 degrees) drives the
        phase error past its range, and the loop slips a cycle.
      - Low
-     - Open. Specification 4.6 asks the equalizer to ramp larger corrections
-       at that setting.
+     - Release 1.1 asks the equalizer to ramp larger corrections at that
+       setting. Closed by ECO 1 (section 5), from release 1.2.
+   * - W3
+     - A change of bandwidth setting while a residual is held changes the
+       proportional term at once by ``(2^-kp_old - 2^-kp_new) * e``. With
+       ``r0 = 50`` held at setting 0 and a change to setting 7 at
+       d = 1,024, the model slips 47 times with release 1.1 and 251 times
+       with ECO 1.
+     - Medium
+     - Open. The correction needs ``e`` and both settings' ``kp``, so it
+       belongs in the loop filter as a bumpless transfer, outside ECO 1
+       (F2 of section 5). Model ``test_setting_change_with_a_standing_residual``
+       fails, as expected, for both releases.
+
+5. Review of ECO 1
+==================
+
+ECO 1 changes only the residual input, to close W2. Its first draft of
+specification 4.6 limited the rate of the applied residual. That draft was
+read against the requirements by a reviewer who had only the requirements
+and the specification, and the faults found are listed below, each with the
+fix now in specification 4.6. Model tests are named by their function in
+the residual limit tests, and bench runs by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The limit was on rate, not range. At setting 0 with ``r0 = 2047``
+       held (``eq_phase_err`` near 227), an equalizer offset of 300 more
+       steps ``eq_phase_err`` to 527, and the new balance needs ``e`` of
+       -2,086. The model slips 6,891 times in 60,000 cycles at
+       d = 1,024.
+     - High
+     - The target is limited to 192 LSB, and the equalizer keeps any
+       residual beyond the loop's ``192 * 2^(ki - kr)``. The balance stays
+       within ``192 * 2^(ki - kr) + max(1, 2^(ki - 18))``, 1,792 LSB at
+       setting 7. The 227 LSB first proposed still fails at setting 7,
+       where the term is -8 and balance needs ``e`` of 2,048 or more.
+     - Model ``test_offset_beyond_the_balance``, ``test_balance_at_the_limit``,
+       ``test_balance_at_a_limit_of_227`` (fails, as it must). Bench
+       ``residual_step``: r0 from 2047 to 2347 at setting 0.
+   * - F2
+     - A change of setting with a standing ``e`` slips, because the
+       proportional term changes at once. ``r0 = 50`` at setting 0, then
+       setting 7 at d = 1,024: 47 slips with release 1.1 and 251 with
+       ECO 1 in the model.
+     - High
+     - None in this ECO. The correction ``(2^-kp_old - 2^-kp_new) * e``
+       needs ``e`` and ``kp`` of both settings, which the residual input
+       does not receive, so it belongs in the loop filter as a bumpless
+       transfer. Stated in specification 4.6 and open as W3.
+     - Model ``test_setting_change_with_a_standing_residual``, which fails
+       as expected for both releases.
+   * - F3
+     - Dropping valid removed the held residual. At setting 0 with
+       ``r0 = -2048`` settled, 1,100 cycles without a valid residual (a
+       write of DELAY at d = 1,024) let all of it return at once, and the
+       model slips within 3,000 cycles of the gap's start.
+     - High
+     - A cycle without a valid residual, or with ``hold`` high, keeps the
+       target, the filtered and the applied residual. The term stays at
+       the applied residual and only ``hold`` zeroes it.
+     - Model ``test_valid_gap``, ``test_invalid_cycles_and_hold``. Bench
+       ``residual_step``: DELAY rewritten at -2048 (1,048 cycles without a
+       residual); case ``residual`` carries a gap of 300 words, compared
+       bit for bit.
+   * - F4
+     - The rate limiter with the loop's delay acted as a relay. At setting
+       7 with ``r0 = 1004`` the residual left swung from 16 to 279 (1 to 293
+       in the model at d = 1,024).
+     - Medium
+     - The rate limit is replaced by a first-order filter with shift
+       ``g`` from ``kr`` and ``2^g >= 12 T``, which keeps about 50 degrees
+       of phase margin. The 2T first proposed limit-cycles at setting 7. A
+       share of 1/16 applied at once stops the hunting that the coarse
+       integral input at setting 7 caused without it (``r0 = 777``).
+     - Model ``test_no_limit_cycle_at_setting_7`` (1004 and 777, spread of
+       the filtered residual below 1 LSB). Bench ``residual_step``: one
+       step at each of settings 3, 5 and 6, whose loop share fixes ``g``.
+   * - F5
+     - The difference ``(r << 10) - a`` needed 23 bits and its width was
+       not stated.
+     - Medium
+     - The difference is formed in 29 bits without wrapping, since both
+       operands lie within ``192 * 2^19``.
+     - Model ``test_difference_fits_29_bits``.
+   * - F6
+     - "Bit for bit as release 1.1" held only for a constant residual once
+       the limiter had reached it.
+     - Low
+     - Stated as such: for a constant residual within 192 LSB, once the
+       filter has landed on it, the term equals release 1.1's one cycle
+       later, and in cycles without a valid residual too.
+     - Model ``test_settled_residual_is_applied_as_release_1_1``,
+       ``test_filter_reaches_a_constant_target_exactly``.
+   * - F7
+     - The equalizer latency of 64 cycles was a new requirement on the
+       neighbour, stated only in the specification, and the table was
+       worked with no latency.
+     - Low
+     - The bound and its reference points, the ``eq_data`` pins to the
+       ``eq_phase_err`` pins, are in the interface document (1.2). The
+       table of specification 4.6 was worked again at L = 64.
+     - Model closed-loop tests with a 64-cycle equalizer. Bench
+       ``residual_step`` with a 64-cycle equalizer.
+
+The reviewer also found points that the draft left to the reader. Each is
+now settled in specification 4.6, as the next table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Item
+     - Question
+     - Resolution
+   * - A1
+     - Which cycle is zeroed, and which ``hold`` stops the residual.
+     - A term formed in a cycle with ``hold`` high is 0, and the loop
+       filter drops the term in a cycle with ``hold`` high. ``hold`` in the
+       cycle of the pin registers keeps the target, and ``hold`` in the
+       cycle of a move stops the filter. Invalid cycles zero nothing.
+   * - A2
+     - Whether ``residual_term`` is a register, and what shares its cycle.
+     - It is a register. The step registers take the limit, a 29-bit
+       subtraction, the shift by ``g`` and a 28-bit addition. The filtered
+       residual takes a 28-bit addition and its select. The term register
+       takes the shift by ``kr`` and the hold mask, as in release 1.1. The
+       residual path is one cycle longer, outside the loop budget.
+   * - A3
+     - Old or new ``s`` and ``kr`` in the boundary cycle of a setting
+       change.
+     - Each register uses the ``kr`` and ``g`` of the cycle in which it is
+       loaded, so the first term with the new ``kr`` follows the new
+       ``ki`` by one cycle. The filtered residual keeps its value.
+   * - A4
+     - The rule for software tables: which d, which latency, who checks.
+     - The largest DELAY written while the entry can be in use, L = 64,
+       ``kr <= 24``, ``192 * 2^(ki - kr) + max(1, 2^(ki - 18)) <= 1,983``
+       and ``2^g >= 12 (DELAY + 80 + 2^(ki - kp))``. The software that
+       writes the table checks, and the block does not.
+   * - A5
+     - What a "step per valid cycle" means.
+     - A move happens only at an edge after a cycle with a valid residual
+       and ``hold`` low, while ``hold`` is still low. Time constants count
+       such moves, so gaps stretch them.
+
+W2 of section 4 is closed by ECO 1, and F2 stays open as W3.

@@ -53,8 +53,18 @@ Port                    Dir  Width  Description
 
 The equalizer link has an output delay of 578 ps and an input delay of 578 ps
 against ``clk_core``. ``eq_valid`` has no handshake, and the equalizer must take
-a word in every cycle in which it is high. A residual is used once for each
-cycle in which ``eq_phase_err_valid`` is high.
+a word in every cycle in which it is high.
+
+From ECO 1 (release 1.2) on, the equalizer must return the residual measured
+on a word within 64 cycles. The latency counts from the ``clk_core`` cycle in
+which the word is on the ``eq_data`` pins, with ``eq_valid`` high, to the
+cycle in which its residual is on the ``eq_phase_err`` pins with
+``eq_phase_err_valid`` high. A longer latency adds to ``T`` in the
+Orbetello-TRU block specification, section 4.6, and can make the residual
+filter oscillate. A residual is taken in each cycle in which
+``eq_phase_err_valid`` is high, and from ECO 1 on a cycle in which it is low
+leaves the residual in force unchanged. Release 1.1 uses a residual once for
+each cycle in which ``eq_phase_err_valid`` is high.
 
 1.3 West edge
 -------------

@@ -486,20 +486,154 @@ these scales the proportional gain is ``2^-kp`` and the integral gain is
 4.6 Residual input
 ------------------
 
-``eq_phase_err`` and ``eq_phase_err_valid`` are registered at the pins. In the
-next cycle ``residual_term = (valid and not hold) ? (r << 18) >>> kr : 0``
-with ``r`` sign-extended to 32 bits. The term enters the integral path only.
-A positive residual means that ``eq_data`` still carries a positive rotation.
+This section applies from ECO 1 (release 1.2). The residual input limits and
+filters the equalizer's residual before it enters the integral path, so that
+no value or sequence of ``eq_phase_err``, steps across the whole 12-bit range
+and gaps in ``eq_phase_err_valid`` included, can move the loop's balance out
+of the range of the phase error. Release 1.1 applied each residual as it
+arrived, and nothing in a cycle without one.
 
-At equilibrium a constant residual ``r0`` leaves ``r0 / (1 + 2^(ki - kr))`` at
-the equalizer, because the integral input balances at
-``e = -r * 2^(ki - kr)``. The default table sets ``kr = ki - 3``, so the
-residual falls to ``r0 / 9``. Its latency is not part of the loop budget.
+``eq_phase_err`` and ``eq_phase_err_valid`` are registered at the pins as
+``r`` and ``v``. Behind them, residuals are carried in units of 2^-31 turn,
+19 bits below the LSB of ``r``, in the 28-bit signed registers ``t``
+(target), ``f`` (filtered residual), ``b`` (applied residual) and ``s``
+(step), and in the bit ``u`` (step valid). ``t``, ``f``, ``b`` and ``u``
+reset to 0. Within a cycle, let ``m = v and not hold``, let
+``c = max(-192, min(192, r))`` and let ``x = m ? c << 19 : t``. At every
+clock edge the registers take the values in the next table, computed from
+the values of the cycle before the edge, with ``g`` chosen from ``kr`` as
+given further below.
 
-A residual step is taken by the loop as a transient phase error of about
-``-(1 + 2^(ki - kr)) * r0`` at first. At setting 0 a step above 300 (26
-degrees) drives ``e`` past its range and the loop slips a cycle, so the
-equalizer must ramp larger corrections at that setting.
+=================  ===========================================================
+Register           Next value
+=================  ===========================================================
+``t``              ``x``
+``u``              ``m``
+``s``              ``(x - f) >>> g``
+``b``              ``f + ((x - f) >>> 4)``
+``f``              ``(u and not hold) ? (s is 0 or -1 ? t : f + s) : f``
+``residual_term``  ``hold ? 0 : (b >>> 1) >>> kr``, ``b`` sign-extended to 32 bits
+=================  ===========================================================
+
+The difference ``x - f`` is formed in 29 bits, which hold it without
+wrapping because both operands lie within ``192 * 2^19``. ``b`` lies between
+``f`` and ``x``, so it stays within the limit too. A move of ``f`` takes
+``2^-g`` of its distance to the target, and where that step is 0 or -1 (less
+than half an LSB from the target) ``f`` lands on the target, so that it
+reaches a constant residual exactly. ``b`` adds ``1/16`` of the distance at
+once. ``f`` moves only at an edge at which ``u`` is high and ``hold`` is low,
+so the filter counts only cycles with a valid residual and ``hold`` low, and
+a gap in ``eq_phase_err_valid`` stretches its response in time.
+
+A cycle without a valid residual, or with ``hold`` high, leaves ``t``, ``f``
+and ``b`` as they were, so the residual in force stays in the integral path
+through a gap and no step arises when residuals return. From the third cycle
+after the pin register ``v`` falls, ``residual_term`` is constant and
+formed from the held ``b``. A term formed in a cycle with ``hold`` high is 0, and the
+loop filter also drops the term in a cycle in which ``hold`` is high (4.5),
+so after a hold the term returns to the value that it had before.
+
+The term enters the integral path only. A residual in the pin registers in
+cycle *n* changes ``b`` in cycle n + 1 and ``residual_term`` in cycle n + 2,
+one cycle later than in release 1.1, and this latency is not part of the loop
+budget. Each register takes the ``kr`` and ``g`` of the cycle in which it is
+loaded, so in the first cycle of a new setting the loop filter combines its
+new ``ki`` with a term formed from the old ``kr``. ``f`` keeps its value
+across a change of setting. A positive residual means that ``eq_data`` still
+carries a positive rotation.
+
+The filter shift ``g`` follows ``kr`` as the next table gives.
+
+=========  =====
+``kr``     ``g``
+=========  =====
+0 to 11    14
+12 to 15   15
+16 to 19   16
+20 and 21  17
+22 to 31   18
+=========  =====
+
+At equilibrium ``f = b = t``. A constant residual ``r0`` then leaves
+``r0 / (1 + 2^(ki - kr))`` at the equalizer as in release 1.1 while the
+loop's share stays within the limit, which by default means
+``|r0| <= 1,728``. Of a larger residual the loop takes
+``192 * 2^(ki - kr)`` (1,536 by default) and the equalizer keeps the rest.
+For a residual that stays constant within 192 LSB, and once ``f`` has
+reached it, ``residual_term`` equals release 1.1's ``(r << 18) >>> kr``, one
+cycle later, in every cycle with ``hold`` low, including cycles without a
+valid residual, in which release 1.1 gave 0. In every other case the terms
+differ.
+
+The integral input balances at ``e = -b * 2^(ki - kr)``, but it drops the
+bits of ``e`` below ``2^(ki - 18)``, and the term drops those of ``b`` below
+``2^(kr - 18)`` LSB. For ``kr`` of 24 or less, where ``192 * 2^18`` is a
+multiple of ``2^kr``, the balance therefore lies within
+
+``|e| < 192 * 2^(ki - kr) + max(1, 2^(ki - 18))``
+
+for any residual at all. With the default table this is 1,537 LSB at settings
+0 to 3 and 1,540, 1,552, 1,600 and 1,792 at settings 4 to 7, which leaves at
+least 255 LSB of the range for noise and transients. 192 is the largest
+limit for which the bound at setting 7 stays 64 LSB inside the range. At
+227 LSB, for example, the term at setting 7 is -8 and the balance would need
+``e`` of 2,048 or more.
+
+The filter and the equalizer form a loop. ``f`` moves towards ``r0 + e``,
+while ``e`` follows ``-8 * b`` through the phase loop and reaches the
+equalizer's reading ``T`` cycles later, with
+``T = d + L + 2^(ki - kp) + 16``. ``T`` counts the delay ``d``, the
+equalizer's latency ``L`` (at most 64 cycles, Orbetello-TRU interface
+document, section 1.2), the lag of the phase loop behind a ramp and 16 cycles of
+pipeline outside the delay line. The loop gain is ``9 * 2^-g`` at low
+frequency, eight ninths of it delayed by ``T``, so the phase margin is about
+90 degrees less ``8 * T / 2^g`` radians. ``g`` is the smallest shift that
+meets ``2^g >= 12 * T`` (about 50 degrees) at ``d = 1,024`` and ``L = 64``.
+Without the share of ``1/16`` the filtered residual hunted at setting 7,
+where ``e`` moves in steps of 256 LSB in the integral input, and the share
+gives the loop the proportional path that settles it. A move changes ``f``
+by at most ``384 * 2^-g`` LSB, which also bounds the rate at which the
+loop's share of a residual changes.
+
+The next table gives the derivation for each default setting at
+``d = 1,024`` and ``L = 64``, with the bound on ``|e|`` from above and the
+peak ``|e|`` of the reference model after full-scale steps of 2,047 and
+-2,048. The model ran with a tone of amplitude 100 and 2 LSB of noise and an
+equalizer that answers 64 cycles late. The last column is the time that
+``f`` takes to reach two thirds of the limit (128 LSB) after a full-scale
+step.
+
+=======  ==  ==  ==  ==========  ==  =========  =====  ============  ============
+Setting  KP  KI  KR  T (cycles)  g   2^g / T    Bound  Peak ``|e|``  128 LSB (us)
+=======  ==  ==  ==  ==========  ==  =========  =====  ============  ============
+0        5   12  9   1,232       14  13.3       1,537  1,561         16
+1        6   14  11  1,360       14  12.0       1,537  1,561         16
+2        7   16  13  1,616       15  20.3       1,537  1,560         32
+3        8   18  15  2,128       15  15.4       1,537  1,559         32
+4        9   20  17  3,152       16  20.8       1,540  1,564         64
+5        10  22  19  5,200       16  12.6       1,552  1,571         64
+6        11  24  21  9,296       17  14.1       1,600  1,590         128
+7        12  26  23  17,488      18  15.0       1,792  1,635         257
+=======  ==  ==  ==  ==========  ==  =========  =====  ============  ============
+
+The peaks pass the bound by up to 24 LSB at settings 0 to 5 because the
+model's detector noise adds to the balance, and no run slips.
+
+The derivation holds for the default table. For a table written by software,
+every entry that can be in use must meet ``kr <= 24``,
+``192 * 2^(ki - kr) + max(1, 2^(ki - 18)) <= 1,983`` and
+``2^g >= 12 * (DELAY + 80 + 2^(ki - kp))``, with the largest ``DELAY`` that
+software writes while the entry can be in use. The block does not check
+these rules, so the software that writes ``BW_TABLE`` and ``DELAY`` must. The
+equalizer need not ramp its corrections.
+
+A change of setting is not bumpless while a residual is held. The held ``e``
+then changes the proportional term at once by
+``(2^-kp_old - 2^-kp_new) * e``, and the loop slips until the integral has
+caught up. In the reference model, ``r0 = 50`` held at setting 0 and a change
+to setting 7 at ``d = 1,024`` gives 47 slips with release 1.1 and 251 with
+ECO 1. The residual input sees neither ``e`` nor ``kp``, so the correction
+belongs in the loop filter.
 
 4.7 Loop hold
 -------------

@@ -23,6 +23,25 @@ CORDIC_REGISTERS = len(CORDIC_STAGES) - 1
 WINDOW_LENGTH    = 1024
 SETTING_LATENCY  = 8
 
+# Residual input from ECO 1 on. Residuals are carried in units of 2^-31
+# turn, RESIDUAL_FRACTION bits below the LSB of eq_phase_err, and the target
+# is limited to RESIDUAL_LIMIT LSB. The filtered residual takes 2^-g of its
+# distance to the target in each move, with g chosen from KR as in
+# RESIDUAL_SHIFTS, and the applied residual adds 2^-RESIDUAL_SHARE of that
+# distance to it.
+RESIDUAL_FRACTION = 19
+RESIDUAL_LIMIT    = 192
+RESIDUAL_SHARE    = 4
+
+# Entries are (highest KR, g), in order of KR
+RESIDUAL_SHIFTS = (
+    (11, 14),
+    (15, 15),
+    (19, 16),
+    (21, 17),
+    (31, 18),
+)
+
 # Entries are (KP, KI, KR, LIMIT), the reset values of BW_TABLE.
 DEFAULT_BW_TABLE = (
     (5,  12, 9,  64),
@@ -138,6 +157,41 @@ def derotate_sample(i, q, c, s, width):
 
 
 # ----------------------------------------------------------------------
+# Residual filter
+# ----------------------------------------------------------------------
+
+def residual_filter_shift(kr):
+    return next(shift for highest, shift in RESIDUAL_SHIFTS if kr <= highest)
+
+
+def residual_target(residual):
+    limited = max(-RESIDUAL_LIMIT, min(RESIDUAL_LIMIT, signed(residual, 12)))
+    return limited << RESIDUAL_FRACTION
+
+
+def residual_step(pin, step, filtered, kr, hold):
+    """Step register of the next cycle: valid, target, step and applied residual.
+
+    A cycle without a valid residual, or with hold high, keeps the last
+    target.
+    """
+    valid = pin[0] and not hold
+    target = residual_target(pin[1]) if valid else step[1]
+    difference = target - filtered
+    return (valid, target, difference >> residual_filter_shift(kr),
+            filtered + (difference >> RESIDUAL_SHARE))
+
+
+def residual_filter(step, filtered, hold):
+    """Filtered residual of the next cycle, which lands on the target from a
+    step of 0 or -1."""
+    valid, target, shifted, _ = step
+    if not valid or hold:
+        return filtered
+    return target if shifted in (0, -1) else filtered + shifted
+
+
+# ----------------------------------------------------------------------
 # Loop hold
 # ----------------------------------------------------------------------
 
@@ -218,12 +272,16 @@ class TruModel:
     The attributes hold the register values of the current cycle, and step()
     advances them by one clock edge. Cycle 0 is the cycle in which the first
     word given to the constructor is in the deskew output register.
+    residual_limit selects the filtered residual input of ECO 1, and the
+    default is the residual input of the frozen release.
     """
 
     def __init__(self, quiet_word, delay=256, phasor_width=10, seed=0,
-                 bw_table=DEFAULT_BW_TABLE, bw_fixed=True, bw_select=0):
+                 bw_table=DEFAULT_BW_TABLE, bw_fixed=True, bw_select=0,
+                 residual_limit=False):
         assert 8 <= delay <= 1024
         self.delay = delay
+        self.residual_limit = residual_limit
         self.width = phasor_width
         self.seed = signed(seed, 24)
         self.bw_table = tuple(bw_table)
@@ -248,6 +306,8 @@ class TruModel:
         self.proportional_1 = 0
         self.delta_1 = 0
         self.residual_pin = (False, 0)
+        self.residual_step = (False, 0, 0, 0)
+        self.residual_filtered = 0
         self.residual_term = 0
 
         self.mixer_phase = sample_phases(0, 0, 8)
@@ -333,6 +393,16 @@ class TruModel:
             return 0
         return signed(residual, 12) * (1 << 18) >> kr
 
+    def residual_next(self, pin, hold, kr):
+        """Residual term, step register and filtered residual of the next cycle."""
+        if not self.residual_limit:
+            return self.residual_scale(pin, hold, kr), self.residual_step, self.residual_filtered
+        step = residual_step(pin, self.residual_step, self.residual_filtered, kr, hold)
+        filtered = residual_filter(self.residual_step, self.residual_filtered, hold)
+        applied = self.residual_step[3]
+        term = 0 if hold else (applied >> 1) >> kr
+        return term, step, filtered
+
     # ------------------------------------------------------------------
     # NCO
     # ------------------------------------------------------------------
@@ -412,7 +482,8 @@ class TruModel:
             self.error, self.residual_term, hold, kp, ki)
         integral = saturate32(self.integral + self.delta_1)
         proportional = self.proportional_1
-        residual_term = self.residual_scale(self.residual_pin, hold, kr)
+        residual_term, residual_step, residual_filtered = self.residual_next(
+            self.residual_pin, hold, kr)
         residual_pin = (bool(residual_valid), signed(residual, 12))
         self.bandwidth.count_error(self.error, hold, self.cycle)
 
@@ -440,6 +511,7 @@ class TruModel:
         self.proportional_1, self.delta_1 = proportional_1, delta_1
         self.integral, self.proportional = integral, proportional
         self.residual_pin, self.residual_term = residual_pin, residual_term
+        self.residual_step, self.residual_filtered = residual_step, residual_filtered
         self.frequency, self.tone_phase = frequency, tone_phase
         self.tracked_phase, self.advance_filtered = tracked_phase, advance_filtered
         self.tracked_1, self.product_a, self.product_b = tracked_1, product_a, product_b
