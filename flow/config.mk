@@ -29,6 +29,9 @@ export CORNERS       = SS FF
 export SS_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FF_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Sign-off also times hold at TT, which the threshold swap step checks
+export TT_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------

@@ -5,10 +5,14 @@
 # A cell and its twins of other thresholds share one layout apart from the
 # implant, so a swap changes no wire. Setup and hold misses that the
 # rerouting of the repair left are closed here on the extracted wires, with
-# no route and no new shift between estimate and sign-off. The functional
-# session swaps to SLVT for setup and to a slower twin for hold, the shift
-# session undoes any SLVT swap on a path that then misses hold and slows
-# its own hold-short paths, and a last functional session checks setup.
+# no route and no new shift between estimate and sign-off. Each session
+# times one mode at one corner, as sign-off does, since with several corners
+# loaded the constraints measure the register arrivals that count port
+# budgets at one corner only (run full-10 met hold at FF here and missed it
+# by 0.5 ps at sign-off). The functional session at SS swaps to SLVT for
+# setup and to a slower twin for hold. Each later session undoes an SLVT
+# swap on a path that misses hold and slows its own hold-short paths, and a
+# last functional session at SS undoes any slowing that costs setup.
 source $::env(TRU_VARS)
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -17,11 +21,26 @@ set eco_dir $::env(TRU_ECO_RESULTS)
 set spef    $eco_dir/5_route_vt.spef
 set swaps   $eco_dir/vt_swaps.txt
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-switch $step {
-    shift   { read_db $eco_dir/5_route_vt_func.odb }
-    check   { read_db $eco_dir/5_route_vt_shift.odb }
-    default { read_db $eco_dir/5_route_repaired.odb }
+set sessions {extract func_SS func_TT func_FF shift_SS shift_TT shift_FF check}
+set index    [lsearch -exact $sessions $step]
+if {$index < 0} {
+    error "eco_vt: unknown step $step"
+}
+if {$step eq "check"} {
+    set mode   func
+    set corner SS
+} elseif {$step eq "extract"} {
+    set corner SS
+} else {
+    lassign [split $step _] mode corner
+}
+foreach library $::env(${corner}_LIB_FILES) {
+    read_liberty $library
+}
+if {$index <= 1} {
+    read_db $eco_dir/5_route_repaired.odb
+} else {
+    read_db $eco_dir/5_route_vt_[lindex $sessions [expr {$index - 1}]].odb
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -40,7 +59,7 @@ if {$step eq "extract"} {
 # Setup is held 10 ps clear of zero and hold 6 ps, against extracted wires
 # that sign-off reads the same way. The specification asks 5 ps of hold at
 # sign-off. A cell is slowed for hold only where its functional setup slack
-# leaves 60 ps, twice the largest slowdown of an LVT flop to RVT at SS.
+# at SS leaves 60 ps, twice the largest slowdown of an LVT flop to RVT there.
 set setup_target 10.0
 set hold_target  6.0
 set setup_room   60.0
@@ -48,11 +67,9 @@ set room_file    $eco_dir/vt_setup_room.txt
 set slowed_file  $eco_dir/vt_slowed.txt
 
 set ::clock_tree_built 1
-read_sdc [expr {$step eq "shift" ? $::env(TRU_SHIFT_SDC) : $::env(TRU_SDC)}]
+read_sdc [expr {$mode eq "shift" ? $::env(TRU_SHIFT_SDC) : $::env(TRU_SDC)}]
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
+read_spef $spef
 
 proc worst {kind} {
     return [sta::worst_slack -$kind]
@@ -204,11 +221,29 @@ proc slow_for_hold {slowed_name target room room_of} {
 
 puts [format "eco_vt: %s before, setup %.1f ps, hold %.1f ps" $step [worst max] [worst min]]
 
+proc read_pairs {file} {
+    set pairs {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        dict set pairs {*}$line
+    }
+    close $channel
+    return $pairs
+}
+
+proc write_pairs {file pairs} {
+    set channel [open $file w]
+    dict for {name value} $pairs {
+        puts $channel [list $name $value]
+    }
+    close $channel
+}
+
 # ======================================================================
-# Functional mode: swap along the paths short of the setup target
+# Functional mode at SS: swap along the paths short of the setup target
 # ======================================================================
 
-if {$step eq "func"} {
+if {$step eq "func_SS"} {
     set swapped {}
     for {set pass 1} {$pass <= 5} {incr pass} {
         set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -241,38 +276,30 @@ if {$step eq "func"} {
     }
 
     set undone [undo_hold swapped $hold_target]
-    set file [open $swaps w]
-    dict for {name master} $swapped {
-        puts $file [list $name $master]
-    }
-    close $file
-    puts [format "eco_vt: func after, %d cells swapped, %d swaps undone for hold, setup %.1f ps, hold %.1f ps" \
-              [dict size $swapped] $undone [worst max] [worst min]]
+    write_pairs $swaps $swapped
+    puts [format "eco_vt: %s after, %d cells swapped, %d swaps undone for hold, setup %.1f ps, hold %.1f ps" \
+              $step [dict size $swapped] $undone [worst max] [worst min]]
 
     set slowed {}
     slow_for_hold slowed $hold_target $setup_room setup_slack
-    puts [format "eco_vt: func, %d cells slowed for hold, setup %.1f ps, hold %.1f ps" \
-              [dict size $slowed] [worst max] [worst min]]
+    puts [format "eco_vt: %s, %d cells slowed for hold, setup %.1f ps, hold %.1f ps" \
+              $step [dict size $slowed] [worst max] [worst min]]
 
-    # The shift session cannot time the functional mode, so it reads the
-    # setup slack that each cell with a slower twin leaves here
-    set file [open $room_file w]
+    # Later sessions do not time the functional mode at SS, so they read
+    # the setup slack that each cell with a slower twin leaves here
+    set room {}
     foreach inst [$block getInsts] {
         if {[slower_twin $inst] eq ""} {
             continue
         }
         set slack [setup_slack $inst]
         if {$slack ne ""} {
-            puts $file [list [$inst getName] $slack]
+            dict set room [$inst getName] $slack
         }
     }
-    close $file
-    set file [open $slowed_file w]
-    dict for {name master} $slowed {
-        puts $file [list $name $master]
-    }
-    close $file
-    write_db $eco_dir/5_route_vt_func.odb
+    write_pairs $room_file $room
+    write_pairs $slowed_file $slowed
+    write_db $eco_dir/5_route_vt_$step.odb
     exit
 }
 
@@ -281,12 +308,7 @@ if {$step eq "func"} {
 # ======================================================================
 
 if {$step eq "check"} {
-    set slowed {}
-    set file [open $slowed_file]
-    while {[gets $file line] >= 0} {
-        dict set slowed {*}$line
-    }
-    close $file
+    set slowed [read_pairs $slowed_file]
 
     set undone 0
     set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -312,25 +334,14 @@ if {$step eq "check"} {
 }
 
 # ======================================================================
-# Both modes: undo swaps on paths short of the hold target
+# Every other mode and corner: undo swaps and slow for hold
 # ======================================================================
 
-set swapped {}
-set file [open $swaps]
-while {[gets $file line] >= 0} {
-    dict set swapped {*}$line
-}
-close $file
+set swapped [read_pairs $swaps]
+set undone  [undo_hold swapped $hold_target]
+puts [format "eco_vt: %s, %d swaps undone for hold, setup %.1f ps, hold %.1f ps" $step $undone [worst max] [worst min]]
 
-set undone [undo_hold swapped $hold_target]
-puts [format "eco_vt: shift, %d swaps undone for hold, setup %.1f ps, hold %.1f ps" $undone [worst max] [worst min]]
-
-set room {}
-set file [open $room_file]
-while {[gets $file line] >= 0} {
-    dict set room {*}$line
-}
-close $file
+set room [read_pairs $room_file]
 proc functional_slack {inst} {
     if {[dict exists $::room [$inst getName]]} {
         return [dict get $::room [$inst getName]]
@@ -338,25 +349,12 @@ proc functional_slack {inst} {
     return ""
 }
 
-set slowed {}
-set file [open $slowed_file]
-while {[gets $file line] >= 0} {
-    dict set slowed {*}$line
-}
-close $file
+set slowed [read_pairs $slowed_file]
 set before [dict size $slowed]
 slow_for_hold slowed $hold_target $setup_room functional_slack
-puts [format "eco_vt: shift, %d cells slowed for hold, hold %.1f ps" [expr {[dict size $slowed] - $before}] [worst min]]
-write_db $eco_dir/5_route_vt_shift.odb
+puts [format "eco_vt: %s, %d cells slowed for hold, hold %.1f ps" $step [expr {[dict size $slowed] - $before}] [worst min]]
 
-set file [open $swaps w]
-dict for {name master} $swapped {
-    puts $file [list $name $master]
-}
-close $file
-set file [open $slowed_file w]
-dict for {name master} $slowed {
-    puts $file [list $name $master]
-}
-close $file
+write_db $eco_dir/5_route_vt_$step.odb
+write_pairs $swaps $swapped
+write_pairs $slowed_file $slowed
 exit

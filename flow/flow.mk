@@ -100,7 +100,8 @@ eco: final
 	fi; \
 	rm -f $(ECO_RESULTS)/vt_inputs $(ECO_RESULTS)/6_*; \
 	$(ORFS) vars; \
-	for step in extract func shift check; do $(call ECO_SESSION,eco_vt.tcl,$$step,5_5_vt); done; \
+	for step in extract func_SS func_TT func_FF shift_SS shift_TT shift_FF check; do \
+	    $(call ECO_SESSION,eco_vt.tcl,$$step,5_5_vt); done; \
 	cp $(ECO_RESULTS)/5_route_vt.odb $(ECO_RESULTS)/5_route.odb; \
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/; \
 	rm -rf $(FLOW_WORK)/objects/asap7/tru/eco; \

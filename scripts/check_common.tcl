@@ -50,12 +50,15 @@ proc load_design {odb corner} {
             dict set flavours $flavour 1
         }
     }
+    # The kit holds two SIMPLE RVT FF files, so each group is read from the
+    # release that the platform names, as the flow and sign-off read it
     set library_dir $::platform_dir/lib/NLDM
+    set releases    {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
     foreach flavour [dict keys $flavours] {
-        foreach group {AO INVBUF OA SEQ SIMPLE} {
-            set files [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*]
+        dict for {group release} $releases {
+            set files [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${release}.lib*]
             if {[llength $files] != 1} {
-                check_error "expected one $group ${flavour}VT $corner Liberty file, found [llength $files]"
+                check_error "expected one $group ${flavour}VT $corner Liberty file of $release, found [llength $files]"
             }
             read_liberty [lindex $files 0]
         }
