@@ -13,14 +13,11 @@ AXI4-Lite on its west edge. Its function, registers and reset behaviour
 are specified in the Orbetello-TRU block specification and the Orbetello-TRU
 interface document, which are cited here by section.
 
-Every figure below comes from run full-4, the RTL with the two-stage reset
-tree and the six-cycle phase detector, after its repair on the routed
-database. They are taken from the run record *Run full-4: reset tree, clock
-tree and repair*, from the sign-off report and the project's own checks on
-that database, and from ``make handoff`` on it. Section 5.3 gives the
-figures of run full-9, the signed-off database, whose tree and repair
-differ from full-4's (run record *Runs full-7 to full-9*); the other
-sections have not been measured again on it.
+These notes describe release 1.1. Every figure below comes from run full-11,
+``make signoff`` from an empty build folder at the release commit, which
+built the database, signed it off and built the views in one command (run
+record *Runs full-10 and full-11: release 1.1*). They are taken from the
+sign-off report, the project's own checks and ``make handoff`` of that run.
 
 1. Outline
 ==========
@@ -158,9 +155,8 @@ M8     Grid                                 Closed over the core
 M9     Supply straps                        VDD and VSS pins, open between
 =====  ===================================  ===================================
 
-The block's wires in its 2.16 um margin (1,970 short pieces on M1 to M5 in
-run full-4, mostly pin stubs) are obstructions of their own, cut back where
-they touch a pin, so the top can route in the rest of the margin. The top should
+The block's wires in its 2.16 um margin (short pieces on M1 to M5, mostly
+pin stubs) are obstructions of their own, cut back where they touch a pin, so the top can route in the rest of the margin. The top should
 keep its cells out of a halo of 2.16 um around the outline, the block's own
 core margin, so that every pin keeps a clear approach on its layer from
 outside the block. Signals reach the pins on M4 (west and east) or M5 (north
@@ -202,71 +198,96 @@ within 80 ps. Sign-off holds the register clock pins to 60 ps at TT.
 5.2 Insertion and skew
 ----------------------
 
-The figures below are what the neighbours balance against. They are the
-project's clock report (``scripts/clock_report.tcl``) on the extracted
-database of run full-4, in functional mode at SS and FF. Each is the late
-arrival of the rising edge at a clock pin, counted from the clock port, with
-the constraints' 5% OCV derate. The SRAM clock pins are listed apart from the
-registers of ``clk_core``.
+Two sets of figures describe each tree, and they differ by what they count
+ahead of and along it.
+
+The Liberty models carry each clock's tree as a minimum and a maximum clock
+tree path arc on its clock pin, over the clock pins of every register and
+SRAM of that clock. They are measured from the pin with no driver and
+without OCV, so they are the block's own delays, to which a top adds its
+driver, its slew and its own derate. A top that reads the models balances
+against these arcs, and a top that balances by hand should use the same
+figures, which are listed below for the rising edge.
+
+===============  ==============  ==============
+Clock pin        SS min-max      FF min-max
+===============  ==============  ==============
+``clk_core``     227.3-286.9 ps  147.2-191.4 ps
+``clk_axi``      265.6-284.1 ps  163.1-174.9 ps
+``lane_clk0``    108.1-125.0 ps  66.5-80.2 ps
+``lane_clk1``    109.0-124.2 ps  67.0-79.0 ps
+``lane_clk2``    108.9-128.0 ps  67.3-83.0 ps
+``lane_clk3``    108.7-127.9 ps  67.3-82.7 ps
+===============  ==============  ==============
+
+The project's clock report (``scripts/clock_report.tcl``) holds the trees to
+the specification's limits. It counts from the clock port with the
+``BUFx4_ASAP7_75t_L`` that the constraints put at every input and with the
+constraints' 5% late derate, over the register clock pins, and lists the
+SRAM clock pins apart. Its ``clk_core`` maximum, 319.0 ps at SS, is the
+Liberty model's 286.9 ps on the same latest register plus the driver and the
+derate. Run full-9 split the same difference (37.3 ps there) into 20.7 ps of
+driver and 16.6 ps of derate. Balanced to the clock report, a top would
+count both twice. The report's figures in functional mode are these.
 
 ======================  =========  ==============  =======  ==============  =======
 Clock pins              Count      SS min-max      SS skew  FF min-max      FF skew
 ======================  =========  ==============  =======  ==============  =======
-``clk_core`` registers  5,758      303.4-345.1 ps  41.7 ps  182.3-218.2 ps  35.9 ps
-``clk_core`` SRAMs      8          314.6-331.5 ps  16.9 ps  192.1-208.0 ps  15.9 ps
-``clk_axi`` registers   109        333.2-338.3 ps  5.1 ps   196.1-201.2 ps  5.1 ps
-``lane_clk0``           313        126.7-136.4 ps  9.7 ps   76.4-86.6 ps    10.3 ps
-``lane_clk1``           313        128.5-136.7 ps  8.2 ps   77.2-85.9 ps    8.7 ps
-``lane_clk2``           313        129.1-140.8 ps  11.7 ps  78.2-90.5 ps    12.2 ps
-``lane_clk3``           313        129.1-139.7 ps  10.7 ps  77.9-89.0 ps    11.1 ps
+``clk_core`` registers  5,758      271.0-319.0 ps  48.0 ps  169.7-207.8 ps  38.0 ps
+``clk_core`` SRAMs      8          276.7-293.2 ps  16.5 ps  172.9-184.9 ps  12.0 ps
+``clk_axi`` registers   109        315.6-321.0 ps  5.4 ps   186.6-192.2 ps  5.5 ps
+``lane_clk0``           313        126.7-136.7 ps  10.0 ps  76.4-86.7 ps    10.3 ps
+``lane_clk1``           313        128.5-136.1 ps  7.6 ps   77.3-85.4 ps    8.2 ps
+``lane_clk2``           313        128.7-140.1 ps  11.4 ps  78.0-89.7 ps    11.7 ps
+``lane_clk3``           313        128.6-140.0 ps  11.4 ps  78.0-89.3 ps    11.3 ps
 ======================  =========  ==============  =======  ==============  =======
 
 The two synchronous trees are compared in the next table, over their
 registers.
 
 ===================================  ==============  ==============
-Item (run full-4)                    SS              FF
+Item                                 SS              FF
 ===================================  ==============  ==============
-``clk_core`` and ``clk_axi``         303.4-345.1 ps  182.3-218.2 ps
-Skew of the two together             41.7 ps         35.9 ps
-``clk_axi`` less ``clk_core`` means  +18.8 ps        +3.1 ps
+``clk_core`` and ``clk_axi``         271.0-321.0 ps  169.7-207.8 ps
+Skew of the two together             50.1 ps         38.0 ps
+``clk_axi`` less ``clk_core`` means  +26.9 ps        +5.5 ps
 ===================================  ==============  ==============
 
-The Liberty models carry each tree as a minimum and a maximum clock tree
-path arc on its clock pin, which a top that reads them balances against.
+The ``clk_core`` tree has 31.0 ps to spare against the 350 ps limit at SS,
+after its roots were placed beside the clock mux (block specification,
+section 7.6). A top-level change that moves the block's clock pin, its
+driver or its slew changes the figures above, and the limit holds for the
+clock report's count.
 
 In shift mode every tree starts at ``test_clk`` on the west edge. The same
 report gives the arrivals below. They are over the functional limits, which
 are judged in functional mode only.
 
 ======================  ==============  ==============
-Tree (run full-4)       SS min-max      FF min-max
+Tree                    SS min-max      FF min-max
 ======================  ==============  ==============
-``clk_core``            403.3-445.0 ps  234.2-270.1 ps
-``clk_axi``             455.0-460.0 ps  255.6-260.7 ps
-``lane_clk0``           438.6-448.3 ps  246.9-257.1 ps
-``lane_clk1``           443.0-451.2 ps  249.1-257.8 ps
-``lane_clk2``           423.4-435.1 ps  239.1-251.3 ps
-``lane_clk3``           431.8-442.5 ps  243.1-254.2 ps
-Every tree              403.3-460.0 ps  234.2-270.1 ps
+``clk_core``            378.3-426.3 ps  225.7-263.8 ps
+``clk_axi``             435.7-441.1 ps  244.3-249.8 ps
+``lane_clk0``           398.6-408.6 ps  225.0-235.3 ps
+``lane_clk1``           407.4-415.0 ps  229.3-237.4 ps
+``lane_clk2``           401.9-413.3 ps  227.2-238.9 ps
+``lane_clk3``           407.8-419.2 ps  230.5-241.8 ps
+Every tree              378.3-441.1 ps  225.0-263.8 ps
 ======================  ==============  ==============
 
 5.3 Clock transition
 --------------------
 
-The worst clock transitions of run full-9, the signed-off database, whose
-tree stage splits the leaves that an SRAM divides or that exceed 45 ps and
-their crowded parents, are listed below, from the project's clock
-transition report at SS and FF in functional mode and from sign-off at TT.
-The clock figures of section 5.2 are full-4's. In full-9, ``clk_core``
-runs from 298.1 to 348.9 ps with 50.9 ps of skew at SS, ``clk_axi`` is
-20.6 ps later on average, and the lane trees end at 140.1 ps at most.
+The worst clock transitions are listed below, from the project's clock
+transition report at SS and FF in both modes and from sign-off at TT. The
+tree stage splits the leaves that an SRAM divides or that exceed 45 ps, and
+their crowded parents.
 
 ======  ===========================  ========  ==========  ================
 Corner  Pins                         Limit     Worst pin   Pins over limit
 ======  ===========================  ========  ==========  ================
-SS      Every tree pin               80 ps     73.8 ps     0
-FF      Every tree pin               80 ps     69.4 ps     0
+SS      Every tree pin               80 ps     74.2 ps     0
+FF      Every tree pin               80 ps     70.0 ps     0
 TT      Register clock pins          60 ps     pass        0
 ======  ===========================  ========  ==========  ================
 
@@ -332,16 +353,16 @@ In shift mode every port but ``test_clk`` has 5,000 ps, half the test period,
 counted at the ``test_clk`` registers, with a minimum of 0.
 
 The hand-off constraints resolve "Registers" to the numbers below, in ps,
-measured on the database of run full-4 at each corner. A
+measured on the database at each corner. A
 ``set_input_delay -max`` is the budget plus the late arrival, and a
 ``set_output_delay -max`` the budget less it.
 
 =====  ==========  ==================  ==================
 Mode   Clock       SS early, late      FF early, late
 =====  ==========  ==================  ==================
-func   clk_core    271.436, 316.718    167.928, 195.358
-func   clk_axi     290.049, 335.855    172.609, 198.569
-shift  test_clk    357.818, 422.115    213.398, 248.035
+func   clk_core    247.455, 291.463    157.169, 183.768
+func   clk_axi     274.851, 318.485    164.624, 189.428
+shift  test_clk    340.328, 400.826    205.081, 238.842
 =====  ==========  ==================  ==================
 
 The constraints name each register. The lane crossings keep their
@@ -359,7 +380,7 @@ listed below.
 Item              Value
 ================  ======================================================
 Chains            ``scan_in[15:0]`` to ``scan_out[15:0]``, 441 or 442
-                  flops each in run full-4 (7,061 in all), every chain
+                  flops each (7,061 in all), every chain
                   from and to a ``clk_core`` flop
 Shift clock       ``test_clk``, 100 MHz, on the west edge
 Mode select       ``test_mode`` high selects ``test_clk`` in all six clock
@@ -412,20 +433,19 @@ the measured phase-error variance unless it is fixed (section 4.9).
 The block's own static drop was analysed by sign-off at SS (0.63 V) on the
 workload, with each SRAM at 4 mW and every M9 strap as an ideal source. The
 top's drop from its supply to the straps adds to it, so the top's share of
-the 3% limit is what the block leaves. The figures of run full-4 are in the
-next table.
+the 3% limit is what the block leaves. The figures are in the next table.
 
 ======  ===============  ====================  ================  ===============
 Rail    Block drop       Limit (3% of 0.63 V)  Left for the top  Worst point
 ======  ===============  ====================  ================  ===============
-VDD     14.9 mV (2.37%)  18.9 mV               4.0 mV (0.63%)    176.66, 65.61
-VSS     12.6 mV (2.01%)  18.9 mV               6.3 mV (0.99%)    177.07, 78.30
+VDD     13.3 mV (2.12%)  18.9 mV               5.6 mV (0.88%)    90.05, 59.67
+VSS     12.7 mV (2.01%)  18.9 mV               6.2 mV (0.99%)    177.07, 78.30
 ======  ===============  ====================  ================  ===============
 
-The worst points are given in um in block coordinates. Both lie at clock
-tree cells in the channel between the two lane 3 SRAMs, so the top's drop to
-the straps over that channel counts most. The block's power on the same
-workload is 87.9 mW at SS in run full-4.
+The worst points are given in um in block coordinates. The VDD point lies at
+a decimator register near the middle of the die, and the VSS point at a
+clock leaf buffer in the channel between the two lane 3 SRAMs. The block's
+power on the same workload is 88.0 mW at SS.
 
 11. Estimates from the SRAM view
 ================================
@@ -449,7 +469,7 @@ estimates.
 The hand-off views are built by ``make handoff`` from the routed and
 repaired database (``build/flow/results/asap7/tru/eco``) into
 ``build/handoff``. ``HANDOFF_OUT`` names another folder and
-``HANDOFF_RESULTS`` another database. ``make signoff`` builds them after the
+``HANDOFF_RESULTS`` another database. ``make signoff`` builds them beside the
 sign-off run and the project's own checks. Generated views are not
 committed. The views are listed below.
 
@@ -484,10 +504,9 @@ The views are read as follows.
   (``set tru_corner SS``). They source no other file. Every exception keeps
   its reason as a comment.
 - The timing models were written from the functional constraints without
-  ``set_driving_cell``, one corner in each OpenROAD session. They include
-  the block's 5% OCV derate, so a top that derates every cell by 5% counts it
-  twice on the block's arcs. VDD and VSS are supply pins with the corner's
-  voltage.
+  ``set_driving_cell``, one corner in each OpenROAD session, with the
+  derates set to 1, so they carry no OCV and the top applies its own. VDD
+  and VSS are supply pins with the corner's voltage.
 
 ``make handoff`` fails when a view is missing or empty, or when the views
 disagree. Its check compares the signal ports and their directions in the
@@ -501,16 +520,47 @@ It then reads the LEF and both models in OpenROAD. The check is seen to fail
 on a copy of the views whose pin order lacks ``eq_valid``
 (``make handoff-check-negative``, run by ``make handoff``).
 
-The views of run full-4 were built from its repaired database into an
-empty folder, as in the next table.
+The views of release 1.1 were built by ``make signoff`` beside the sign-off
+run and the project's own checks, as in the next table.
 
 =====================  ===============================================
 Item                   Value
 =====================  ===============================================
-``HANDOFF_RESULTS``    ``build/flow4/results/asap7/tru/eco``
-``HANDOFF_OUT``        ``build/handoff4``
-Jobs and threads       ``make -j2``, 2 threads in each OpenROAD session
-Wall time              191 s
+``HANDOFF_RESULTS``    ``build/flow/results/asap7/tru/eco``
+``HANDOFF_OUT``        ``build/handoff``
+Jobs and threads       ``make``, 2 threads in each OpenROAD session
+Wall time              about 8.5 minutes
 Result                 11 views agree, and the check fails on the copy
                        without ``eq_valid``
 =====================  ===============================================
+
+13. Timing at sign-off
+======================
+
+Sign-off times the block in both modes at SS, TT and FF on its own extracted
+parasitics, with the uncertainties of the constraints (25 ps setup on
+``clk_core`` and the lane clocks, 40 ps on ``clk_axi``, 10 ps hold) and 5%
+OCV. Its worst slacks are listed below.
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      +19.5       +20.3
+func   TT      +100.3      +11.6
+func   FF      +135.5      +6.0
+shift  SS      +2,686.9    +4.6
+shift  TT      +3,203.9    +3.5
+shift  FF      +3,476.5    +0.3
+=====  ======  ==========  =========
+
+In functional mode hold closes with at least 6.0 ps beyond the uncertainty,
+above the 5 ps that the block specification (section 7.9) keeps for a top's
+view of the block. In shift mode the paths from the input ports to their
+first registers close with less: 0.3 ps at FF, from ``eq_phase_err[8]`` to its
+pin register. A top must leave 5 ps of hold on the block's inputs in shift
+mode beyond the block's constraints, for example by driving them no earlier
+than 5 ps after the minimum input delay that ``tru_shift.sdc`` gives. The
+worst hold paths of shift mode at each corner start at input ports
+(``s_axi_wdata`` at SS, ``lane0_data`` at TT, ``eq_phase_err`` at FF). Paths
+between the block's own registers read at least 6.0 ps in the threshold swap
+step, which times them as sign-off does.

@@ -940,7 +940,9 @@ the SRAMs are clocked with the registers that they exchange data with. The
 roots of each tree are placed beside its clock mux, so that the mux (an
 AO22x2, the weakest cell of the tree) drives only pins within a few microns.
 Placed by the tree builder, the root of the core register tree lay 36 um from
-the mux, and the mux stage took 57 ps at SS with 67 ps of transition.
+the mux, and the mux stage took 57 ps at SS with 67 ps of transition (run
+full-9). Beside the mux, it takes 42 ps with 37 ps of transition (run
+full-11).
 
 The nets between clock buffers of ``clk_core`` and ``clk_axi``, from the clock
 mux to the level above the leaves (the trunk), take a rule of double spacing on
@@ -952,9 +954,10 @@ trunk's layers within M4 to M7 in any case. Double width would chiefly lower
 the trunk's resistance, which matters little here, because the trunk is
 short. In run full-9 the wires from the mux to the core's clock gates added
 14.1 ps of the latest register's 348.9 ps at SS, so halving their resistance
-would gain a few picoseconds at most. With double spacing alone, that run's
-``clk_core`` tree met its limits with 50.9 ps of skew and at most 73.8 ps of
-transition at any tree pin. The trunk therefore keeps double spacing only.
+would gain a few picoseconds at most. With double spacing alone, the
+``clk_core`` tree of release 1.1 (run full-11) reaches 319.0 ps with 48.0 ps
+of skew and at most 74.2 ps of transition at any tree pin, against 350 ps,
+80 ps and 80 ps. The trunk therefore keeps double spacing only.
 
 The ``clk_axi`` tree has only 109 registers and is about 130 ps shorter than
 the core tree. A chain of BUFx2 delay buffers at the functional input of its
@@ -1052,23 +1055,33 @@ chains to the muxes' test inputs.
 7.9 Hold margin
 ---------------
 
-Hold closes with at least 5 ps of slack at sign-off, beyond the 10 ps hold
-uncertainty of the constraints, in both modes and at SS and FF. A top that
-times the block flat or from its views reads hold inside the block with its
-own clock slews, OCV and clock reconvergence, so a path can read a few
-picoseconds worse there than in the block alone. The largest single term is
-the hold time of the scan flop, which follows the transition at its clock
-pin. Between 20 and 40 ps it grows from 3.4 to 9.0 ps (table of section 7.8),
-so a top that sees the clock pins of a path's capture flop 20 ps slower than
-the block does loses up to 5.6 ps. The margin is that figure rounded down to
-5 ps, since the block's register clock pins stay under 50 ps (48.6 ps in run
-full-9), inside the range of that step.
+Hold is aimed to close with at least 5 ps of slack at sign-off, beyond the
+10 ps hold uncertainty of the constraints, in both modes and at SS, TT and
+FF. A top that times the block flat or from its views reads hold inside the
+block with its own clock slews, OCV and clock reconvergence, so a path can
+read a few picoseconds worse there than in the block alone. The largest
+single term is the hold time of the scan flop, which follows the transition
+at its clock pin. Between 20 and 40 ps it grows from 3.4 to 9.0 ps (table of
+section 7.8), so a top that sees the clock pins of a path's capture flop
+20 ps slower than the block does loses up to 5.6 ps. The margin is that
+figure rounded down to 5 ps, since the block's register clock pins stay
+under 50 ps (48.7 ps in run full-11), inside the range of that step.
 
-The margin is reached after the routed repair, on the extracted wires that
+The margin is sought after the routed repair, on the extracted wires that
 sign-off reads, not by a larger margin in the repair, whose full reroute
-moves hold by up to 9 ps either way. The threshold swap step gives one cell
-of each path short of 6 ps its slower twin (SLVT to LVT, LVT to RVT), the
-cell with the most functional setup slack, and only where that slack is at
-least 60 ps. The twins share their layout, so no wire changes. RVT cells are
-loaded in every stage but kept from synthesis and repair, so they appear only
-where this step puts them.
+moves hold by up to 9 ps either way. The threshold swap step times each mode
+at each corner in a session of its own, as sign-off does, and gives one cell
+of each path short of 6 ps its slower twin (SLVT to LVT, LVT to RVT): the
+cell with the most functional setup slack at SS, and only where that slack
+is at least 60 ps. The twins share their layout, so no wire changes. RVT
+cells are loaded in every stage but kept from synthesis and repair, so they
+appear only where this step puts them.
+
+Release 1.1 reaches the margin in functional mode (6.0 ps at FF) and not on
+the shift-mode paths from the input ports to their first registers, which
+close by 0.3 ps at FF. Its swap step read the constraints before the
+parasitics and so counted those ports from another register than sign-off.
+With that order corrected, the step reaches 3.4 ps there, where the last
+path's cells are already RVT (run record *Runs full-10 and full-11*). A top
+must therefore leave 5 ps of hold on the block's inputs in shift mode, in
+addition to the block's constraints (integration notes, section 13).

@@ -347,3 +347,58 @@ area without SRAMs, fill and taps, where the run recorded it.
      - see record
      - 8,866
      - ``full7.rst``
+   * - cts-10
+     - 8
+     - tree stage on full-9's placement, roots beside the clock muxes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``full10.rst``
+   * - vt-9
+     - 8
+     - swap step with hold slowing on full-9's repaired design, sign-off without the function group
+     - +17.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - --
+     - --
+     - ``full10.rst``
+   * - full-10
+     - 8
+     - make signoff from an empty build folder (fails hold in shift, own clock checks at FF)
+     - +16.1 (swap step)
+     - 0
+     - -1.1 (TT)
+     - 0
+     - 0
+     - --
+     - --
+     - ``full10.rst``
+   * - full-11
+     - 8
+     - make signoff from an empty build folder, release 1.1 (SIGNOFF PASS)
+     - +19.5
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 65,458
+     - 8,833
+     - ``full10.rst``
+   * - vt-11
+     - 8
+     - swap step on full-11's repaired design, parasitics read before the constraints
+     - +19.5 (swap step)
+     - 0
+     - +3.4 (shift FF, swap step)
+     - --
+     - --
+     - --
+     - --
+     - ``full10.rst``
