@@ -25,16 +25,17 @@ and `shift` at SS, TT and FF and the locked limits compared, the project's
 own checks passing, and the hand-off views built from the same database
 and found to agree. `signoff run signoff/tru.toml --release` on that
 database then ended in SIGNOFF PASS with nothing open (29 checks passed,
-the lock compared and the record within 2% of `runs/signoff.csv`). Every figure below comes from run full-11
-unless a row names another run. What is closed and open is listed below.
+the lock compared and the record within 2% of `runs/signoff.csv`). Every
+figure below comes from run full-11 unless a row names another run. What is
+closed and open is listed below.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | Function, latencies, loop, training, resets, floorplan, clocking, scan, the RTL freeze and the clock transition limit |
+| `doc/specification.rst` | Function, latencies, loop, training, resets, floorplan, clocking, scan, the RTL freeze, the clock transition limit and the hold margin; section 4.6 gives the residual input of ECO 1 |
 | `doc/interface.rst` | Ports, AXI behaviour, collisions and the register map |
-| `doc/integration.rst` | Integration notes: outline, pins, supplies, layers, clocks, resets, budgets, scan, bring-up, IR share and the views |
+| `doc/integration.rst` | Integration notes of release 1.1: outline, pins, supplies, layers, clocks, resets, budgets, scan, bring-up, IR share, the views and timing at sign-off |
 | `doc/design_review.rst` | Review tables R1 to R11, S1, S2 and T1 to T5, the weaknesses found later, and the review of ECO 1 (F1 to F7) |
 | `runs/runs.rst` | Table of implementation runs and a record of each run that decided something |
 | `eco/` | ECO 1 as patches on the frozen RTL and bench, with its make targets |
