@@ -491,7 +491,10 @@ filters the equalizer's residual before it enters the integral path, so that
 no value or sequence of ``eq_phase_err``, steps across the whole 12-bit range
 and gaps in ``eq_phase_err_valid`` included, can move the loop's balance out
 of the range of the phase error. Release 1.1 applied each residual as it
-arrived, and nothing in a cycle without one.
+arrived, and nothing in a cycle without one. With release 1.1, a residual
+step above 300 (26 degrees) at setting 0 drives ``e`` past its range and the
+loop slips a cycle, so the equalizer must ramp larger corrections at that
+setting.
 
 ``eq_phase_err`` and ``eq_phase_err_valid`` are registered at the pins as
 ``r`` and ``v``. Behind them, residuals are carried in units of 2^-31 turn,
