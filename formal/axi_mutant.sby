@@ -21,13 +21,13 @@ negative: expect fail
 cover: smtbmc z3
 
 [script]
-read_verilog -sv kit_icg.sv
+read_verilog -sv kit_cells_lint.sv
 read_slang --top tru_axi_slave --top tru_axi_slave_mutant --top tru_registers -G PHASOR_WIDTH=8 tru_clock_gate.sv tru_axi_slave.sv tru_axi_slave_mutant.sv tru_registers.sv
 read_verilog -formal -sv axi_miter.sv
 prep -top axi_miter
 
 [files]
-kit_icg.sv
+../sim/kit_cells_lint.sv
 axi_miter.sv
 ../rtl/tru_clock_gate.sv
 ../rtl/tru_axi_slave.sv

@@ -1,9 +1,10 @@
 // ----------------------------------------------------------------------
-// kit_cells_lint.sv    Kit cell stand-ins for RTL lint only
+// kit_cells_lint.sv    Kit cell stand-ins for lint and formal
 // ----------------------------------------------------------------------
 
-// Simulation and sign-off take these cells from the kit's Liberty. Lint has
-// no Liberty reader, so it gets ports and function from here.
+// Simulation and sign-off take these cells from the kit's Liberty. Lint and
+// the formal proofs have no Liberty reader, so they take the cells' ports and
+// function from here.
 
 module INVx2_ASAP7_75t_L (
     input  logic A,
