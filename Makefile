@@ -44,7 +44,7 @@ mutants:
 # Test, as run by CI
 # ----------------------------------------------------------------------
 
-test: model-test mutants flow-ci
+test: model-test mutants flow-ci eco1-prove eco1-prove-negative
 
 # ----------------------------------------------------------------------
 # Physical flow and sign-off
@@ -56,9 +56,10 @@ include flow/handoff.mk
 include eco/eco1.mk
 include formal/formal.mk
 
-# The whole sign-off: the command's checks, recorded in runs/signoff.csv,
-# the project's own checks and the hand-off views, side by side on the
-# final database, each with its own log
+# The whole sign-off of release 1.1 and of ECO 1 on its database. The base's
+# sign-off, own checks and hand-off views run side by side with the ECO's
+# stage, and the ECO's three follow once its stage is done. The ECO's
+# sign-off waits for the base's, since both record into runs/signoff.csv.
 SIGNOFF_LOGS := build/logs
 
 signoff: eco
@@ -66,6 +67,18 @@ signoff: eco
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & checks=$$!; \
 	$(MAKE) handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1 & views=$$!; \
-	wait $$run || status=1; wait $$checks || status=1; wait $$views || status=1; \
-	for log in signoff own-checks handoff; do echo "==== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
+	$(MAKE) eco1-stage > $(SIGNOFF_LOGS)/eco1-stage.log 2>&1 & stage=$$!; \
+	wait $$run || status=1; \
+	logs="signoff own-checks handoff eco1-stage"; \
+	if wait $$stage; then \
+	    $(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --record > $(SIGNOFF_LOGS)/eco1-signoff.log 2>&1 & eco_run=$$!; \
+	    $(MAKE) eco1-own-checks > $(SIGNOFF_LOGS)/eco1-own-checks.log 2>&1 & eco_checks=$$!; \
+	    $(MAKE) eco1-handoff > $(SIGNOFF_LOGS)/eco1-handoff.log 2>&1 & eco_views=$$!; \
+	    wait $$eco_run || status=1; wait $$eco_checks || status=1; wait $$eco_views || status=1; \
+	    logs="$$logs eco1-signoff eco1-own-checks eco1-handoff"; \
+	else \
+	    status=1; \
+	fi; \
+	wait $$checks || status=1; wait $$views || status=1; \
+	for log in $$logs; do echo "==== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
 	exit $$status

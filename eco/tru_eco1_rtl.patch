@@ -1,42 +1,79 @@
 diff -ruN a/rtl/tru_residual_input.sv b/rtl/tru_residual_input.sv
 --- a/rtl/tru_residual_input.sv
 +++ b/rtl/tru_residual_input.sv
-@@ -32,6 +32,106 @@
+@@ -32,6 +32,141 @@
      end
  
      // ------------------------------------------------------------------
-+    // Target and step
++    // Target, step and applied residual
 +    // ------------------------------------------------------------------
 +
 +    // Residuals are carried in units of 2^-31 turn, 19 bits below the LSB
 +    // of eq_phase_err. The target is limited to 192 LSB, so that the
 +    // balance of the integral path stays inside the range of the error.
-+    localparam logic signed [27:0] LIMIT = 28'sd192 <<< 19;
-+
 +    logic signed [27:0] filtered;
 +    logic signed [27:0] target;
 +    logic               step_valid;
 +    logic signed [27:0] step;
 +    logic signed [27:0] applied;
 +
-+    logic signed [11:0] residual_signed;
-+    logic signed [27:0] source;
-+    logic        [4:0]  filter_shift;
-+    logic signed [28:0] difference;
++    // Filter shift from KR, one select line for each shift from 14 to 18.
++    // KR comes late through the bandwidth select, so it picks among shifted
++    // copies at the end of the step's logic.
++    logic [4:0] shift_select;
 +
-+    // filter shift from KR
 +    always_comb begin
++        shift_select = '0;
 +        if (kr_shift <= 5'd11) begin
-+            filter_shift = 5'd14;
++            shift_select[0] = 1'b1;
 +        end else if (kr_shift <= 5'd15) begin
-+            filter_shift = 5'd15;
++            shift_select[1] = 1'b1;
 +        end else if (kr_shift <= 5'd19) begin
-+            filter_shift = 5'd16;
++            shift_select[2] = 1'b1;
 +        end else if (kr_shift <= 5'd21) begin
-+            filter_shift = 5'd17;
++            shift_select[3] = 1'b1;
 +        end else begin
-+            filter_shift = 5'd18;
++            shift_select[4] = 1'b1;
 +        end
++    end
++
++    // limited residual and held target, in LSB
++    logic signed [11:0] residual_signed;
++    logic signed [9:0]  limited;
++    logic signed [9:0]  held;
++
++    always_comb begin
++        residual_signed = residual;
++        if (residual_signed > 12'sd192) begin
++            limited = 10'sd192;
++        end else if (residual_signed < -12'sd192) begin
++            limited = -10'sd192;
++        end else begin
++            limited = 10'(residual_signed);
++        end
++        held = 10'(target >>> 19);
++    end
++
++    // The target has no bits below the LSB, so the distance to it and the
++    // share of 1/16 are formed from the filtered residual alone, and only
++    // the upper bits add the target. Both targets are summed, and the late
++    // hold and valid select between them at the registers.
++    logic signed [28:0] negated;
++    logic signed [28:0] distance_limited;
++    logic signed [28:0] distance_held;
++    logic signed [27:0] sixteenth;
++    logic        [27:0] filtered_rest;
++    logic signed [27:0] applied_limited;
++    logic signed [27:0] applied_held;
++
++    always_comb begin
++        negated          = -29'(filtered);
++        distance_limited = {limited + negated[28:19], negated[18:0]};
++        distance_held    = {held + negated[28:19], negated[18:0]};
++        sixteenth        = filtered >>> 4;
++        filtered_rest    = filtered + ~sixteenth + 28'(filtered[3:0] == 4'd0);
++        applied_limited  = {filtered_rest[27:15] + 13'(limited), filtered_rest[14:0]};
++        applied_held     = {filtered_rest[27:15] + 13'(held), filtered_rest[14:0]};
 +    end
 +
 +    // A cycle without a valid residual, or with hold high, keeps the last
@@ -44,23 +81,7 @@ diff -ruN a/rtl/tru_residual_input.sv b/rtl/tru_residual_input.sv
 +    logic moving;
 +
 +    always_comb begin
-+        moving          = residual_valid && !hold;
-+        residual_signed = residual;
-+        if (!moving) begin
-+            source = target;
-+        end else if (residual_signed > 12'sd192) begin
-+            source = LIMIT;
-+        end else if (residual_signed < -12'sd192) begin
-+            source = -LIMIT;
-+        end else begin
-+            source = 28'(residual_signed) <<< 19;
-+        end
-+    end
-+
-+    // Both operands are within the limit, so 29 bits hold the difference
-+    // without wrapping.
-+    always_comb begin
-+        difference = 29'(source) - 29'(filtered);
++        moving = residual_valid && !hold;
 +    end
 +
 +    // The applied residual adds 1/16 of the distance to the target at
@@ -74,13 +95,27 @@ diff -ruN a/rtl/tru_residual_input.sv b/rtl/tru_residual_input.sv
 +            applied    <= '0;
 +        end else begin
 +            step_valid <= moving;
-+            target     <= source;
-+            applied    <= filtered + 28'(difference >>> 4);
++            target     <= moving ? 28'(limited) <<< 19 : target;
++            applied    <= moving ? applied_limited : applied_held;
++        end
++    end
++
++    logic signed [27:0] step_limited;
++    logic signed [27:0] step_held;
++
++    always_comb begin
++        step_limited = '0;
++        step_held    = '0;
++        for (int shift = 0; shift < 5; shift++) begin
++            if (shift_select[shift]) begin
++                step_limited = step_limited | 28'(distance_limited >>> (14 + shift));
++                step_held    = step_held | 28'(distance_held >>> (14 + shift));
++            end
 +        end
 +    end
 +
 +    always_ff @(posedge clk) begin
-+        step <= 28'(difference >>> filter_shift);
++        step <= moving ? step_limited : step_held;
 +    end
 +
 +    // ------------------------------------------------------------------
@@ -108,7 +143,7 @@ diff -ruN a/rtl/tru_residual_input.sv b/rtl/tru_residual_input.sv
      // Scaling
      // ------------------------------------------------------------------
  
-@@ -39,12 +139,12 @@
+@@ -39,12 +174,12 @@
      logic signed [31:0] residual_scaled;
  
      always_comb begin

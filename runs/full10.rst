@@ -241,6 +241,6 @@ The same ordering stands in the repair on the routed database
 hold margin on shift-mode port paths is counted from the wrong register. The
 5 ps hold margin of specification 7.9 is therefore met in functional mode
 (6.0 ps at FF, 11.6 ps at TT, 20.3 ps at SS) and missed in shift mode on the
-port paths (0.3 ps at FF). The fix of the swap step's order is committed
-after the release (vt-11 above), and the repair's is not made. Neither has
-been through a whole run.
+port paths (0.3 ps at FF). The fix of the swap step's order was tried on
+full-11's database after the release (vt-11 above) and is not in the frozen
+flow, which must rebuild release 1.1. The repair's is not made.

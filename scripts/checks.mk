@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 CHECKS_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
 CHECKS_ROOT    := $(abspath $(dir $(CHECKS_MK))/..)
-CHECKS_OUT     := $(CHECKS_ROOT)/build/checks
+CHECKS_OUT     ?= $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/tru/eco
 
 # Databases read by the checks
@@ -16,6 +16,10 @@ SLEW_ODB     ?= $(CHECKS_RESULTS)/6_final.odb
 SCAN_ODB     ?= $(CHECKS_RESULTS)/6_final.odb
 VT_START_ODB ?= $(CHECKS_RESULTS)/2_floorplan.odb
 VT_END_ODB   ?= $(CHECKS_RESULTS)/6_final.odb
+
+# RTL of the four-state simulation
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_RTL    ?= rtl
 
 # Propagated after the clock tree, ideal only for a dry run on a placed database
 CHECK_CLOCKS ?= propagated
@@ -152,10 +156,11 @@ scan-shift-negative:
 four-state:
 	@mkdir -p $(CHECKS_OUT)
 	cd $(CHECKS_ROOT) && set -o pipefail && \
-	    $(CHECK_PYTHON) scripts/four_state/four_state.py --out $(CHECKS_OUT)/four_state 2>&1 | tee $(CHECKS_OUT)/four_state.txt
+	    $(CHECK_PYTHON) scripts/four_state/four_state.py --design $(FOUR_STATE_DESIGN) --out $(CHECKS_OUT)/four_state \
+	        2>&1 | tee $(CHECKS_OUT)/four_state.txt
 
 # The register file's clock gate without the reset in its enable
 four-state-negative:
-	$(call expect_fail,cd $(CHECKS_ROOT) && $(CHECK_PYTHON) scripts/four_state/four_state.py \
-	    --out $(CHECKS_OUT)/negative/four_state --replace rtl/tru_registers.sv \
+	$(call expect_fail,cd $(CHECKS_ROOT) && $(CHECK_PYTHON) scripts/four_state/four_state.py --design $(FOUR_STATE_DESIGN) \
+	    --out $(CHECKS_OUT)/negative/four_state --replace $(FOUR_STATE_RTL)/tru_registers.sv \
 	    "assign config_enable = serve_write || !rst_n;" "assign config_enable = serve_write;",$(CHECKS_OUT)/negative/four_state.txt,four_state)

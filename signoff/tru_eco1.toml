@@ -21,6 +21,35 @@ odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------
+# Start of the ECO
+# ----------------------------------------------------------------------
+
+# Release 1.1's final database. The residual input's old logic, the three
+# residual_term flops that the new netlist merges into its sign bit and the
+# repair buffers that served only them are removed, and its new flops join
+# clock leaves of the same tree beside it. Threshold swaps on failing paths
+# keep each cell's place and wires.
+[frozen]
+start  = "build/flow/results/asap7/tru/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_residual_input?_*", "u_residual_input?place*", "u_residual_input?hold*",
+          "u_residual_input?residual_term?2[678]?*", "u_residual_input?target*",
+          "u_residual_input?step*", "u_residual_input?applied*", "u_residual_input?filtered*",
+          "hold8349", "hold7429", "wire5838"]
+reason = "the residual input's logic is replaced; its old cells and the repair buffers that fed only them are removed, and its new flops are sinks of the clock leaves beside them"
+
+# The patch resynthesizes the residual input into 1,208 logic cells and 80
+# new flops in place of 224 cells and 3 flops. The bounds leave 600 cells
+# for port and repair buffers, and about two touched nets for each new cell.
+[[goal]]
+figure = "cells_added"
+max    = 1900
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3800
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

@@ -23,7 +23,9 @@ def cannot_run(message):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of tru")
-    parser.add_argument("--root", default=".", help="repository root holding design.json")
+    parser.add_argument("--root", default=".", help="repository root")
+    parser.add_argument("--design", default="design.json",
+                        help="design file under the root, whose sources are named from the root")
     parser.add_argument("--out", default="build/checks/four_state", help="output folder")
     parser.add_argument("--replace", nargs=3, metavar=("FILE", "OLD", "NEW"),
                         help="simulate a copy of FILE with OLD replaced by NEW")
@@ -36,10 +38,10 @@ def main():
 
     # Sources
     try:
-        design = json.loads((root / "design.json").read_text())
+        design = json.loads((root / args.design).read_text())
     except (OSError, ValueError) as error:
-        cannot_run(f"design.json unreadable: {error}")
-    sources = [root / name for name in design["files"]]
+        cannot_run(f"{args.design} unreadable: {error}")
+    sources = [(root / name).resolve() for name in design["files"]]
     sources += [root / "sim" / "fakeram_256x64.sv", HERE / "kit_cells.v", HERE / "tb_four_state.sv"]
 
     if args.replace:
@@ -84,7 +86,7 @@ def main():
         cannot_run(f"simulation ran past {args.timeout} s")
     log.write_text(simulation.stdout + simulation.stderr)
 
-    print(f"four_state: RTL of {root} ({len(design['files'])} files from design.json), log {log}")
+    print(f"four_state: RTL of {root} ({len(design['files'])} files from {args.design}), log {log}")
     lines = simulation.stdout.splitlines()
     for line in lines:
         if line.startswith("four_state:") and not line.startswith("four_state: read 0x"):

@@ -52,17 +52,20 @@ pytest is installed by CI from PyPI.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model tests (without ECO 1's closed-loop tests), bench, coverage and mutants, and the flow through placement with its checks (about 20 minutes) |
+| `make test` | The CI test: model tests (without ECO 1's closed-loop tests), bench, coverage and mutants, the flow through placement with its checks, and the proof of ECO 1's residual input with its negative test (about 20 minutes) |
 | `make cases` | Regenerates the bit-exact cases in `tests/cases` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages; each restarts from the stage whose inputs changed |
 | `make lint` | Verilator lint of the RTL, with stand-ins for the three kit cells that it instantiates |
 | `make eco` | Repair on the routed database (`flow/eco.tcl`), threshold swaps on the repaired wires (`flow/eco_vt.tcl`), then fill, reports and GDS as the run variant `eco` |
-| `make signoff` | Rebuilds to GDS with the repair and the swap step, then runs `signoff run signoff/tru.toml --record`, the project's own checks and the hand-off views side by side, each logged in `build/logs` (run full-11: 2 hours 5 minutes, of which 33 minutes detailed routing of the base, about 45 the repair, 13 the swap step and 22 the three checks) |
+| `make signoff` | Rebuilds release 1.1 to GDS with the repair and the swap step, then runs `signoff run signoff/tru.toml --record`, the project's own checks, the hand-off views and ECO 1's stage side by side; once the stage is done, ECO 1's sign-off (`signoff/tru_eco1.toml`), own checks and views follow. Each is logged in `build/logs` (release 1.1 alone, run full-11: 2 hours 5 minutes) |
 | `make own-checks` | Gray pointers, clock trees, Vt share, scan shift, four-state reset and clock transition, each with its negative test |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, LEF, Liberty (func, SS and FF), netlists with and without supplies, SPEF, one SDC per mode and the pin order, with a consistency check and its negative test |
 | `make layout-image` | The placed and routed pictures |
 | `make prove-m93` | Proves mutant survivor 93 equivalent to the design (SBY, abc pdr, 6 to 10 minutes); `prove-m93-negative` fails on a mutant that is not |
 | `make eco1-function` | ECO 1's model tests, then design, bench, coverage and mutants of `signoff/tru_eco1.toml` on the patched copy that `make eco1-src` builds |
+| `make eco1-prove` | Proves the patched residual input equal to specification 4.6's table (SBY, abc pdr, under a minute); `eco1-prove-negative` fails on a copy without the carry of the 1/16 share |
+| `make eco1-stage` | ECO 1 on release 1.1's routed database (`eco/eco1_stage.tcl`): netlist edit of the resynthesized residual input, repair in both modes, route of the touched nets, fill and GDS in `build/eco1/flow` |
+| `make eco1-own-checks`, `eco1-handoff` | The own checks and hand-off views of ECO 1's database, in `build/eco1` |
 
 `build/` is a work folder and is not committed. Sign-off reads the repair's
 results in `build/flow/results/asap7/tru/eco`.
@@ -132,11 +135,12 @@ Nothing stands in `signoff/pending`. The following are open or weak.
   functional mode and not on the shift-mode paths from the input ports to
   their first registers (+0.3 ps at FF, +3.5 ps at TT, +4.6 ps at SS). The
   swap step of release 1.1 read the constraints before the parasitics and
-  counted those ports from another register than sign-off. The order is
-  corrected after the release, and on full-11's repaired database the step
-  then reaches +3.4 ps at FF, where the last path's cells are already RVT
-  (run vt-11). The routed repair's sessions have the same order and two
-  corners loaded together, which is not changed. The integration notes
+  counted those ports from another register than sign-off. With the order
+  corrected, the step reaches +3.4 ps at FF on full-11's repaired database,
+  where the last path's cells are already RVT (run vt-11). The correction
+  is not in the frozen flow, which must rebuild release 1.1. The routed
+  repair's sessions have the same order and two corners loaded together,
+  which is not changed. The integration notes
   (section 13) ask the top for 5 ps on those inputs.
 - ECO 1 (specification 4.6, design review section 5) is made as patches and
   function tests only (`make eco1-function`, `runs/eco1.rst`). Its stage on
