@@ -62,7 +62,7 @@ eco1-prove-negative: $(ECO1_PROOF)/unit/tru_residual_input.sv
 # folder, whose top holds the files that the sign-off configuration reads
 ECO1_BASE    ?= build/flow/results/asap7/tru/eco
 ECO1_FLOW    ?= $(ECO1_DIR)/flow
-ECO1_THREADS ?= 4
+ECO1_THREADS ?= 8
 
 ECO1_WORK    := $(abspath $(ECO1_FLOW))
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/tru/eco1
@@ -103,7 +103,9 @@ ECO1_REPORT = $(call ECO1_SESSION,report,$(4),TRU_ECO1_MODE=$(1) TRU_ECO1_DB=$(2
 # The netlist edit on the base's routed database, repair in both modes,
 # routing of the touched nets, then the flow's own finishing and stream.
 # A detailed route that stops on a pin without access (DRT-1231) is run
-# again with the wires of the named pins' nets removed too.
+# again with the wires of the named pins' nets removed too. The pins that
+# stopped it on release 1.1's database are listed in eco/eco1_router_pins.txt
+# and rerouted from the start.
 eco1-stage: $(ECO1_NETLIST)
 	rm -f $(ECO1_RESULTS)/5_* $(ECO1_RESULTS)/6_* $(ECO1_RESULTS)/eco1_* $(ECO1_LOGS)/5_* $(ECO1_LOGS)/6_*
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
@@ -114,6 +116,7 @@ eco1-stage: $(ECO1_NETLIST)
 	$(call ECO1_REPORT,shift,$(abspath $(ECO1_BASE))/6_final.odb,$(abspath $(ECO1_BASE))/6_final.spef,5_0_base_shift)
 	$(call ECO1_SESSION,func,5_1_eco1_func)
 	$(call ECO1_SESSION,shift,5_2_eco1_shift)
+	cp eco/eco1_router_pins.txt $(ECO1_RESULTS)/eco1_router_pins.txt
 	@set -e; for attempt in 1 2 3 4; do \
 	    log=$(ECO1_LOGS)/5_3_eco1_route_$$attempt.log; \
 	    if $(call ECO1_SESSION,route,5_3_eco1_route_$$attempt); then exit 0; fi; \
@@ -144,3 +147,12 @@ eco1-own-checks:
 eco1-handoff:
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff \
 	    HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_OUT=$(abspath $(ECO1_DIR))/handoff
+
+# Pictures of the ECO's database: new and resized cells against release
+# 1.1's, and the routed layout
+.PHONY: eco1-image
+
+eco1-image:
+	python3 flow/layout_image.py --start $(abspath $(ECO1_BASE))/6_final.odb $(ECO1_RESULTS)/6_final.odb \
+	    $(ECO1_WORK)/tru_eco1_cells.png
+	python3 flow/routed_image.py $(ECO1_RESULTS)/6_final.gds $(ECO1_WORK)/tru_eco1_routed.png

@@ -214,6 +214,26 @@ proc hold_untouched {hold {cells 1}} {
     }
 }
 
+# Hold repair may also buffer the input net of an untouched endpoint that
+# fails hold, since a clock leaf that takes new flops arrives later at its
+# old sinks too. The released nets are rerouted.
+proc release_hold_failures {margin} {
+    set released 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+        set iterm [sta::sta_to_db_pin [$path_end pin]]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            incr released
+            puts "eco1: hold repair may buffer [$net getName] into [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $released
+}
+
 # Extracted parasitics of the base for untouched nets, and placement
 # estimates for touched nets, whose old wires no longer match their pins.
 # read_spef drops every parasitic read before it, so both go in one file
@@ -867,19 +887,53 @@ if {$step eq "func"} {
     foreach inst [dict values $kept] {
         dict set roots [clock_root [[$inst findITerm CLK] getNet]] 1
     }
+    # A leaf that clocks a flop fed from an input port is left out. The
+    # port budgets count from another register's clock, so more sinks on
+    # such a leaf take hold margin from the port path, which has no room in
+    # shift mode (eq_phase_err[8] to residual[8]: 0.98 ps at FF went to
+    # -0.20 ps with eight more sinks).
+    proc port_fed {inst} {
+        foreach mterm {D SI} {
+            set iterm [$inst findITerm $mterm]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+                if {[llength [$net getBTerms]] > 0} {
+                    return 1
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        return 0
+    }
+
     set leaves {}
+    set excluded {}
     foreach inst [$block getInsts] {
         if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || $inst in $added_registers} {
             continue
         }
         set leaf [[$inst findITerm CLK] getNet]
-        if {$leaf eq "NULL" || [dict exists $leaves [$leaf getName]] || [$leaf getFirstOutput] eq "NULL"} {
+        if {$leaf eq "NULL" || [$leaf getFirstOutput] eq "NULL"} {
             continue
         }
-        if {[dict exists $roots [clock_root $leaf]]} {
+        if {[port_fed $inst]} {
+            dict set excluded [$leaf getName] 1
+        }
+        if {![dict exists $leaves [$leaf getName]] && [dict exists $roots [clock_root $leaf]]} {
             dict set leaves [$leaf getName] $leaf
         }
     }
+    foreach name [dict keys $excluded] {
+        dict unset leaves $name
+    }
+    puts "eco1: [dict size $excluded] clock leaves clock flops fed from input ports and take no new flop"
     puts "eco1: [dict size $leaves] clock leaves under [join [dict keys $roots]]"
     set room 8
     set pairs {}
@@ -1024,6 +1078,7 @@ if {$step eq "func"} {
     puts "eco1: $kept_swaps base cells on failing paths take a faster threshold, $undone upsizes of them undone"
     report_mode "func after the threshold swaps, estimated on touched nets"
     hold_untouched 1 0
+    release_hold_failures 0
     repair_timing -hold -hold_margin $hold_margin
     hold_untouched 0
 
@@ -1047,6 +1102,7 @@ if {$step eq "shift"} {
     report_mode "shift after the edit, estimated on touched nets"
 
     hold_untouched 1 0
+    release_hold_failures 0
     repair_timing -hold -hold_margin $hold_margin
     hold_untouched 0
 
@@ -1113,7 +1169,13 @@ if {$unrouted > 0} {
     error "eco1_stage: $unrouted touched nets have no global route"
 }
 
-detailed_route -output_drc $eco_dir/5_route_drc.rpt -verbose 1 -drc_report_iter_step 5
+# Antenna repair as in the routed repair, since the new nets are routed
+# afresh
+set route_args [list -output_drc $eco_dir/5_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
 if {![design_is_routed]} {
     error "eco1_stage: the design has unrouted nets"
 }

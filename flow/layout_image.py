@@ -39,6 +39,11 @@ SRAM = (60, 60, 60)
 PIN = (0, 0, 0)
 REGION = (200, 0, 0)
 
+# Against a start database: new, resized and unchanged cells
+NEW = (220, 0, 0)
+RESIZED = (255, 150, 0)
+KEPT = (200, 200, 200)
+
 
 # 5 x 7 glyphs of the legend, one row of five bits per line
 GLYPHS = {
@@ -119,7 +124,13 @@ def main():
     parser.add_argument("database")
     parser.add_argument("png")
     parser.add_argument("--scale", type=float, default=8.0, help="pixels per micron")
+    parser.add_argument("--start", help="database of an ECO's start, whose new and resized cells are marked")
     args = parser.parse_args()
+
+    start = None
+    if args.start:
+        start_block = odb.read_db(odb.dbDatabase.create(), args.start).getChip().getBlock()
+        start = {inst.getName(): inst.getMaster().getName() for inst in start_block.getInsts()}
 
     db = odb.read_db(odb.dbDatabase.create(), args.database)
     block = db.getChip().getBlock()
@@ -133,14 +144,27 @@ def main():
         canvas.fill(rect.xMin() * scale, rect.yMin() * scale, rect.xMax() * scale, rect.yMax() * scale, colour)
 
     box(block.getCoreArea(), CORE)
+    marked = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             box(inst.getBBox(), SRAM)
-        elif master.getType() not in ("CORE_WELLTAP", "ENDCAP"):
+        elif master.getType() not in ("CORE_WELLTAP", "ENDCAP") and start is None:
             box(inst.getBBox(), colour_of(inst.getName()))
+        elif master.getType() not in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
+            name = inst.getName()
+            changed = name not in start or start[name] != master.getName()
+            colour = NEW if name not in start else RESIZED if changed else KEPT
+            if changed:
+                marked.append((inst.getBBox(), colour))
+            else:
+                box(inst.getBBox(), colour)
 
-    for region in block.getRegions():
+    # Changed cells are drawn last, one pixel larger, so that they show
+    for rect, colour in marked:
+        canvas.fill(rect.xMin() * scale - 1, rect.yMin() * scale - 1, rect.xMax() * scale + 1, rect.yMax() * scale + 1, colour)
+
+    for region in block.getRegions() if start is None else []:
         for rect in region.getBoundaries():
             canvas.outline(rect.xMin() * scale, rect.yMin() * scale, rect.xMax() * scale, rect.yMax() * scale, REGION)
 
@@ -152,8 +176,11 @@ def main():
 
     # Legend beside the die
     left = int(die.dx() * scale) + 20
-    entries = [(prefix.rstrip("["), colour) for prefix, colour in UNITS]
-    entries += [("other", OTHER), ("sram", SRAM), ("region", REGION)]
+    if start is None:
+        entries = [(prefix.rstrip("["), colour) for prefix, colour in UNITS]
+        entries += [("other", OTHER), ("sram", SRAM), ("region", REGION)]
+    else:
+        entries = [("new", NEW), ("resized", RESIZED), ("kept", KEPT), ("sram", SRAM)]
     for row, (label, colour) in enumerate(entries):
         top = 20 + 28 * row
         if label == "region":

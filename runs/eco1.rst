@@ -80,16 +80,37 @@ Tests and runs:
   masks hold cycles too, so only the first cycle after a hold differs) and
   the boundary at ``kr`` 22, which no default setting uses.
 
-Timing is estimated only. In one cycle each, the step registers take the
-limit, a 29-bit subtraction, the shift by ``g`` and a 28-bit addition, the
-filtered residual a 28-bit addition and a select, and the term the shift by
-``kr`` with the hold mask, as in release 1.1. The unit alone, synthesized by
-Yosys and resized by OpenROAD at SS (LVT and SLVT, no wires, ``kr_shift``
-arriving at 150 ps), shows a slack of 8 ps, against 11 ps for the frozen loop
-filter by the same method. With the subtraction, shift, addition and barrel
-shift in one cycle the same method gave -116 ps, so that form was not used.
-The ECO's layout, equivalence, sign-off timing and the other sign-off groups
-were not run.
+Timing of the unit
+==================
+
+The first form of the patch wrote the table of specification 4.6 out as
+it stands. On the resynthesized netlist of the whole design with no wires,
+its worst path at SS ran from the loop filter's ``hold`` (215 ps into the
+cycle behind its buffers) through the valid select, the limit, the 29-bit
+subtraction and the 28-bit addition into ``applied``, with 50.6 ps to
+spare. Placed beside the unit on full-11's routed database by the ECO
+stage (run eco1-a), the same path missed by 576.8 ps after the edit and by
+225.2 ps after repair and threshold swaps.
+
+The patch now forms the same values in another order. The target has no
+bits below the LSB of ``r``, so ``(x - f) >>> 4`` equals the target's upper
+bits shifted by 15 plus ``f - ceil(f / 16)``, which comes from ``f`` alone as
+``f + ~(f >>> 4)`` with a carry where the low four bits of ``f`` are 0. Only
+the upper 13 bits then add the target. The distance for the step is formed
+the same way, ``-f`` below bit 19 and a 10-bit sum above. Both targets (the
+limited residual and the held one) are summed, and ``hold`` and the valid
+bit select between them at the registers. ``kr`` picks among five shifted
+copies at the end of the step's logic, since it arrives late through the
+bandwidth select. On the same netlist the worst path is now 242.2 ps to
+spare, from ``kr`` through the term's shifter into ``residual_term``, a path
+that release 1.1 has too. The step's worst path has 171.6 ps before the
+select of ``kr`` moved to the end and more after.
+
+``make eco1-prove`` proves the patched unit equal to the table, written out
+plainly in ``eco/proof/residual_reference.sv``: SBY with abc pdr, both units
+reset in the first cycle and every register compared from the third, PASS
+in 9 s. Its negative twin drops the carry of ``f - ceil(f / 16)`` and fails
+at step 3. Both targets run in ``make test``.
 
 Open
 ====

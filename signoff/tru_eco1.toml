@@ -24,19 +24,21 @@ gds   = "$results/6_final.gds"
 # Start of the ECO
 # ----------------------------------------------------------------------
 
-# Release 1.1's final database. The residual input's old logic, the three
-# residual_term flops that the new netlist merges into its sign bit and the
-# repair buffers that served only them are removed, and its new flops join
-# clock leaves of the same tree beside it. Threshold swaps on failing paths
-# keep each cell's place and wires.
+# Release 1.1's final database. Removed are the residual input's old logic,
+# the three residual_term flops that the new netlist merges into its sign
+# bit, and the repair buffers that served only them (placement). The new
+# flops are sinks of clock leaves beside the unit (clock_tree). Threshold
+# swaps on failing paths keep each cell's place and wires.
 [frozen]
 start  = "build/flow/results/asap7/tru/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_residual_input?_*", "u_residual_input?place*", "u_residual_input?hold*",
-          "u_residual_input?residual_term?2[678]?*", "u_residual_input?target*",
-          "u_residual_input?step*", "u_residual_input?applied*", "u_residual_input?filtered*",
-          "hold8349", "hold7429", "wire5838"]
-reason = "the residual input's logic is replaced; its old cells and the repair buffers that fed only them are removed, and its new flops are sinks of the clock leaves beside them"
+except = ["u_residual_input._*", "u_residual_input.residual_term[26]$_SDFF_PN0_",
+          "u_residual_input.residual_term[27]$_SDFF_PN0_", "u_residual_input.residual_term[28]$_SDFF_PN0_",
+          "u_residual_input.place3548", "u_residual_input.place3568", "u_residual_input.place3569",
+          "u_residual_input.place3570", "u_residual_input.place3571", "u_residual_input.hold7428", "hold7429",
+          "u_residual_input.target*", "u_residual_input.step*", "u_residual_input.applied*",
+          "u_residual_input.filtered*"]
+reason = "the residual input's logic is replaced: its old cells, three merged flops and the repair buffers that fed only them are removed, and its new flops are sinks of the clock leaves beside it"
 
 # The patch resynthesizes the residual input into 1,208 logic cells and 80
 # new flops in place of 224 cells and 3 flops. The bounds leave 600 cells

@@ -1,0 +1,1 @@
+u_derotator/_17662_/A
