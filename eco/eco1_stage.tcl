@@ -165,9 +165,12 @@ proc count_changes {label} {
 }
 
 # Only new cells move in legalization: every cell of the base stays where
-# it was, a swapped one too. New cells keep a site free on either side.
-# Packed side by side, the unit's 900 new cells left 1,681 violations in
-# the router's sixth pass, all within 25 um of them.
+# it was, a swapped one too. New cells keep three sites free on either
+# side. With one site, the 1,291 cells of the unit filled the die's
+# north-west corner to 84% in 10 um bins, and 1,183 of the router's 1,225
+# violations after its sixth pass lay there (run full-12). Three sites
+# bring those bins to 75% and 70%. Six left new cells without a legal site
+# once repair had added its buffers (DPL-0036).
 proc legalize {} {
     set locked {}
     set added {}
@@ -186,7 +189,7 @@ proc legalize {} {
         }
     }
     if {[llength $added] > 0} {
-        set_placement_padding -instances $added -left 1 -right 1
+        set_placement_padding -instances $added -left 3 -right 3
     }
     detailed_placement
     foreach inst $locked {

@@ -112,9 +112,128 @@ reset in the first cycle and every register compared from the third, PASS
 in 9 s. Its negative twin drops the carry of ``f - ceil(f / 16)`` and fails
 at step 3. Both targets run in ``make test``.
 
+Stage on the routed database
+============================
+
+``make eco1-stage`` (``eco/eco1_stage.tcl``, one OpenROAD session a step)
+reads release 1.1's final database. ``eco/eco1_netlist.py`` compares the
+unit in the base's netlist and in the resynthesized one: 40 registers are
+kept (27 of them ``residual_term`` flops whose inferred type changed, which
+keep their cell, name, place and clock), 80 flops are added and 3 removed
+(``residual_term[28:26]``, which the new netlist merges into its sign bit),
+and 224 logic cells are replaced by 1,208. The edit removes the old cells
+and the seven repair buffers that served only them, adds the new cells
+(scan twins for the flops), places each new cell at the mean of what it
+connects, and legalizes only the new cells, one free site either side,
+with every base cell locked. The new flops go to the nearest clock leaves
+of the same tree with room for them (at most eight more on a leaf of 30),
+and are spliced into the unit's scan chain. Repair in each mode reaches
+only touched nets and new cells, apart from threshold swaps, which keep a
+cell's place and wires. Touched nets then lose their wires and guides, a
+global route gives guides to those alone (1,400 nets, no overflow), and
+the detailed router routes them among the kept wires.
+
+The first ``make signoff`` of release 1.2 (run full-12, commit 7f5297c,
+from an empty build folder) showed two faults in the stage:
+
+* Shift-mode hold at FF on ``eq_phase_err[8]`` into ``residual[8]`` went
+  from +0.98 to -0.20 ps (estimated), and repair could not reach it. Eight
+  new flops on the leaf of ``residual[8]`` made it arrive later, and the
+  port's budget counts from another register's clock. Leaves that clock a
+  flop fed from an input port now take no new flop (39 leaves), and hold
+  repair may buffer the input net of an untouched endpoint that fails
+  hold. The same edit then leaves shift hold at +1.10 ps.
+* The detailed route stopped after about 15 minutes with DRT-1231 on
+  ``u_derotator/_17662_/A``, an untouched cell 190 um from the unit::
+
+      [ERROR DRT-1231] Pin u_derotator/_17662_/A does not have access point
+
+  The stage's retry removes the wires of that pin's net and routes again,
+  and the pin is now listed in ``eco/eco1_router_pins.txt`` so that the
+  first attempt reroutes it (commit d510c15). A development run of the
+  same stage on full-12's unrepaired database stopped on the same pin.
+
+The run was stopped in its second route attempt and ``make signoff`` was
+started again in the same clone at commit d510c15. Make reused the base's
+stages, whose inputs were unchanged, and ran the base's sign-off, own
+checks and views and the ECO again.
+
+Second attempt
+--------------
+
+The edit, placement and repair gave the same cells as before, with the new
+flops on leaves of no port-fed flop. Estimated on the touched nets, after
+the stage's repair:
+
+==========================  ===============  ==================
+Figure                      Release 1.1      After ECO 1's edit
+==========================  ===============  ==================
+Setup, func, SS             +22.3 ps         +21.2 ps
+Hold, func, FF              +6.1 ps          +6.1 ps
+Hold, shift, FF             +1.0 ps          +1.1 ps
+Cells added, removed        --               1,338, 217
+Nets without wires          --               1,400
+==========================  ===============  ==================
+
+The worst setup path after the edit, before repair, was -388 ps in the new
+logic (unbuffered nets straight from synthesis); repair_design and setup
+repair reached +21.2 ps with no threshold swap of a base cell, so the worst
+path is the base's own. The global route of the touched nets had no
+overflow. The detailed router, on 8 threads and 22 GB, did not converge::
+
+    iteration   0     1     2     3     4     5     6     7
+    violations  5028  2315  1901  1679  1425  1225  1097  1097
+
+Of the 1,225 violations after iteration 5, 1,183 lay in the 20 um square at
+the die's north-west corner (x 0 to 20 um, y 100 to 120 um) and 42 beside
+it. The new cells start at the mean of what they connect, which for a
+unit of new cells is the unit's few kept flops beside the ``eq_phase_err``
+pins in that corner, and legalization packed them there: 10 um bins at
+84% and 80% cell utilization with 2,423 and 2,122 pins, against at most
+69% and 1,627 pins anywhere in release 1.1. The base's own route ended
+with no violation after five iterations. The run was stopped after
+iteration 7, so the ECO's database, its sign-off, own checks and views
+were not made. The base's sign-off passed in both attempts (28 checks),
+its own checks and views passed, and ``signoff run signoff/tru.toml
+--release`` on it was started beside the ECO.
+
+The stage now keeps three free sites either side of a new cell. Judged at
+placement only, on the same database (development runs of the stage's
+functional step): three sites brought the worst bins to 75% and 70% with
+about 1,900 pins each, cells at most 19 um from their start and setup
++21.1 ps after repair. Six sites spread them further (34 um) but cost
+setup (+12.3 ps after the threshold swaps) and the second legalization
+found no site for some new cells (DPL-0036). No route was made with three
+sites, so whether the router converges is not known.
+
+Base rebuild
+------------
+
+The base that ``make signoff`` rebuilt is not release 1.1 bit for bit,
+although flow, constraints, RTL and thread count are the same. Sign-off of
+full-12's base against full-11:
+
+==================  =========  =========
+Figure              full-11    full-12
+==================  =========  =========
+Setup (ns)          0.019502   0.022248
+Hold (ns)           0.00034    0.000526
+Cell area (um2)     8,832.64   8,834.65
+Power (mW)          88.0032    88.0118
+Wire length (um)    300,090    300,206
+==================  =========  =========
+
+The repair and the swap step started from different figures (func at SS
++22.2 ps against +19.5 ps before the swaps), so the difference arises
+before them. The [frozen] exceptions name repair buffers of this base
+(``place3548`` and others), which a base built otherwise may name
+differently.
+
 Open
 ====
 
-The ECO's stage on the routed database, its sign-off configuration's layout
-checks and release 1.2 have not been made. ``signoff/tru_eco1.toml`` and
-``make eco1-function`` cover the function only.
+Release 1.2 is not signed off. The ECO's detailed route must converge
+before its sign-off can run: spread the new cells (the three-site padding
+above, or a start spread over the free area around the unit) and route
+again. The rows of ``signoff/pending`` give each check of
+``signoff/tru_eco1.toml`` that cannot pass without the ECO's database.

@@ -402,3 +402,25 @@ area without SRAMs, fill and taps, where the run recorded it.
      - --
      - --
      - ``full10.rst``
+   * - eco1-a
+     - 8
+     - ECO 1 stage with the patch's first form on full-11's database, repair (development, stopped at hold repair)
+     - -225.2 (estimated)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``eco1.rst``
+   * - full-12
+     - 8
+     - make signoff from an empty build folder (7f5297c), restarted once in it (d510c15); base SIGNOFF PASS and --release PASS, ECO 1 route stalled
+     - +22.2 (base); +21.2 (ECO, estimated)
+     - 0
+     - +0.5 (base, shift FF); +1.1 (ECO, estimated)
+     - 0
+     - 1,097 (ECO, not converged)
+     - --
+     - 8,835 (base)
+     - ``eco1.rst``

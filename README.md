@@ -120,16 +120,51 @@ Release 1.1 of `tru` is commit ce17cd7 and its run full-11 (above). The
 views of `build/handoff` from that run are its hand-off: GDS, LEF, Liberty
 at SS and FF, netlists, SPEF, one SDC per mode and the pin order, described
 in `doc/integration.rst`. The integration notes, this README and the run
-record give that run's figures. Later commits change documents, tests,
-ECO 1's patches and make targets, and the swap step's order of reading
-(`runs/full10.rst`). That last change has not been through a whole run, so
-the database of release 1.1 is rebuilt from commit ce17cd7: check it out into
-an empty folder and run `make signoff` there. The views are then in
-`build/handoff` and sign-off's report in `build/signoff/tru/report.json`.
+record give that run's figures. Later commits keep its flow, constraints
+and RTL, and `make signoff` builds its database again before ECO 1. The
+rebuild is not bit for bit: run full-12 rebuilt it at commit 7f5297c with
+setup +22.2 ps, hold +0.5 ps, 8,834.6 um2 of cells and 88.0 mW (full-11:
++19.5 ps, +0.3 ps, 8,832.6 um2, 88.0 mW), and sign-off passed on it (28
+checks). The database of release 1.1 is the one of full-11; to rebuild it,
+check out commit ce17cd7 into an empty folder and run `make signoff` there.
+
+## Release 1.2 (ECO 1): not signed off
+
+Release 1.2 is to be ECO 1 made on release 1.1's routed database. It is
+**not signed off**. What is built and what failed, with the figures of run
+full-12 (`runs/eco1.rst`):
+
+- The patch and its function checks (`make eco1-function`, `make
+  eco1-prove`), and the stage on the routed database (`make eco1-stage`):
+  1,291 new cells in the residual input (80 flops), 217 cells removed
+  (210 of the unit, 7 repair buffers), no base cell moved, resized or
+  swapped, 1,400 nets without wires or guides and routed again, all others
+  kept. Timing estimated after the stage's repair: setup +21.2 ps at SS
+  (a base path), hold +6.1 ps (func, FF) and +1.1 ps (shift, FF).
+- `make signoff` runs release 1.1's sign-off, own checks and views beside
+  the ECO's stage, and then the ECO's. In full-12 the base passed sign-off
+  and its own checks and views twice. The ECO's detailed route did not
+  converge: the new cells fill the die's north-west corner beside the
+  unit's ports, and the router's violations lie there (1,097 after both
+  its seventh and eighth pass, where the base's own route had none after
+  five). The run was stopped, so the ECO's database, sign-off, own checks
+  and views were not made. `signoff/pending` lists each check of
+  `signoff/tru_eco1.toml` that cannot pass without that database.
+- `doc/images/tru_eco1_cells_full12.png` (made by `flow/layout_image.py
+  --start`, as `make eco1-image` does) shows the new cells in red on
+  full-12's unrouted ECO database, and `runs/excerpts/eco1_full12.txt` the
+  stage's and the router's lines.
+- `signoff run signoff/tru.toml --release` on full-12's rebuild of release
+  1.1 passed (29 checks, record equal to that run's own `--record`).
+- `signoff/tru_eco1.toml` has the [frozen] table and the goals (cells added
+  at most 1,900, nets rerouted at most 3,800). Its frozen check passes on
+  the stage's unrouted database (1,338 cells added, 187 nets rerouted by
+  then).
 
 ## Open items
 
-Nothing stands in `signoff/pending`. The following are open or weak.
+`signoff/pending` holds the checks of ECO 1 (release 1.2) that cannot pass
+without its database. The following are open or weak.
 
 - Hold margin: the 5 ps that specification 7.9 keeps for a top is met in
   functional mode and not on the shift-mode paths from the input ports to
@@ -142,14 +177,18 @@ Nothing stands in `signoff/pending`. The following are open or weak.
   repair's sessions have the same order and two corners loaded together,
   which is not changed. The integration notes
   (section 13) ask the top for 5 ps on those inputs.
-- ECO 1 (specification 4.6, design review section 5) is made as patches and
-  function tests only (`make eco1-function`, `runs/eco1.rst`). Its stage on
-  release 1.1's routed database, the layout half of `signoff/tru_eco1.toml`
-  and release 1.2 have not been made, so release 1.1 still needs the
-  equalizer to ramp large corrections at setting 0 (W2). ECO 1's bench run
-  `residual_step` is an extra bench, since the design's bench has its twelve
-  runs, and sign-off does not count an extra bench at a release. Three
-  hand-made mutants of the ECO's unit survive (`runs/eco1.rst`).
+- ECO 1 (specification 4.6, design review section 5): the patches, the
+  proof of the unit and the stage are made, and the stage's route does not
+  converge (release 1.2 above, `runs/eco1.rst`). The three-site padding in
+  the stage was judged at placement only. Release 1.1 therefore still
+  needs the equalizer to ramp large corrections at setting 0 (W2). The
+  [frozen] exceptions name repair buffers of full-12's base, and the
+  seeded router pin is that base's too; a base built otherwise may differ.
+  ECO 1's bench run `residual_step` is an extra bench, since the design's
+  bench has its twelve runs, and sign-off does not count an extra bench at
+  a release. Three hand-made mutants of the ECO's unit survive.
+- `make signoff` does not rebuild release 1.1 bit for bit (setup +22.2 ps
+  against +19.5 ps, runs full-11 and full-12); the cause was not found.
 - W3 (design review, section 4): a change of bandwidth setting while a
   residual is held slips the loop, in release 1.1 and with ECO 1. The fix
   belongs in the loop filter.
