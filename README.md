@@ -29,6 +29,13 @@ the lock compared and the record within 2% of `runs/signoff.csv`). Every
 figure below comes from run full-11 unless a row names another run. What is
 closed and open is listed below.
 
+**Release 1.2 (ECO 1) is not signed off.** Its stage on release 1.1's
+routed database is built and runs through edit, placement and repair, but
+its detailed route did not converge in run full-12 (commits 7f5297c and
+d510c15), so `signoff/pending` lists the checks of `signoff/tru_eco1.toml`
+that cannot pass without its database. Release 1.1's figures come from run
+full-11 at commit ce17cd7, and ECO 1's from run full-12 at commit d510c15.
+
 ## Documents
 
 | Document | Contents |
