@@ -203,8 +203,12 @@ functional step): three sites brought the worst bins to 75% and 70% with
 about 1,900 pins each, cells at most 19 um from their start and setup
 +21.1 ps after repair. Six sites spread them further (34 um) but cost
 setup (+12.3 ps after the threshold swaps) and the second legalization
-found no site for some new cells (DPL-0036). No route was made with three
-sites, so whether the router converges is not known.
+found no site for some new cells (DPL-0036). With three sites the stage
+was then run through its route on full-12's database (development run
+eco1-b, 4 threads, commit 49f2d58): 1,414 touched nets, and the router's
+first two iterations ended at 3,310 and 947 violations, against 5,028 and
+2,315 in full-12. It was stopped there for lack of time, so whether the
+router converges is not known.
 
 Base rebuild
 ------------

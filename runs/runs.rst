@@ -424,3 +424,14 @@ area without SRAMs, fill and taps, where the run recorded it.
      - --
      - 8,835 (base)
      - ``eco1.rst``
+   * - eco1-b
+     - 8
+     - ECO 1 stage with three free sites beside new cells on full-12's database, stopped after the route's second iteration (development)
+     - +21.1 (estimated)
+     - 0
+     - +1.1 (shift FF, estimated)
+     - 0
+     - 947 (iteration 1)
+     - --
+     - --
+     - ``eco1.rst``

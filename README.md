@@ -186,8 +186,10 @@ without its database. The following are open or weak.
   (section 13) ask the top for 5 ps on those inputs.
 - ECO 1 (specification 4.6, design review section 5): the patches, the
   proof of the unit and the stage are made, and the stage's route does not
-  converge (release 1.2 above, `runs/eco1.rst`). The three-site padding in
-  the stage was judged at placement only. Release 1.1 therefore still
+  converge (release 1.2 above, `runs/eco1.rst`). With the three-site
+  padding now in the stage, the router's first two iterations ended at
+  3,310 and 947 violations (2,315 after two in full-12), and that run was
+  stopped there (eco1-b). Release 1.1 therefore still
   needs the equalizer to ramp large corrections at setting 0 (W2). The
   [frozen] exceptions name repair buffers of full-12's base, and the
   seeded router pin is that base's too; a base built otherwise may differ.
