@@ -33,8 +33,8 @@ AMPLITUDE   = 100.0
 PHASE_NOISE = 0.002
 NOISE       = 2.0
 
-# With the residual input of ECO 1 the residual case has a gap of 300 words
-# without a valid residual, through which the residual in force must stay.
+# The residual case has a gap of 300 words without a valid residual,
+# through which the residual in force must stay.
 RESIDUAL_GAP = (2500, 300)
 
 README = """\
@@ -101,7 +101,7 @@ def write_case(directory, case, width, quiet, words, outputs, residuals, quiet_o
                 ["%032x" % word_to_int(word) for word in [quiet_output] + list(outputs)])
 
 
-def make_case(case, quiet, width, output, residual_limit):
+def make_case(case, quiet, width, output):
     rng = np.random.default_rng(case["seed"])
     if "step" in case:
         words = latency_case(case, quiet)
@@ -110,13 +110,11 @@ def make_case(case, quiet, width, output, residual_limit):
 
     equalizer = None
     if "residual" in case:
-        equalizer = RotationEqualizer(case["residual"], case["residual_start"])
-        if residual_limit:
-            equalizer = with_gap(equalizer, *RESIDUAL_GAP)
+        equalizer = with_gap(RotationEqualizer(case["residual"], case["residual_start"]),
+                             *RESIDUAL_GAP)
 
     model = TruModel(quiet, delay=case["delay"], phasor_width=width,
-                     bw_fixed=True, bw_select=case["setting"],
-                     residual_limit=residual_limit)
+                     bw_fixed=True, bw_select=case["setting"])
     quiet_output = model.eq_data
     outputs, residuals = run_payload(model, words, quiet, residual_source=equalizer)
     write_case(output / case["name"], case, width, quiet, words, outputs, residuals,
@@ -135,9 +133,6 @@ def make_case(case, quiet, width, output, residual_limit):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases")
-    parser.add_argument("--residual-limit", action="store_true",
-                        help="limited and filtered residual input of ECO 1, with a gap "
-                             "in the residual case")
     arguments = parser.parse_args()
 
     width = phasor_width()
@@ -150,7 +145,7 @@ def main():
     arguments.output.mkdir(parents=True, exist_ok=True)
     (arguments.output / "README.txt").write_text(README)
     for case in CASES:
-        print(make_case(case, quiet, width, arguments.output, arguments.residual_limit))
+        print(make_case(case, quiet, width, arguments.output))
 
 
 if __name__ == "__main__":

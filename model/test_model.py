@@ -255,10 +255,15 @@ def test_hold_freezes_loop():
 
 
 def test_setting_change_reaches_filter():
-    # Random X samples give a variance far above every limit, so setting 7
-    # is chosen after two windows.
+    # A full-scale tone whose phase jumps at random in every word gives a
+    # variance far above every limit, so setting 7 is chosen after two
+    # windows.
     rng = np.random.default_rng(8)
-    words = [tuple(int(v) for v in rng.integers(-128, 128, 16)) for _ in range(2200)]
+    words = []
+    for phase in rng.uniform(0, 2 * np.pi, 2200):
+        x_in_phase = [int(round(100 * np.cos(phase)))] * 4
+        x_quadrature = [int(round(100 * np.sin(phase)))] * 4
+        words.append(tuple(x_in_phase + x_quadrature) + tuple(int(v) for v in rng.integers(-128, 128, 8)))
     model = TruModel(START_WORD, delay=16, bw_fixed=False)
     model.deskew = words[0]
     trace = []
@@ -286,7 +291,7 @@ class IntegralOnlyCorrection(TruModel):
         return frequency, tone_phase, tracked_phase, advance_filtered
 
 
-def residual_run(model_class, delay, setting=1, r0=455, start=3000, count=14000):
+def residual_run(model_class, delay, setting=1, r0=455, start=3000, count=40000):
     rng = np.random.default_rng(6)
     words = tone_payload(count, 0.0, rng, start_phase=tone_start_phase())
     model = model_class(START_WORD, delay=delay, bw_select=setting)

@@ -67,8 +67,8 @@ def make_model(version, setting, delay):
     if version == "eco1":
         return TruModel(START_WORD, delay=delay, bw_select=setting, residual_limit=True)
     if version == "first":
-        return FirstVersion(START_WORD, delay=delay, bw_select=setting)
-    return TruModel(START_WORD, delay=delay, bw_select=setting)
+        return FirstVersion(START_WORD, delay=delay, bw_select=setting, residual_limit=False)
+    return TruModel(START_WORD, delay=delay, bw_select=setting, residual_limit=False)
 
 
 # ----------------------------------------------------------------------
@@ -130,22 +130,23 @@ def test_settled_residual_is_applied_as_release_1_1(kr):
         model.residual_filtered = residual << RESIDUAL_FRACTION
         model.residual_step = residual_step((True, residual), model.residual_step,
                                             model.residual_filtered, kr, False)
-        term, _, filtered = model.residual_next((True, residual & 0xFFF), False, kr)
+        _, _, filtered = model.residual_next((True, residual & 0xFFF), False, kr)
         assert filtered == model.residual_filtered
+        term = TruModel.applied_term(model.residual_step[3], kr)
         assert term == TruModel.residual_scale((True, residual), False, kr)
 
 
 def test_invalid_cycles_and_hold():
-    # A1 and F3: from the fourth cycle without a valid residual on, the
+    # A1 and F3: from the third cycle without a valid residual on, the
     # target, the filtered and the applied residual keep their values and
-    # the term stays. Hold zeroes the term and freezes the rest, so that
+    # the term stays. A pause zeroes the term and freezes the rest, so that
     # the term returns unchanged after it.
     model = TruModel(START_WORD, residual_limit=True)
     kr = 9
 
     def advance(pin, hold):
-        model.residual_term, model.residual_step, model.residual_filtered = model.residual_next(
-            pin, hold, kr)
+        model.residual_term = 0 if hold else TruModel.applied_term(model.residual_step[3], kr)
+        _, model.residual_step, model.residual_filtered = model.residual_next(pin, hold, kr)
 
     for _ in range(3000):
         advance((True, 300), False)
@@ -168,7 +169,7 @@ def test_invalid_cycles_and_hold():
 
 
 def test_frozen_input_is_unchanged():
-    model = TruModel(START_WORD)
+    model = TruModel(START_WORD, residual_limit=False)
     term, _, _ = model.residual_next((True, -2048), False, 9)
     assert term == TruModel.residual_scale((True, -2048), False, 9)
 
@@ -332,12 +333,12 @@ def test_no_limit_cycle_at_setting_7(version, r0):
     assert max(means) - min(means) <= 2.0
 
 
-@pytest.mark.xfail(strict=True, reason="a setting change with a standing phase error slips, "
-                   "which needs a bumpless transfer in the loop filter")
-@pytest.mark.parametrize("version", ["eco1", "frozen"])
+@pytest.mark.parametrize("version", ["eco1", pytest.param("frozen", marks=pytest.mark.xfail(
+    strict=True, reason="release 1.1's residual input has no applied residual to give the balance"))])
 def test_setting_change_with_a_standing_residual(version):
-    # F2, open: r0 = 50 at setting 0 holds e near -44, and the proportional
-    # term then drops with the change to setting 7.
+    # F2: r0 = 50 at setting 0 holds e near -44, and the proportional term
+    # drops with the change to setting 7. The loop filter moves that step
+    # into the integral, so the loop does not slip.
     model = make_model(version, 0, 1024)
 
     words = tone_words(32)

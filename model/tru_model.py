@@ -23,7 +23,13 @@ CORDIC_REGISTERS = len(CORDIC_STAGES) - 1
 WINDOW_LENGTH    = 1024
 SETTING_LATENCY  = 8
 
-# Residual input from ECO 1 on. Residuals are carried in units of 2^-31
+# An error carries the tone when its CORDIC x after iteration 8 reaches
+# TONE_THRESHOLD, and the loop pauses unless the error of the cycle and the
+# PRESENT_RUN - 1 errors before it all carry it.
+TONE_THRESHOLD   = 1 << 15
+PRESENT_RUN      = 16
+
+# Residual input. Residuals are carried in units of 2^-31
 # turn, RESIDUAL_FRACTION bits below the LSB of eq_phase_err, and the target
 # is limited to RESIDUAL_LIMIT LSB. The filtered residual takes 2^-g of its
 # distance to the target in each move, with g chosen from KR as in
@@ -133,6 +139,10 @@ def cordic_stage(stage, x, y, z):
 
 def cordic_round(z):
     return signed((z + 2) >> 2, 12)
+
+
+def tone_present(stage):
+    return stage[0] >= TONE_THRESHOLD
 
 
 def phase_detector(x, y):
@@ -272,13 +282,13 @@ class TruModel:
     The attributes hold the register values of the current cycle, and step()
     advances them by one clock edge. Cycle 0 is the cycle in which the first
     word given to the constructor is in the deskew output register.
-    residual_limit selects the filtered residual input of ECO 1, and the
-    default is the residual input of the frozen release.
+    residual_limit=False gives release 1.1's residual input, which applied
+    each residual at once, for tests that compare against it.
     """
 
     def __init__(self, quiet_word, delay=256, phasor_width=10, seed=0,
                  bw_table=DEFAULT_BW_TABLE, bw_fixed=True, bw_select=0,
-                 residual_limit=False):
+                 residual_limit=True):
         assert 8 <= delay <= 1024
         self.delay = delay
         self.residual_limit = residual_limit
@@ -305,6 +315,9 @@ class TruModel:
         self.proportional = 0
         self.proportional_1 = 0
         self.delta_1 = 0
+        self.compensation_1 = 0
+        self.balance_kept = 0
+        self.kp_kept = self.bw_table[self.setting()][0]
         self.residual_pin = (False, 0)
         self.residual_step = (False, 0, 0, 0)
         self.residual_filtered = 0
@@ -322,6 +335,8 @@ class TruModel:
             stages.append(cordic_stage(stage, *stages[-1]))
         self.cordic = tuple(stages)
         self.error = cordic_round(cordic_stage(CORDIC_REGISTERS, *stages[-1])[2])
+        self.present = tone_present(stages[-1])
+        self.present_run = PRESENT_RUN - 1 if self.present else 0
 
         self.tracked_1 = 0
         self.product_a = 0
@@ -379,12 +394,30 @@ class TruModel:
     # ------------------------------------------------------------------
 
     @staticmethod
-    def filter_first_stage(error, residual_term, hold, kp, ki):
-        if hold:
+    def filter_first_stage(error, residual_term, pause, kp, ki):
+        if pause:
             return 0, 0
         proportional_1 = signed((error << 12) >> kp, 24)
         delta_1 = signed(((error << 18) >> ki) + residual_term, 32)
         return proportional_1, delta_1
+
+    @staticmethod
+    def applied_term(applied, kr):
+        return (applied >> 1) >> kr
+
+    @staticmethod
+    def balance(applied, ki, kr):
+        """Error at which the integral input balances the applied residual,
+        exact for entries with ki - kr of 3 at most."""
+        shift = max(0, min(15, 3 + kr - ki))
+        return -((applied >> 16) >> shift)
+
+    @staticmethod
+    def compensation(balance, pause, kp_kept, kp):
+        """Integral step that keeps the tracked advance across a change of kp."""
+        if pause or kp == kp_kept:
+            return 0
+        return (((balance << 12) >> kp_kept) - ((balance << 12) >> kp)) << 6
 
     @staticmethod
     def residual_scale(pin, hold, kr):
@@ -394,14 +427,13 @@ class TruModel:
         return signed(residual, 12) * (1 << 18) >> kr
 
     def residual_next(self, pin, hold, kr):
-        """Residual term, step register and filtered residual of the next cycle."""
+        """Release 1.1's term register, step register and filtered residual of
+        the next cycle. The limited input forms its term in the loop filter."""
         if not self.residual_limit:
             return self.residual_scale(pin, hold, kr), self.residual_step, self.residual_filtered
         step = residual_step(pin, self.residual_step, self.residual_filtered, kr, hold)
         filtered = residual_filter(self.residual_step, self.residual_filtered, hold)
-        applied = self.residual_step[3]
-        term = 0 if hold else (applied >> 1) >> kr
-        return term, step, filtered
+        return 0, step, filtered
 
     # ------------------------------------------------------------------
     # NCO
@@ -477,15 +509,29 @@ class TruModel:
             cordic_stage(stage, *self.cordic[stage - 1]) for stage in range(1, CORDIC_REGISTERS))
         error = cordic_round(cordic_stage(CORDIC_REGISTERS, *self.cordic[-1])[2])
 
+        present = tone_present(self.cordic[-1])
+
         # loop filter and residual input
-        proportional_1, delta_1 = self.filter_first_stage(
-            self.error, self.residual_term, hold, kp, ki)
-        integral = saturate32(self.integral + self.delta_1)
+        if not self.present:
+            present_run = 0
+        else:
+            present_run = min(self.present_run + 1, PRESENT_RUN - 1)
+        pause = hold or not (self.present and self.present_run == PRESENT_RUN - 1)
+        applied = self.residual_step[3]
+        if self.residual_limit:
+            term = self.applied_term(applied, kr)
+        else:
+            term = self.residual_term
+        proportional_1, delta_1 = self.filter_first_stage(self.error, term, pause, kp, ki)
+        compensation_1 = self.compensation(self.balance_kept, pause, self.kp_kept, kp)
+        if not pause:
+            self.balance_kept, self.kp_kept = self.balance(applied, ki, kr), kp
+        integral = saturate32(self.integral + self.delta_1 + self.compensation_1)
         proportional = self.proportional_1
         residual_term, residual_step, residual_filtered = self.residual_next(
-            self.residual_pin, hold, kr)
+            self.residual_pin, pause, kr)
         residual_pin = (bool(residual_valid), signed(residual, 12))
-        self.bandwidth.count_error(self.error, hold, self.cycle)
+        self.bandwidth.count_error(self.error, pause, self.cycle)
 
         # NCO and derotation phase
         frequency, tone_phase, tracked_phase, advance_filtered = self.nco_next()
@@ -508,7 +554,9 @@ class TruModel:
         self.products, self.mixed = products, mixed
         self.pair, self.total = pair, total
         self.cordic, self.error = cordic, error
+        self.present, self.present_run = present, present_run
         self.proportional_1, self.delta_1 = proportional_1, delta_1
+        self.compensation_1 = compensation_1
         self.integral, self.proportional = integral, proportional
         self.residual_pin, self.residual_term = residual_pin, residual_term
         self.residual_step, self.residual_filtered = residual_step, residual_filtered

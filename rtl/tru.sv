@@ -349,10 +349,12 @@ module tru #(
     logic [18:0]  sum_real;
     logic [18:0]  sum_imag;
     logic [11:0]  phase_error;
+    logic         tone_present;
+    logic         loop_pause;
     logic [3:0]   kp_shift;
     logic [4:0]   ki_shift;
     logic [4:0]   kr_shift;
-    logic [31:0]  residual_term;
+    logic [27:0]  applied_residual;
     logic [23:0]  proportional;
     logic [23:0]  derotation_phase;
     logic [23:0]  derotation_step;
@@ -375,10 +377,11 @@ module tru #(
     );
 
     tru_phase_detector u_phase_detector (
-        .clk      (core_clock),
-        .sum_real (sum_real),
-        .sum_imag (sum_imag),
-        .error    (phase_error)
+        .clk          (core_clock),
+        .sum_real     (sum_real),
+        .sum_imag     (sum_imag),
+        .error        (phase_error),
+        .tone_present (tone_present)
     );
 
     tru_bandwidth_select u_bandwidth_select (
@@ -386,7 +389,7 @@ module tru #(
         .rst_n             (reset_bandwidth_n),
         .scan_en           (scan_en),
         .error             (phase_error),
-        .hold              (loop_hold),
+        .pause             (loop_pause),
         .bandwidth_table   (bandwidth_table),
         .bandwidth_fixed   (bandwidth_fixed),
         .bandwidth_select  (bandwidth_select),
@@ -404,9 +407,9 @@ module tru #(
         .rst_n              (reset_residual_n),
         .eq_phase_err       (eq_phase_err),
         .eq_phase_err_valid (eq_phase_err_valid),
-        .hold               (loop_hold),
+        .pause              (loop_pause),
         .kr_shift           (kr_shift),
-        .residual_term      (residual_term)
+        .applied            (applied_residual)
     );
 
     tru_loop_filter u_loop_filter (
@@ -414,10 +417,13 @@ module tru #(
         .rst_n         (reset_loop_filter_n),
         .loop_ok       (loop_ok),
         .error         (phase_error),
-        .residual_term (residual_term),
+        .tone_present  (tone_present),
+        .applied       (applied_residual),
         .kp_shift      (kp_shift),
         .ki_shift      (ki_shift),
+        .kr_shift      (kr_shift),
         .hold          (loop_hold),
+        .pause         (loop_pause),
         .proportional  (proportional),
         .integral      (integral)
     );

@@ -117,11 +117,18 @@ module tru_axi_slave (
 
     assign free = (state == IDLE) && !s_axi_bvalid && !s_axi_rvalid && !write_ack && !read_ack && !core_in_reset;
 
-    assign take_read    = free && ar_valid;
+    // A read and a write that wait together are served in turn, so that
+    // neither kind can hold the other off with back-to-back requests.
+    logic write_turn;
+    logic write_first;
+
+    assign write_first  = write_turn && (aw_valid || w_valid);
+
+    assign take_read    = free && ar_valid && !write_first;
     // The missing half of a started write also waits out a core reset, so
     // that no ready rises while the register file is in reset.
-    assign take_address = (free && !ar_valid && aw_valid) || ((state == COLLECT) && !address_taken && aw_valid && !core_in_reset);
-    assign take_data    = (free && !ar_valid && w_valid) || ((state == COLLECT) && !data_taken && w_valid && !core_in_reset);
+    assign take_address = (free && !take_read && aw_valid) || ((state == COLLECT) && !address_taken && aw_valid && !core_in_reset);
+    assign take_data    = (free && !take_read && w_valid) || ((state == COLLECT) && !data_taken && w_valid && !core_in_reset);
     assign halves_done  = (address_taken || take_address) && (data_taken || take_data);
 
     assign write_abort = transfer_error || core_in_reset;
@@ -140,6 +147,7 @@ module tru_axi_slave (
             transfer_error <= 1'b0;
             write_request  <= 1'b0;
             read_request   <= 1'b0;
+            write_turn     <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -147,7 +155,9 @@ module tru_axi_slave (
                     if (take_read) begin
                         state        <= READ;
                         read_request <= 1'b1;
+                        write_turn   <= 1'b1;
                     end else if (take_address || take_data) begin
+                        write_turn    <= 1'b0;
                         address_taken <= take_address;
                         data_taken    <= take_data;
                         if (halves_done) begin

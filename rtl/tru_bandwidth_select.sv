@@ -7,7 +7,7 @@ module tru_bandwidth_select (
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic [11:0]  error,
-    input  logic         hold,
+    input  logic         pause,
     input  logic [255:0] bandwidth_table,
     input  logic         bandwidth_fixed,
     input  logic [2:0]   bandwidth_select,
@@ -40,12 +40,12 @@ module tru_bandwidth_select (
             first_1     <= 1'b0;
             last_1      <= 1'b0;
         end else begin
-            if (!hold) begin
+            if (!pause) begin
                 error_count <= error_count + 10'd1;
             end
-            counted_1 <= !hold;
-            first_1   <= !hold && error_count == 10'd0;
-            last_1    <= !hold && error_count == 10'd1023;
+            counted_1 <= !pause;
+            first_1   <= !pause && error_count == 10'd0;
+            last_1    <= !pause && error_count == 10'd1023;
         end
     end
 

@@ -7,10 +7,13 @@ module tru_loop_filter (
     input  logic        rst_n,
     input  logic        loop_ok,
     input  logic [11:0] error,
-    input  logic [31:0] residual_term,
+    input  logic        tone_present,
+    input  logic [27:0] applied,
     input  logic [3:0]  kp_shift,
     input  logic [4:0]  ki_shift,
+    input  logic [4:0]  kr_shift,
     output logic        hold,
+    output logic        pause,
     output logic [23:0] proportional,
     output logic [31:0] integral
 );
@@ -37,43 +40,125 @@ module tru_loop_filter (
     end
 
     // ------------------------------------------------------------------
+    // Tone absent
+    // ------------------------------------------------------------------
+
+    // The tone counts only after 16 errors in a row have carried it,
+    // because noise or data alone passes the detector's threshold in
+    // single cycles. The loop pauses while the tone is absent as it does
+    // during hold.
+    logic [3:0] present_run;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            present_run <= '0;
+        end else if (!tone_present) begin
+            present_run <= '0;
+        end else if (present_run != 4'd15) begin
+            present_run <= present_run + 4'd1;
+        end
+    end
+
+    assign pause = hold || !(tone_present && present_run == 4'd15);
+
+    // ------------------------------------------------------------------
     // Stage 1: scaled error and integral input
     // ------------------------------------------------------------------
 
     logic signed [23:0] error_proportional;
     logic signed [31:0] error_integral;
-    logic signed [31:0] residual_masked;
+    logic signed [31:0] residual_wide;
     logic signed [23:0] proportional_1;
     logic signed [31:0] delta_1;
 
     always_comb begin
-        error_proportional = hold ? '0 : {error, 12'b0};
-        error_integral     = hold ? '0 : {{2{error[11]}}, error, 18'b0};
-        residual_masked    = hold ? '0 : residual_term;
+        error_proportional = pause ? '0 : {error, 12'b0};
+        error_integral     = pause ? '0 : {{2{error[11]}}, error, 18'b0};
+        residual_wide      = pause ? '0 : 32'(signed'(applied) >>> 1);
     end
 
     always_ff @(posedge clk) begin
         proportional_1 <= error_proportional >>> kp_shift;
-        delta_1        <= (error_integral >>> ki_shift) + residual_masked;
+        delta_1        <= (error_integral >>> ki_shift) + (residual_wide >>> kr_shift);
+    end
+
+    // ------------------------------------------------------------------
+    // Change of proportional gain
+    // ------------------------------------------------------------------
+
+    // With a residual in force the error balances away from zero, and a
+    // new kp would step its proportional term at once. The integral takes
+    // that step over, so that the tracked advance stays the same. The
+    // balance comes from the applied residual, b * 2^(ki - kr) with b in
+    // LSB, and is kept with kp from the last cycle that was not paused.
+    // Entries within the table rules have ki - kr of 3 at most, and b stays
+    // within 192 LSB, so the balance fits 12 bits.
+    logic signed [6:0]  balance_shift_wide;
+    logic        [3:0]  balance_shift;
+    logic signed [11:0] balance;
+    logic signed [11:0] balance_kept;
+    logic        [3:0]  kp_kept;
+
+    always_comb begin
+        balance_shift_wide = 7'sd3 + 7'(kr_shift) - 7'(ki_shift);
+        if (balance_shift_wide < 0) begin
+            balance_shift = '0;
+        end else if (balance_shift_wide > 7'sd15) begin
+            balance_shift = 4'd15;
+        end else begin
+            balance_shift = 4'(balance_shift_wide);
+        end
+        balance = -(12'(signed'(applied) >>> 16) >>> balance_shift);
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            balance_kept <= '0;
+            kp_kept      <= '0;
+        end else if (!pause) begin
+            balance_kept <= balance;
+            kp_kept      <= kp_shift;
+        end
+    end
+
+    logic signed [23:0] balance_proportional;
+    logic signed [24:0] proportional_step;
+    logic signed [31:0] compensation_1;
+
+    always_comb begin
+        balance_proportional = {balance_kept, 12'b0};
+        proportional_step    = 25'(balance_proportional >>> kp_kept) - 25'(balance_proportional >>> kp_shift);
+    end
+
+    always_ff @(posedge clk) begin
+        if (!pause && kp_shift != kp_kept) begin
+            compensation_1 <= 32'(proportional_step) <<< 6;
+        end else begin
+            compensation_1 <= '0;
+        end
     end
 
     // ------------------------------------------------------------------
     // Stage 2: saturating integral
     // ------------------------------------------------------------------
 
-    logic signed [32:0] integral_sum;
-    logic               integral_over;
+    logic signed [33:0] integral_sum;
+    logic               integral_high;
+    logic               integral_low;
 
     always_comb begin
-        integral_sum  = 33'(signed'(integral)) + 33'(delta_1);
-        integral_over = integral_sum[32] != integral_sum[31];
+        integral_sum  = 34'(signed'(integral)) + 34'(delta_1) + 34'(compensation_1);
+        integral_high = integral_sum > 34'sh0_7fff_ffff;
+        integral_low  = integral_sum < -34'sh0_8000_0000;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             integral <= '0;
-        end else if (integral_over) begin
-            integral <= integral_sum[32] ? 32'h8000_0000 : 32'h7fff_ffff;
+        end else if (integral_high) begin
+            integral <= 32'h7fff_ffff;
+        end else if (integral_low) begin
+            integral <= 32'h8000_0000;
         end else begin
             integral <= integral_sum[31:0];
         end

@@ -6,7 +6,8 @@ module tru_phase_detector (
     input  logic        clk,
     input  logic [18:0] sum_real,
     input  logic [18:0] sum_imag,
-    output logic [11:0] error
+    output logic [11:0] error,
+    output logic        tone_present
 );
 
     // atan(2^-i) in units of 2^-14 turn
@@ -167,8 +168,11 @@ module tru_phase_detector (
         endcase
     end
 
+    // x after iteration 8 is the vector's magnitude times 1.6468. Below
+    // 2^15, a tone of about 39 LSB, the error carries no usable phase.
     always_ff @(posedge clk) begin
-        error <= 12'(final_z >> 2);
+        error        <= 12'(final_z >> 2);
+        tone_present <= last_x >= 21'sd32768;
     end
 
 endmodule

@@ -102,7 +102,7 @@ to     = ["g_lane[*].u_elastic_buffer.read_data"]
 reason = "buffer words, read only once the synchronized write pointer shows them written"
 
 # ----------------------------------------------------------------------
-# Probes
+# Benches beside the design's own
 # ----------------------------------------------------------------------
 
 # The design's own bench stays at the ports. This one wraps it and watches
@@ -113,3 +113,14 @@ files     = ["tb/tru_tb.sv", "tb/tru_tb_probes.sv"]
 inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=restart", "+test=restart +seed=2"]
+
+# Runs that the design's bench cannot add to its twelve: full-range residual
+# steps at settings 0, 3, 5, 6 and 7, reads and writes served in turn, gain
+# changes under a standing residual, and the loop's pause while the tone is
+# absent
+[[extra_bench]]
+top       = "tru_tb"
+files     = ["tb/tru_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=residual_step", "+test=axi_turns", "+test=setting_change", "+test=tone_loss"]

@@ -568,6 +568,20 @@ module tru_tb;
         throughput_on        = 1'b0;
         throughput_cycles    = 0;
         throughput_words     = 0;
+        equalizer_on         = 1'b0;
+        equalizer_answers    = 1'b1;
+        equalizer_step       = 0;
+        equalizer_tracking   = 1'b0;
+        equalizer_r0         = 0;
+        equalizer_reference  = 0.0;
+        equalizer_rotation   = 0.0;
+        equalizer_peak       = 0.0;
+        equalizer_sum        = 0.0;
+        equalizer_count      = 0;
+        equalizer_slips      = 0;
+        equalizer_gap        = 0;
+        equalizer_longest    = 0;
+        equalizer_index      = 0;
 
         axi_cycle            = 0;
         core_reset_start     = -1;
@@ -618,18 +632,22 @@ module tru_tb;
 
         note($sformatf("test %s, clk_core period %0.4f ns, seed %0d", test_name, period_ns, seed));
         case (test_name)
-            "workload":      selected = 1;
-            "skew_a":        selected = 2;
-            "skew_b":        selected = 3;
-            "loop":          selected = 4;
-            "axi":           selected = 5;
-            "delay":         selected = 6;
-            "resets":        selected = 7;
-            "stopped_clock": selected = 8;
-            "residual":      selected = 9;
-            "bandwidth":     selected = 10;
-            "training":      selected = 11;
-            "restart":       selected = 12;
+            "workload":       selected = 1;
+            "skew_a":         selected = 2;
+            "skew_b":         selected = 3;
+            "loop":           selected = 4;
+            "axi":            selected = 5;
+            "delay":          selected = 6;
+            "resets":         selected = 7;
+            "stopped_clock":  selected = 8;
+            "residual":       selected = 9;
+            "bandwidth":      selected = 10;
+            "training":       selected = 11;
+            "restart":        selected = 12;
+            "residual_step":  selected = 13;
+            "axi_turns":      selected = 14;
+            "setting_change": selected = 15;
+            "tone_loss":      selected = 16;
             default: begin
                 configured = 1'b1;
                 fail($sformatf("unknown test %s", test_name));
@@ -642,17 +660,21 @@ module tru_tb;
 
     // Each run is its own process, so that the compiler sees several functions
     // of moderate size rather than one very large one.
-    initial begin wait (selected == 1);  test_workload();      finished = 1'b1; end
-    initial begin wait (selected == 2);  test_skew(1'b0);      finished = 1'b1; end
-    initial begin wait (selected == 3);  test_skew(1'b1);      finished = 1'b1; end
-    initial begin wait (selected == 4);  test_loop();          finished = 1'b1; end
-    initial begin wait (selected == 5);  test_axi();           finished = 1'b1; end
-    initial begin wait (selected == 6);  test_delay();         finished = 1'b1; end
-    initial begin wait (selected == 7);  test_resets();        finished = 1'b1; end
-    initial begin wait (selected == 8);  test_stopped_clock(); finished = 1'b1; end
-    initial begin wait (selected == 9);  test_residual();      finished = 1'b1; end
-    initial begin wait (selected == 10); test_bandwidth();     finished = 1'b1; end
-    initial begin wait (selected == 11); test_training();      finished = 1'b1; end
-    initial begin wait (selected == 12); test_restart();       finished = 1'b1; end
+    initial begin wait (selected == 1);  test_workload();       finished = 1'b1; end
+    initial begin wait (selected == 2);  test_skew(1'b0);       finished = 1'b1; end
+    initial begin wait (selected == 3);  test_skew(1'b1);       finished = 1'b1; end
+    initial begin wait (selected == 4);  test_loop();           finished = 1'b1; end
+    initial begin wait (selected == 5);  test_axi();            finished = 1'b1; end
+    initial begin wait (selected == 6);  test_delay();          finished = 1'b1; end
+    initial begin wait (selected == 7);  test_resets();         finished = 1'b1; end
+    initial begin wait (selected == 8);  test_stopped_clock();  finished = 1'b1; end
+    initial begin wait (selected == 9);  test_residual();       finished = 1'b1; end
+    initial begin wait (selected == 10); test_bandwidth();      finished = 1'b1; end
+    initial begin wait (selected == 11); test_training();       finished = 1'b1; end
+    initial begin wait (selected == 12); test_restart();        finished = 1'b1; end
+    initial begin wait (selected == 13); test_residual_step();  finished = 1'b1; end
+    initial begin wait (selected == 14); test_axi_turns();      finished = 1'b1; end
+    initial begin wait (selected == 15); test_setting_change(); finished = 1'b1; end
+    initial begin wait (selected == 16); test_tone_loss();      finished = 1'b1; end
 
 endmodule

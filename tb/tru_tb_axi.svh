@@ -359,6 +359,153 @@
     endtask
 
     // ------------------------------------------------------------------
+    // Streams of writes and reads
+    // ------------------------------------------------------------------
+
+    // One stream of writes and one of reads, from stream_write_at and
+    // stream_read_at. Each stream presents its next request in the cycle
+    // after its last handshake, so its valid stays high, and every response
+    // is taken at once. A write presents its address and data together.
+    // Cycles are clk_axi cycles from the start: the one in which a request
+    // was first presented, and the one in which its ready was high (for a
+    // write, the earlier of its two).
+    localparam int STREAM_SIZE = 128;
+
+    int          stream_writes;
+    int          stream_reads;
+    int          stream_write_at;
+    int          stream_read_at;
+    logic [11:0] stream_write_address;
+    logic [31:0] stream_write_data     [STREAM_SIZE];
+    logic [11:0] stream_read_address   [STREAM_SIZE];
+    int          stream_write_shown    [STREAM_SIZE];
+    int          stream_write_taken    [STREAM_SIZE];
+    logic [1:0]  stream_write_response [STREAM_SIZE];
+    int          stream_read_shown     [STREAM_SIZE];
+    int          stream_read_taken     [STREAM_SIZE];
+    logic [31:0] stream_read_data      [STREAM_SIZE];
+    logic [1:0]  stream_read_response  [STREAM_SIZE];
+
+    task automatic run_streams();
+        int t;
+        int addresses;
+        int data;
+        int responses;
+        int reads;
+        int answers;
+        bit address_open;
+        bit data_open;
+        bit read_open;
+
+        for (int i = 0; i < STREAM_SIZE; i++) begin
+            stream_write_shown[i]    = -1;
+            stream_write_taken[i]    = -1;
+            stream_write_response[i] = 2'bxx;
+            stream_read_shown[i]     = -1;
+            stream_read_taken[i]     = -1;
+            stream_read_data[i]      = 'x;
+            stream_read_response[i]  = 2'bxx;
+        end
+        addresses    = 0;
+        data         = 0;
+        responses    = 0;
+        reads        = 0;
+        answers      = 0;
+        address_open = 1'b0;
+        data_open    = 1'b0;
+        read_open    = 1'b0;
+
+        if ($realtime < axi_edge_time + DRIVE_NS)
+            #(axi_edge_time + DRIVE_NS - $realtime);
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+
+        t = 0;
+        forever begin
+            if (addresses < stream_writes && !address_open && t >= stream_write_at) begin
+                s_axi_awaddr  = stream_write_address;
+                s_axi_awvalid = 1'b1;
+                address_open  = 1'b1;
+                stream_write_shown[addresses] = t;
+            end
+            if (data < stream_writes && !data_open && t >= stream_write_at) begin
+                s_axi_wdata  = stream_write_data[data];
+                s_axi_wstrb  = 4'hF;
+                s_axi_wvalid = 1'b1;
+                data_open    = 1'b1;
+                if (stream_write_shown[data] < 0)
+                    stream_write_shown[data] = t;
+            end
+            if (reads < stream_reads && !read_open && t >= stream_read_at) begin
+                s_axi_araddr  = stream_read_address[reads];
+                s_axi_arvalid = 1'b1;
+                read_open     = 1'b1;
+                stream_read_shown[reads] = t;
+            end
+
+            @(posedge clk_axi);
+            t++;
+
+            if (!axi_aresetn) begin
+                fail("axi_aresetn fell during the AXI streams");
+                finish_run();
+            end
+            if (address_open && s_axi_awready === 1'b1) begin
+                if (stream_write_taken[addresses] < 0)
+                    stream_write_taken[addresses] = t - 1;
+                address_open = 1'b0;
+                addresses++;
+            end
+            if (data_open && s_axi_wready === 1'b1) begin
+                if (stream_write_taken[data] < 0)
+                    stream_write_taken[data] = t - 1;
+                data_open = 1'b0;
+                data++;
+            end
+            if (read_open && s_axi_arready === 1'b1) begin
+                stream_read_taken[reads] = t - 1;
+                read_open = 1'b0;
+                reads++;
+            end
+            if (s_axi_bvalid === 1'b1 && responses < stream_writes) begin
+                stream_write_response[responses] = s_axi_bresp;
+                responses++;
+            end
+            if (s_axi_rvalid === 1'b1 && answers < stream_reads) begin
+                stream_read_data[answers]     = s_axi_rdata;
+                stream_read_response[answers] = s_axi_rresp;
+                answers++;
+            end
+
+            // A stream that has more requests keeps its valid high
+            #(DRIVE_NS);
+            if (!address_open && addresses >= stream_writes && s_axi_awvalid) begin
+                s_axi_awvalid = 1'b0;
+                s_axi_awaddr  = 12'(random_next());
+            end
+            if (!data_open && data >= stream_writes && s_axi_wvalid) begin
+                s_axi_wvalid = 1'b0;
+                s_axi_wdata  = random_next();
+                s_axi_wstrb  = 4'(random_next());
+            end
+            if (!read_open && reads >= stream_reads && s_axi_arvalid) begin
+                s_axi_arvalid = 1'b0;
+                s_axi_araddr  = 12'(random_next());
+            end
+
+            if (responses == stream_writes && answers == stream_reads)
+                break;
+            if (t > 8 * (stream_writes + stream_reads) + 40 + stream_write_at + stream_read_at) begin
+                fail($sformatf("AXI streams timed out: %0d of %0d writes and %0d of %0d reads answered",
+                               responses, stream_writes, answers, stream_reads));
+                finish_run();
+            end
+        end
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
     // Register access
     // ------------------------------------------------------------------
 
@@ -438,6 +585,7 @@
     localparam int JOB_WRITE    = 1;
     localparam int JOB_READ     = 2;
     localparam int JOB_PAIR     = 3;
+    localparam int JOB_STREAMS  = 4;
 
     int           jobs_requested = 0;
     int           jobs_completed = 0;
@@ -464,6 +612,8 @@
                 job_request = read_request(job_address);
             if (job_kind == JOB_PAIR)
                 run_write_pair(job_request, job_second, job_result, job_second_result);
+            else if (job_kind == JOB_STREAMS)
+                run_streams();
             else
                 run_transfer(job_request, job_result);
             response = job_kind == JOB_WRITE ? job_result.write_response : job_result.read_response;
@@ -509,6 +659,10 @@
         axi_job(JOB_PAIR, '0, '0, '0, '0, OKAY, "");
         first_result  = job_result;
         second_result = job_second_result;
+    endtask
+
+    task automatic axi_streams();
+        axi_job(JOB_STREAMS, '0, '0, '0, '0, OKAY, "");
     endtask
 
     task automatic write_register(input logic [11:0] address, input logic [31:0] data,

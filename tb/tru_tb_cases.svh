@@ -31,9 +31,13 @@
         return 1'b1;
     endfunction
 
+    // The ECO's copy of the project keeps its own cases, named by +cases
     task automatic load_case(input string name);
         string directory;
-        directory = {"tests/cases/", name, "/"};
+        string root;
+        if (!$value$plusargs("cases=%s", root))
+            root = "tests/cases/";
+        directory = {root, name, "/"};
         foreach (case_params[i])
             case_params[i] = '0;
         for (int i = 0; i < CASE_WORDS; i++) begin

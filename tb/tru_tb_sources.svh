@@ -11,6 +11,7 @@
     localparam int  SOURCE_RANDOM     = 6;
     localparam int  SOURCE_PRBS_0     = 7;
     localparam int  SOURCE_PRBS_FROM  = 8;
+    localparam int  SOURCE_NOISY_TONE = 9;
 
     localparam int  SCHEDULE_SIZE     = 512;
     localparam int  SCHEDULE_MARGIN   = 8;
@@ -92,6 +93,38 @@
         return (sum - 2.0) * 1.7320508;
     endfunction
 
+    // Unit-variance noise of one sample of one lane (Box-Muller)
+    function automatic real sample_noise(int lane, longint index, int sample);
+        longint unsigned h;
+        real             radius;
+        real             angle;
+        h      = mix64(longint'(unsigned'(index)) * 8 + longint'(4 * lane + sample) + 64'h2545_F491_4F6C_DD1D);
+        radius = $sqrt(-2.0 * $ln((real'(h[63:32]) + 1.0) / 4294967296.0));
+        angle  = 2.0 * PI * real'(h[31:0]) / 4294967296.0;
+        return radius * $cos(angle);
+    endfunction
+
+    // X lanes of a tone with additive noise of sigma LSB rms on every
+    // sample, or of noise alone where the amplitude is 0
+    function automatic logic [31:0] noisy_tone_word(int lane, longint index, real frequency, real amplitude, real sigma);
+        logic [31:0] word;
+        real         phase;
+        real         value;
+        int          sample;
+        for (int s = 0; s < 4; s++) begin
+            phase  = 2.0 * PI * frequency * real'(4 * index + longint'(s));
+            value  = (lane == 0) ? amplitude * $cos(phase) : amplitude * $sin(phase);
+            value += sigma * sample_noise(lane, index, s);
+            sample = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+            if (sample > 127)
+                sample = 127;
+            if (sample < -128)
+                sample = -128;
+            word[8 * s +: 8] = 8'(sample);
+        end
+        return word;
+    endfunction
+
     // X lanes of a tone at the given frequency (turn per sample) with a
     // phase noise of sigma (2^-12 turn, rms, one value per word)
     function automatic logic [31:0] tone_word(int lane, longint index, real frequency, real amplitude, real sigma);
@@ -139,6 +172,10 @@
             end
             SOURCE_TONE:
                 return lane < 2 ? tone_word(lane, index, schedule_frequency[entry], schedule_amplitude[entry], schedule_sigma[entry])
+                                : random_word(lane, index);
+            SOURCE_NOISY_TONE:
+                return lane < 2 ? noisy_tone_word(lane, index, schedule_frequency[entry], schedule_amplitude[entry],
+                                                  schedule_sigma[entry])
                                 : random_word(lane, index);
             SOURCE_ZERO_X:
                 return lane < 2 ? 32'h0 : random_word(lane, index);

@@ -208,11 +208,35 @@
             fail($sformatf("loop latency %0d differs from the model's %0d", latency, model_latency));
     endtask
 
-    // With the X lanes at zero the error is constant, so the integral grows
+    // A quarter-rate tone on the X lanes, mixed from a tone phase inside one
+    // phasor table step under a seed of a quarter turn per sample, gives one
+    // vector of angle -10 in each word, for as long as the phase stays in
+    // that step. Under a seed of 0 the four mixed samples cancel instead.
+    localparam logic [23:0] QUARTER_TONE = 24'h40_0000;
+    localparam int          QUARTER_ERROR = -10;
+
+    // A core reset leaves the tone phase at 0, on the edge of a table step,
+    // where the first negative correction selects the step below. A seed of
+    // 0x100 moves the phase by 0x400 per cycle and still cancels the tone,
+    // so two writes 8 cycles apart leave the phase 0x2000 inside the step.
+    task automatic offset_tone_phase();
+        axi_result_t first;
+        axi_result_t second;
+        longint      steps;
+        axi_sync();
+        axi_transfer(write_request(SEED_ADDRESS, 32'h0000_0100), first);
+        axi_transfer(write_request(SEED_ADDRESS, 32'h0), second);
+        steps = second.start_cycle - first.start_cycle;
+        if (steps < 4 || steps > 56)
+            fail($sformatf("NCO_SEED writes %0d cycles apart, too far apart to place the tone phase inside a table step", steps));
+    endtask
+
+    // Under the constant error of the quarter-rate tone the integral grows
     // by a fixed step for the KI in use. A BW_TABLE write served in cycle W
     // sets the gains of cycle W + 1, whose step the integral takes from
     // cycle W + 2. Reads and writes presented alike are served alike, so
-    // the cycles follow from the presentation cycles.
+    // the cycles follow from the presentation cycles. KP 15 holds the
+    // proportional term at -2, so the phase stays in its table step.
     task automatic check_table_next_cycle(input logic [31:0] entry);
         axi_result_t first;
         axi_result_t second;
@@ -221,18 +245,18 @@
         longint      step;
         longint      new_step;
         longint      expected;
-        longint      error;
         longint      grown;
-        write_register(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:9], 5'd18, entry[3:0]});
+        write_register(TABLE_ADDRESS, {entry[31:9], 5'd18, 4'd15});
+        offset_tone_phase();
+        write_register(SEED_ADDRESS, 32'(QUARTER_TONE));
         wait_core(40);
         axi_sync();
         axi_transfer(read_request(INTEGRAL_ADDRESS), first);
         axi_transfer(read_request(INTEGRAL_ADDRESS), second);
-        step  = (longint'($signed(second.read_data)) - longint'($signed(first.read_data))) / (second.start_cycle - first.start_cycle);
-        error = step;
-        axi_transfer(write_request(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:9], 5'd15, entry[3:0]}), write);
+        step = (longint'($signed(second.read_data)) - longint'($signed(first.read_data))) / (second.start_cycle - first.start_cycle);
+        axi_transfer(write_request(TABLE_ADDRESS, {entry[31:9], 5'd15, 4'd15}), write);
         axi_transfer(read_request(INTEGRAL_ADDRESS), last);
-        new_step = longint'($signed(32'(error << 18) >>> 15));
+        new_step = longint'($signed(32'(step << 18) >>> 15));
         expected = 0;
         for (longint c = second.start_cycle; c < last.start_cycle; c++)
             expected += c <= write.start_cycle + 1 ? step : new_step;
@@ -240,15 +264,53 @@
         note($sformatf("integral step %0d at KI 18, %0d at KI 15; grew by %0d, expected %0d", step, new_step, grown, expected));
         if (step * (second.start_cycle - first.start_cycle) != longint'($signed(second.read_data)) - longint'($signed(first.read_data)))
             fail("the integral did not grow by a constant step under a constant error");
+        else if (step != QUARTER_ERROR)
+            fail($sformatf("integral step %0d at KI 18, expected the error of the quarter-rate tone, %0d", step, QUARTER_ERROR));
         else if (grown != expected)
             fail($sformatf("BW_TABLE write: integral grew by %0d, expected %0d with the new KI from the next cycle (%0d per cycle off)",
                            grown, expected, (grown - expected) / (new_step - step)));
-        write_register(TABLE_ADDRESS + 12'(4 * case_setting), entry);
+    endtask
+
+    // The NCO follows the quarter-rate tone however far the integral moves,
+    // because each read of INTEGRAL is followed by a seed of the tone less
+    // the integral frequency
+    task automatic steer_nco(input longint start, output logic [31:0] value, output longint lag);
+        read_register(INTEGRAL_ADDRESS, value);
+        lag = cycle - start;
+        write_register(SEED_ADDRESS, 32'(QUARTER_TONE - 24'($signed(value) >>> 8)));
+    endtask
+
+    // Steps the residual, then steers the NCO until INTEGRAL reads the rail,
+    // from `low` to `high` cycles after the step, and for four reads after
+    task automatic drive_to_rail(input logic [11:0] residual, input logic [31:0] rail, input longint low, input longint high,
+                                 input string text);
+        logic [31:0] value;
+        longint      start;
+        longint      lag;
+        longint      reached;
+        residual_value  = {1'b1, residual};
+        residual_manual = 1'b1;
+        start = cycle;
+        do
+            steer_nco(start, value, lag);
+        while (value !== rail && lag < high + 200);
+        reached = lag;
+        note($sformatf("INTEGRAL at %08h %0d cycles after the residual stepped to %0d", rail, reached, $signed(residual)));
+        if (value !== rail || reached < low || reached > high)
+            fail($sformatf("INTEGRAL reads %08h %0d cycles after the residual stepped to %0d, expected %08h from %0d to %0d",
+                           value, reached, $signed(residual), rail, low, high));
+        for (int i = 0; i < 4; i++) begin
+            steer_nco(start, value, lag);
+            if (value !== rail)
+                fail($sformatf("INTEGRAL left the rail %08h, reads %08h %0d cycles after %s", rail, value, lag - reached, text));
+        end
     endtask
 
     task automatic test_loop();
         logic [31:0] control;
         logic [31:0] value;
+        logic [31:0] held;
+        logic [31:0] status;
         logic [31:0] variance;
         logic [31:0] entry;
         longint      start;
@@ -298,30 +360,47 @@
         if ($signed(value) < 4 * expected_integral * 85 / 100 || $signed(value) > 4 * expected_integral * 110 / 100)
             fail($sformatf("ADVANCE %0d, expected about %0d", $signed(value), 4 * expected_integral));
 
-        // Integral saturation. With the X lanes at zero the detector sees
-        // x = y = 0 and gives e = 1136 whatever the NCO phase, so KI = 0
-        // drives the integral up by about 2^28 per cycle.
+        // Paused without a tone. The zero input gives x = 0 and clears
+        // present, so neither KI 0, a change of KP nor a full-scale
+        // residual at KR 0 may move the integral from its locked value.
         void'(schedule_source(SOURCE_ZERO_X));
         wait_core(40);
         entry = default_table(case_setting);
-        check_table_next_cycle(entry);
-        write_register(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:9], 5'd0, entry[3:0]});
-        for (int i = 0; i < 4; i++) begin
-            wait_core(60);
-            expect_register(INTEGRAL_ADDRESS, 32'h7FFF_FFFF, 32'hFFFF_FFFF, "with KI 0 under a large error");
-        end
-
-        // A full-scale negative residual with KR = 0, and KI = 31 so that
-        // the error adds nothing, drives it to the other rail.
+        read_register(INTEGRAL_ADDRESS, held);
+        write_register(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:9], 5'd0, 4'd15});
+        wait_core(100);
+        expect_register(INTEGRAL_ADDRESS, held, 32'hFFFF_FFFF, "with KI 0 and no tone");
         residual_value  = {1'b1, 12'h800};
         residual_manual = 1'b1;
-        write_register(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:14], 5'd0, 5'd31, entry[3:0]});
-        for (int i = 0; i < 4; i++) begin
-            wait_core(60);
-            expect_register(INTEGRAL_ADDRESS, 32'h8000_0000, 32'hFFFF_FFFF, "with KR 0 under a negative residual");
-        end
+        write_register(TABLE_ADDRESS + 12'(4 * case_setting), {entry[31:14], 5'd0, 5'd0, 4'd15});
+        wait_core(300);
+        expect_register(INTEGRAL_ADDRESS, held, 32'hFFFF_FFFF, "with KR 0 under a residual of -2048 and no tone");
         residual_manual = 1'b0;
-        write_register(TABLE_ADDRESS + 12'(4 * case_setting), entry);
+
+        // Quarter-rate tone from a core reset, at setting 0 held fixed
+        void'(schedule_source(SOURCE_TONE, 0.25, 100.0, 0.0));
+        wait_core(40);
+        core_reset(16);
+        write_register(CTRL_ADDRESS, CTRL_BW_FIXED);
+        poll_status(32'h80, 32'h0, 200, "LOOP_HOLD clear after the core reset", status);
+        entry = default_table(0);
+        check_table_next_cycle(entry);
+
+        // Integral saturation, with KI 31 so that the error adds 0 or -1.
+        // The residual is limited to 192 LSB and KR 0 selects a filter
+        // shift of 14. Against -192 the applied residual b starts at
+        // -12 LSB and grows as f moves 2^-14 of its distance per cycle,
+        // and the term b / 2 (2^18 per LSB) sums to 2^31 about 550 cycles
+        // after the residual reaches the pins. f is then near -7 LSB, so
+        // against +192 b is positive at once and the integral climbs the
+        // 2^32 to the other rail in about 1,310 cycles. The windows allow
+        // for reads about 16 cycles apart.
+        write_register(TABLE_ADDRESS, {entry[31:14], 5'd0, 5'd31, 4'd15});
+        drive_to_rail(12'h800, 32'h8000_0000, 530, 600, "a residual of -2048");
+        drive_to_rail(12'h7FF, 32'h7FFF_FFFF, 1260, 1400, "a residual of 2047");
+        residual_manual = 1'b0;
+        write_register(TABLE_ADDRESS, entry);
+        write_register(SEED_ADDRESS, 32'h0);
     endtask
 
     // ------------------------------------------------------------------
@@ -429,14 +508,15 @@
 
     // An NCO_SEED write served in cycle W is used by the NCO in cycle W + 1,
     // so the frequency register holds it from W + 2, its phasor mixes the
-    // deskew word of W + 4, the error changes in W + 14 and the integral
-    // in W + 16. The X lanes carry a tone at a quarter of the sample rate.
-    // Under a zero seed the four mixed samples cancel and e = 1136, while
-    // a seed of a quarter turn per sample leaves the tone phase step at 0
-    // and turns the samples into one vector with e about -10. With KI = 31
-    // the integral then falls by exactly 1 in every cycle, and KP = 15 keeps
-    // the NCO phase within the first table step.
-    localparam int SEED_LATENCY = 15;
+    // deskew word of W + 4 and the error changes in W + 14. Under a seed of
+    // 0 the quarter-rate tone cancels, so the tone counts as absent and the
+    // loop pauses. A seed of a quarter turn per sample leaves the tone phase
+    // where it was, inside its table step, and gives e = -10 with the tone
+    // present. The sixteenth such error in a row ends the pause in W + 29,
+    // and the integral changes from W + 31. With KI 31 it then falls by
+    // exactly 1 in every cycle, while KP 15 and the integral frequency move
+    // the phase by only 6 per cycle.
+    localparam int SEED_LATENCY = 30;
 
     task automatic check_seed_next_cycle();
         axi_result_t write;
@@ -451,6 +531,7 @@
         entry = default_table(0);
         write_register(TABLE_ADDRESS, {entry[31:9], 5'd31, 4'd15});
         poll_status(32'h80, 32'h0, 200, "LOOP_HOLD clear before the seed write", status);
+        offset_tone_phase();
         wait_core(40);
         expect_register(INTEGRAL_ADDRESS, 32'h0, 32'hFFFF_FFFF, "with a quarter-rate tone and a zero seed");
 
@@ -1417,8 +1498,9 @@
     endfunction
 
     // The equalizer sees r0 plus the rotation left on eq_data, measured
-    // against the X angle of the 256 words before the residual starts. With
-    // the default table the loop takes 8/9 of r0 and leaves r0 / 9.
+    // against the X angle of the 256 words before the residual starts. The
+    // residual input filters the step of r0, so over the case the residual
+    // left falls towards r0 / 9 and follows the model's own equalizer.
     task automatic check_residual_split(input real r0, input int residual_start);
         logic [31:0] entry;
         real         sine;
@@ -1427,6 +1509,7 @@
         real         angle;
         real         sum;
         real         left;
+        real         model_left;
         real         predicted;
         int          first;
         int          last;
@@ -1443,13 +1526,20 @@
         sum   = 0.0;
         for (int i = first; i < last; i++)
             sum += r0 + wrap_turn(output_angle(case_seen[i + 1]) - reference);
-        left      = sum / real'(last - first);
-        entry     = default_table(case_setting);
-        predicted = r0 / (1.0 + 2.0 ** real'(int'(entry[8:4]) - int'(entry[13:9])));
+        left = sum / real'(last - first);
+        sum  = 0.0;
+        for (int i = first; i < last; i++)
+            sum += real'($signed(case_residual[i][11:0]));
+        model_left = sum / real'(last - first);
+        entry      = default_table(case_setting);
+        predicted  = r0 / (1.0 + 2.0 ** real'(int'(entry[8:4]) - int'(entry[13:9])));
         $display("FIGURE residual_left %0.2f", left);
-        note($sformatf("residual left at the equalizer %0.2f of %0.0f, predicted %0.2f", left, r0, predicted));
-        if (left < predicted - 5.0 || left > predicted + 5.0)
-            fail($sformatf("residual left at the equalizer %0.2f, expected %0.2f within 5", left, predicted));
+        note($sformatf("residual left at the equalizer %0.2f of %0.0f, model %0.2f, settling towards %0.2f",
+                       left, r0, model_left, predicted));
+        if (left < model_left - 1.0 || left > model_left + 1.0)
+            fail($sformatf("residual left at the equalizer %0.2f, expected the model's %0.2f within 1", left, model_left));
+        if (left < predicted || left > r0)
+            fail($sformatf("residual left at the equalizer %0.2f, expected between %0.2f and %0.0f", left, predicted, r0));
     endtask
 
     task automatic test_residual();
@@ -1471,6 +1561,268 @@
             check_residual_split(455.0, start);
         read_register(INTEGRAL_ADDRESS, value);
         note($sformatf("INTEGRAL %08h after the residual case", value));
+    endtask
+
+    // ------------------------------------------------------------------
+    // residual_step
+    // ------------------------------------------------------------------
+
+    // Equalizer of the residual steps. In each cycle with eq_valid high it
+    // measures the rotation of eq_data against its reference, and a jump of
+    // the rotation by more than half a turn counts as a cycle slip. It
+    // returns r0 plus that rotation, limited to 12 bits, 64 cycles later,
+    // the latency that the interface allows, and returns no valid residual
+    // for a cycle in which eq_valid was low. residual_value is set with a
+    // non-blocking assignment, since the residual driver reads it at the
+    // same edge.
+    localparam int EQUALIZER_LATENCY = 64;
+
+    bit          equalizer_on;
+    bit          equalizer_answers;
+    longint      equalizer_step;
+    bit          equalizer_tracking;
+    int          equalizer_r0;
+    real         equalizer_reference;
+    real         equalizer_rotation;
+    real         equalizer_peak;
+    real         equalizer_sum;
+    longint      equalizer_count;
+    int          equalizer_slips;
+    int          equalizer_gap;
+    int          equalizer_longest;
+    int          equalizer_index;
+    logic [12:0] equalizer_line [EQUALIZER_LATENCY];
+
+    function automatic int equalizer_residual(real rotation);
+        real value;
+        value = real'(equalizer_r0) + rotation;
+        if (value > 2047.0)
+            return 2047;
+        if (value < -2048.0)
+            return -2048;
+        return $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+    endfunction
+
+    // A tone away from DC turns by equalizer_step (2^-24 turn) in every
+    // cycle, which the equalizer takes off before it measures the rotation
+    function automatic real tone_turned();
+        return real'((equalizer_step * cycle) % 64'sh100_0000) / 4096.0;
+    endfunction
+
+    always @(posedge clk_core) begin
+        real         rotation;
+        int          residual;
+        logic [12:0] answer;
+        if (equalizer_on) begin
+            answer = '0;
+            if (eq_valid === 1'b1) begin
+                rotation = wrap_turn(output_angle(eq_data) - tone_turned() - equalizer_reference);
+                if (equalizer_tracking && (rotation - equalizer_rotation > 2048.0 || equalizer_rotation - rotation > 2048.0))
+                    equalizer_slips++;
+                if (rotation > equalizer_peak)
+                    equalizer_peak = rotation;
+                if (-rotation > equalizer_peak)
+                    equalizer_peak = -rotation;
+                equalizer_rotation = rotation;
+                equalizer_tracking = 1'b1;
+                residual           = equalizer_residual(rotation);
+                answer             = {equalizer_answers, 12'(residual)};
+                equalizer_sum     += real'(residual);
+                equalizer_count++;
+            end else
+                equalizer_tracking = 1'b0;
+
+            // delivered answers
+            residual_value <= equalizer_line[equalizer_index];
+            if (equalizer_line[equalizer_index][12])
+                equalizer_gap = 0;
+            else begin
+                equalizer_gap++;
+                if (equalizer_gap > equalizer_longest)
+                    equalizer_longest = equalizer_gap;
+            end
+            equalizer_line[equalizer_index] = answer;
+            equalizer_index = (equalizer_index + 1) % EQUALIZER_LATENCY;
+        end
+    end
+
+    // Reference angle of the equalizer, the mean X angle of 256 words
+    task automatic start_equalizer();
+        real sine;
+        real cosine;
+        real angle;
+        sine   = 0.0;
+        cosine = 0.0;
+        for (int i = 0; i < 256; i++) begin
+            @(posedge clk_core);
+            angle   = (output_angle(eq_data) - tone_turned()) * 2.0 * PI / 4096.0;
+            sine   += $sin(angle);
+            cosine += $cos(angle);
+        end
+        foreach (equalizer_line[i])
+            equalizer_line[i] = '0;
+        equalizer_index     = 0;
+        equalizer_gap       = 0;
+        equalizer_longest   = 0;
+        equalizer_reference = $atan2(sine, cosine) / (2.0 * PI) * 4096.0;
+        equalizer_rotation  = 0.0;
+        equalizer_tracking  = 1'b0;
+        equalizer_slips     = 0;
+        equalizer_r0        = 0;
+        equalizer_on        = 1'b1;
+        residual_manual     = 1'b1;
+    endtask
+
+    // After a step of r0 that began `cycles` ago, no cycle may have slipped,
+    // the rotation may not have passed `peak`, and the share of r0 that the
+    // loop holds (r0 less the residual left over the last `window` cycles)
+    // must lie from `low` to `high`
+    task automatic check_step(input int r0, input int slips, input longint cycles, input longint window,
+                              input real low, input real high, input real peak, input string text);
+        real left;
+        real share;
+        wait_core(cycles - window);
+        equalizer_sum   = 0.0;
+        equalizer_count = 0;
+        wait_core(window);
+        left  = equalizer_count > 0 ? equalizer_sum / real'(equalizer_count) : 0.0;
+        share = r0 < 0 ? left - real'(r0) : real'(r0) - left;
+        note($sformatf("%s: residual left %0.2f, loop share %0.2f, peak rotation %0.0f, %0d cycle slips",
+                       text, left, share, equalizer_peak, equalizer_slips - slips));
+        if (equalizer_slips != slips)
+            fail($sformatf("%s: %0d cycle slips", text, equalizer_slips - slips));
+        if (equalizer_peak > peak)
+            fail($sformatf("%s: peak rotation %0.0f, beyond %0.0f", text, equalizer_peak, peak));
+        if (equalizer_count < window / 2 || share < low || share > high)
+            fail($sformatf("%s: loop share %0.2f over %0d words, expected %0.1f to %0.1f",
+                           text, share, equalizer_count, low, high));
+    endtask
+
+    // Full-range residual steps at d = 1,024. The limit of the applied
+    // residual, 192 LSB, lets the loop hold at most 8 x 192 = 1,536 of r0
+    // by default, plus one step of the integral input's error term (1 LSB
+    // at setting 0, 256 at setting 7), and the rotation may pass that by
+    // 150 for noise. At setting 0 the filter moves 2^-14 of its distance
+    // per cycle and the loop holds about 1,070 of a full-scale r0 after
+    // 24,000 cycles. At setting 7 it moves 2^-18 and holds about 830 after
+    // 300,000. The lower bounds leave a quarter of that for the bench's
+    // own noise, and the equalizer returns no residual while eq_valid is
+    // low, as after the write of DELAY.
+    task automatic test_residual_step();
+        logic [31:0] control;
+        logic [31:0] status;
+        logic [31:0] entry;
+        real         peak;
+        int          slips;
+        int          shift_settings [3] = '{3, 5, 6};
+        int          shift_values [3]   = '{15, 16, 17};
+        watchdog_cycles = 920000;
+        randomize_lanes();
+        set_skews(0, 1, -1, 0);
+        load_case("latency");
+        power_up();
+
+        control = CTRL_BW_FIXED;
+        train_lanes(control);
+        void'(schedule_source(SOURCE_TONE, 0.0, 100.0, 4.0));
+        wait_core(48);
+        write_register(CTRL_ADDRESS, control);
+        wait_valid(1'b1, RESET_DELAY + 200, "after training");
+        poll_status(32'h80, 32'h0, 200, "LOOP_HOLD clear", status);
+        write_register(DELAY_ADDRESS, 32'd1024);
+        wait_core(20);
+        wait_valid(1'b1, 1024 + 200, "after DELAY 1024");
+        valid_required = 1'b1;
+        wait_core(400);
+        start_equalizer();
+        check_step(0, 0, 1500, 1024, -10.0, 10.0, 150.0, "setting 0 without a residual");
+
+        // 0 to 2047 while the loop is held, which the residual input ignores
+        slips          = equalizer_slips;
+        equalizer_peak = 0.0;
+        valid_required = 1'b0;
+        write_register(CTRL_ADDRESS, control | CTRL_TRAIN);
+        poll_status(32'h80, 32'h80, 100, "LOOP_HOLD set by CTRL.TRAIN", status);
+        equalizer_r0 = 2047;
+        poll_status(32'h1, 32'h1, 1300, "TRAIN_DONE", status);
+        write_register(CTRL_ADDRESS, control);
+        wait_valid(1'b1, 1024 + 200, "after the hold");
+        poll_status(32'h80, 32'h0, 200, "LOOP_HOLD clear after the hold", status);
+        valid_required = 1'b1;
+        check_step(2047, slips, 24000, 4096, 800.0, 1547.0, 1687.0, "setting 0, step from 0 to 2047 during hold");
+
+        // 300 more, past the balance that the limit allows
+        slips        = equalizer_slips;
+        equalizer_r0 = 2347;
+        check_step(2347, slips, 24000, 4096, 1100.0, 1547.0, 1687.0, "setting 0, r0 from 2047 to 2347");
+
+        // 2347 to -2048
+        slips          = equalizer_slips;
+        equalizer_peak = 0.0;
+        equalizer_r0   = -2048;
+        check_step(-2048, slips, 36000, 4096, 900.0, 1547.0, 1687.0, "setting 0, step from 2347 to -2048");
+
+        // No valid residual while the line refills at d = 1,024
+        slips             = equalizer_slips;
+        equalizer_longest = 0;
+        valid_required    = 1'b0;
+        write_register(DELAY_ADDRESS, 32'd1024);
+        wait_core(20);
+        wait_valid(1'b1, 1024 + 200, "after DELAY rewritten");
+        valid_required = 1'b1;
+        check_step(-2048, slips, 12000, 4096, 900.0, 1547.0, 1687.0, "setting 0, residual gap at -2048");
+        note($sformatf("longest run of cycles without a valid residual %0d", equalizer_longest));
+        if (equalizer_longest < 1000)
+            fail($sformatf("the residual gap lasted %0d cycles, expected at least 1,000", equalizer_longest));
+
+        // Back to 0
+        slips          = equalizer_slips;
+        equalizer_peak = 0.0;
+        equalizer_r0   = 0;
+        check_step(0, slips, 24000, 4096, -10.0, 10.0, 1687.0, "setting 0, step from -2048 to 0");
+
+        // One step for each filter shift between those of settings 0 and 7.
+        // After 2^g cycles the model holds 905 to 939 of r0, against 1,250
+        // and more with a shift one smaller and 610 and less with one
+        // larger. Each setting is entered from setting 0 without a residual,
+        // and left for setting 0 after 2^(g - 1) cycles without one, since
+        // a narrower setting taken with a standing error slips.
+        foreach (shift_settings[i]) begin
+            entry   = default_table(shift_settings[i]);
+            peak    = 1536.0 + (int'(entry[8:4]) > 18 ? 2.0 ** real'(int'(entry[8:4]) - 18) : 1.0) + 150.0;
+            control = CTRL_BW_FIXED | (32'(shift_settings[i]) << 4);
+            write_register(CTRL_ADDRESS, control);
+            expect_register(STATUS_ADDRESS, 32'(shift_settings[i]) << 9, 32'h7 << 9, "with BW_SELECT fixed");
+            wait_core(2000);
+            slips          = equalizer_slips;
+            equalizer_peak = 0.0;
+            equalizer_r0   = 2047;
+            check_step(2047, slips, longint'(1) << shift_values[i], 4096, 750.0, 1100.0, peak,
+                       $sformatf("setting %0d, step from 0 to 2047", shift_settings[i]));
+            equalizer_r0 = 0;
+            wait_core(longint'(1) << (shift_values[i] - 1));
+            control = CTRL_BW_FIXED;
+            write_register(CTRL_ADDRESS, control);
+            slips          = equalizer_slips;
+            equalizer_peak = 0.0;
+            check_step(0, slips, 24000, 4096, -10.0, 10.0, 1687.0,
+                       $sformatf("setting 0 after setting %0d", shift_settings[i]));
+        end
+
+        // 0 to 2047 at setting 7
+        control = CTRL_BW_FIXED | (32'd7 << 4);
+        write_register(CTRL_ADDRESS, control);
+        expect_register(STATUS_ADDRESS, 32'h7 << 9, 32'h7 << 9, "with BW_SELECT 7 fixed");
+        wait_core(2000);
+        slips          = equalizer_slips;
+        equalizer_peak = 0.0;
+        equalizer_r0   = 2047;
+        check_step(2047, slips, 300000, 32768, 600.0, 1802.0, 1942.0, "setting 7, step from 0 to 2047");
+        valid_required = 1'b0;
+
+        $display("FIGURE residual_step_slips %0d", equalizer_slips);
+        equalizer_on    = 1'b0;
+        residual_manual = 1'b0;
     endtask
 
     // ------------------------------------------------------------------
@@ -1638,3 +1990,313 @@
         end
     endtask
 
+
+    // ------------------------------------------------------------------
+    // axi_turns
+    // ------------------------------------------------------------------
+
+    // Service order of the last streams. The transfers follow each other
+    // three clk_axi cycles apart, the first two cycles after it was
+    // presented. A request that waits while the interface serves the other
+    // kind is taken after at most one transfer of that kind, and a read of
+    // NCO_SEED returns the value of the last write served before it.
+    function automatic void check_streams(input logic [31:0] seed_value, input bit read_first, input string text);
+        int          read_index;
+        int          write_index;
+        int          previous;
+        int          taken;
+        int          shown;
+        int          waited;
+        bit          read_next;
+        string       kind;
+        logic [31:0] expected;
+        read_index  = 0;
+        write_index = 0;
+        previous    = -1;
+        expected    = seed_value;
+        while (read_index < stream_reads || write_index < stream_writes) begin
+            read_next = write_index >= stream_writes
+                        || (read_index < stream_reads && stream_read_taken[read_index] < stream_write_taken[write_index]);
+            taken = read_next ? stream_read_taken[read_index] : stream_write_taken[write_index];
+            shown = read_next ? stream_read_shown[read_index] : stream_write_shown[write_index];
+            kind  = read_next ? "read" : "write";
+            if (previous < 0) begin
+                if (read_next != read_first)
+                    fail($sformatf("%s: the %s was served first, expected the other", text, kind));
+                if (taken - shown != 2)
+                    fail($sformatf("%s: first ready %0d clk_axi cycles after the request, expected 2", text, taken - shown));
+            end else if (taken - previous != 3)
+                fail($sformatf("%s: %s %0d taken %0d clk_axi cycles after the transfer before it, expected 3", text,
+                               kind, read_next ? read_index : write_index, taken - previous));
+            previous = taken;
+
+            waited = 0;
+            if (read_next) begin
+                for (int j = 0; j < stream_writes; j++)
+                    if (stream_write_taken[j] >= shown + 2 && stream_write_taken[j] < taken)
+                        waited++;
+                if (waited > 1)
+                    fail($sformatf("%s: read %0d of %s waited behind %0d writes", text, read_index,
+                                   register_name(stream_read_address[read_index]), waited));
+                if (stream_read_response[read_index] !== OKAY)
+                    fail($sformatf("%s: read %0d answered %02b", text, read_index, stream_read_response[read_index]));
+                else begin
+                    check_read_value(stream_read_address[read_index], stream_read_data[read_index]);
+                    if (stream_read_address[read_index] == SEED_ADDRESS && stream_read_data[read_index] !== expected)
+                        fail($sformatf("%s: read %0d of NCO_SEED returned %08h, expected %08h from the write served before it",
+                                       text, read_index, stream_read_data[read_index], expected));
+                end
+                read_index++;
+            end else begin
+                for (int j = 0; j < stream_reads; j++)
+                    if (stream_read_taken[j] >= shown + 2 && stream_read_taken[j] < taken)
+                        waited++;
+                if (waited > 1)
+                    fail($sformatf("%s: write %0d to %s waited behind %0d reads", text, write_index,
+                                   register_name(stream_write_address), waited));
+                if (stream_write_response[write_index] !== OKAY)
+                    fail($sformatf("%s: write %0d answered %02b", text, write_index, stream_write_response[write_index]));
+                expected = stream_write_data[write_index];
+                write_index++;
+            end
+        end
+    endfunction
+
+    // Writes of NCO_SEED from value and reads that alternate between
+    // NCO_SEED and STATUS, the first presented write_at and read_at clk_axi
+    // cycles from the start
+    task automatic run_turns(input int writes, input int reads, input int write_at, input int read_at,
+                             input logic [31:0] value, input logic [31:0] seed_value, input bit read_first, input string text);
+        stream_writes        = writes;
+        stream_reads         = reads;
+        stream_write_at      = write_at;
+        stream_read_at       = read_at;
+        stream_write_address = SEED_ADDRESS;
+        for (int i = 0; i < writes; i++)
+            stream_write_data[i] = value + 32'(i);
+        for (int i = 0; i < reads; i++)
+            stream_read_address[i] = i % 2 ? STATUS_ADDRESS : SEED_ADDRESS;
+        axi_streams();
+        check_streams(seed_value, read_first, text);
+        expect_register(SEED_ADDRESS, writes > 0 ? value + 32'(writes - 1) : seed_value, 32'hFFFF_FFFF, text);
+    endtask
+
+    // A read and a write that meet with the interface free are served in
+    // turn: the read first after axi_aresetn or a write, the write first
+    // after a read.
+    task automatic test_axi_turns();
+        logic [31:0] value;
+        watchdog_cycles = 8000;
+        randomize_lanes();
+        set_skews(0, 1, 0, -1);
+        load_case("latency");
+        power_up();
+
+        // A write behind 100 back-to-back reads, from the first cycle after
+        // axi_aresetn
+        write_register(SEED_ADDRESS, 32'h0011_1111);
+        request_axi_reset(0);
+        wait_resets();
+        run_turns(1, 100, 0, 0, 32'h00A5_0000, 32'h0011_1111, 1'b1, "write beside 100 reads after axi_aresetn");
+
+        // Meeting after a read, then after a write
+        read_register(ID_ADDRESS, value);
+        run_turns(1, 1, 0, 0, 32'h00A5_1000, 32'h00A5_0000, 1'b0, "read and write after a read");
+        write_register(SEED_ADDRESS, 32'h0022_2222);
+        run_turns(1, 1, 0, 0, 32'h00A5_2000, 32'h0022_2222, 1'b1, "read and write after a write");
+
+        // A read beside 20 back-to-back writes, after a read, after a write,
+        // and presented while the writes run
+        read_register(ID_ADDRESS, value);
+        run_turns(20, 1, 0, 0, 32'h00A5_3000, 32'h00A5_2000, 1'b0, "read beside 20 writes after a read");
+        write_register(SEED_ADDRESS, 32'h0033_3333);
+        run_turns(20, 1, 0, 0, 32'h00A5_4000, 32'h0033_3333, 1'b1, "read beside 20 writes after a write");
+        read_register(ID_ADDRESS, value);
+        run_turns(20, 1, 0, 7, 32'h00A5_5000, 32'h00A5_4013, 1'b0, "read presented during 20 writes");
+
+        // Both streams at once alternate
+        write_register(SEED_ADDRESS, 32'h0044_4444);
+        run_turns(40, 40, 0, 0, 32'h00A5_6000, 32'h0044_4444, 1'b1, "40 writes and 40 reads");
+        write_register(SEED_ADDRESS, 32'h0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // setting_change
+    // ------------------------------------------------------------------
+
+    // After a change of the gains in use, no cycle may slip within `cycles`
+    // and the rotation may not pass PEAK_AFTER_CHANGE
+    localparam real PEAK_AFTER_CHANGE = 1024.0;
+
+    task automatic check_change(input longint cycles, input string text);
+        int slips;
+        slips           = equalizer_slips;
+        equalizer_peak  = 0.0;
+        equalizer_sum   = 0.0;
+        equalizer_count = 0;
+        wait_core(cycles);
+        note($sformatf("%s: mean rotation %0.2f, peak rotation %0.0f, %0d cycle slips", text,
+                       equalizer_count > 0 ? equalizer_sum / real'(equalizer_count) - real'(equalizer_r0) : 0.0,
+                       equalizer_peak, equalizer_slips - slips));
+        if (equalizer_slips != slips)
+            fail($sformatf("%s: %0d cycle slips", text, equalizer_slips - slips));
+        if (equalizer_peak > PEAK_AFTER_CHANGE)
+            fail($sformatf("%s: peak rotation %0.0f, beyond %0.0f", text, equalizer_peak, PEAK_AFTER_CHANGE));
+    endtask
+
+    // Changes of the gains in use while the loop holds a residual. The
+    // equalizer answers r0 = 50 plus the rotation that it sees, so at
+    // setting 0 the loop holds 8/9 of it as a standing error near -44. At
+    // setting 7 the proportional term of that error drops from 2^-5 to
+    // 2^-12 of it per cycle. Unless the integral takes up the difference at
+    // once, the phase runs off by about 1.4 LSB per cycle and the narrow
+    // loop slips a few thousand cycles later.
+    //
+    // The compensation is exact for an error equal to the balance that the
+    // loop filter keeps, -8 times the applied residual, which carries 1/16
+    // of the latest residual and so half of its noise. Setting 7 holds any
+    // difference as 2^7 times as much rotation, and its integral input
+    // ignores errors below 256 LSB, so transients of several hundred LSB
+    // are expected. PEAK_AFTER_CHANGE, a quarter turn, leaves half the way
+    // to a slip.
+    task automatic test_setting_change();
+        logic [31:0] control;
+        logic [31:0] status;
+        logic [31:0] entry;
+        watchdog_cycles = 60000;
+        randomize_lanes();
+        set_skews(0, 1, -1, 0);
+        load_case("latency");
+        power_up();
+
+        control = CTRL_BW_FIXED;
+        train_lanes(control);
+        void'(schedule_source(SOURCE_NOISY_TONE, 0.0, 100.0, 2.0));
+        wait_core(48);
+        write_register(CTRL_ADDRESS, control);
+        wait_valid(1'b1, RESET_DELAY + 200, "after training");
+        poll_status(32'h80, 32'h0, 200, "LOOP_HOLD clear", status);
+        write_register(DELAY_ADDRESS, 32'd1024);
+        wait_core(20);
+        wait_valid(1'b1, 1024 + 200, "after DELAY 1024");
+        valid_required = 1'b1;
+        wait_core(400);
+        start_equalizer();
+        equalizer_r0 = 50;
+        check_step(50, 0, 10000, 4096, 40.0, 48.0, 150.0, "setting 0 under r0 of 50");
+
+        // CTRL from setting 0 to 7 and back
+        write_register(CTRL_ADDRESS, CTRL_BW_FIXED | (32'd7 << 4));
+        expect_register(STATUS_ADDRESS, 32'h7 << 9, 32'h7 << 9, "with BW_SELECT 7 fixed");
+        check_change(8192, "CTRL write from setting 0 to 7 under r0 of 50");
+        write_register(CTRL_ADDRESS, control);
+        check_change(8192, "CTRL write from setting 7 to 0 under r0 of 50");
+
+        // BW_TABLE write of entry 0 from KP 5 to KP 11, with KI and KR of
+        // setting 6
+        entry = default_table(0);
+        write_register(TABLE_ADDRESS, {entry[31:14], 5'd21, 5'd24, 4'd11});
+        check_change(8192, "BW_TABLE[0] write from KP 5 to 11 under r0 of 50");
+        write_register(TABLE_ADDRESS, entry);
+        valid_required = 1'b0;
+
+        $display("FIGURE setting_change_slips %0d", equalizer_slips);
+        equalizer_on    = 1'b0;
+        residual_manual = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // tone_loss
+    // ------------------------------------------------------------------
+
+    // The tone leaves the X lanes for ABSENT cycles, for zeros and then for
+    // noise alone, and returns. While it is absent the loop pauses: the
+    // integral keeps its value, no variance window ends and the setting
+    // stays. Within RELOCK cycles of its return the loop must have taken it
+    // up again from the frequency that it tracked, with no slip, the
+    // rotation back at its old angle and INTEGRAL within 16,384 (a tracked
+    // frequency of 64 x 2^-24 turn per sample) of its value before.
+    localparam int TONE_SEED = 16777;
+    localparam int ABSENT    = 4000;
+    localparam int RELOCK    = 2000;
+
+    task automatic check_relock(input logic [31:0] held, input string text);
+        logic [31:0] status;
+        logic [31:0] value;
+        logic [31:0] variance;
+        logic [31:0] integral;
+        logic [31:0] events;
+        longint      drift;
+        int          slips;
+        int          setting;
+        read_status(status);
+        setting = int'(setting_of(status));
+        wait_core(2200);
+        read_register(VARIANCE_ADDRESS, variance);
+        read_register(INTEGRAL_ADDRESS, integral);
+        wait_core(ABSENT - 2200);
+        read_status(status);
+        if (loop_hold_of(status) || int'(setting_of(status)) != setting)
+            fail($sformatf("%s: LOOP_HOLD %0b and setting %0d at the end, expected 0 and %0d",
+                           text, loop_hold_of(status), setting_of(status), setting));
+        expect_register(INTEGRAL_ADDRESS, integral, 32'hFFFF_FFFF, {text, ", while the loop pauses"});
+        expect_register(VARIANCE_ADDRESS, variance, 32'hFFFF_FFFF, {text, ", where no variance window may end"});
+        read_register(EVENTS_ADDRESS, events);
+        if (events[0])
+            fail($sformatf("%s: EVENTS.BW_CHANGED set", text));
+
+        void'(schedule_source(SOURCE_NOISY_TONE, real'(TONE_SEED) / 16777216.0, 100.0, 2.0));
+        wait_core(RELOCK);
+        equalizer_tracking = 1'b0;
+        equalizer_peak     = 0.0;
+        equalizer_on       = 1'b1;
+        slips              = equalizer_slips;
+        check_step(0, slips, 4096, 4096, -64.0, 64.0, 150.0, {text, ", after the tone returned"});
+        read_register(INTEGRAL_ADDRESS, value);
+        drift = longint'($signed(value)) - longint'($signed(held));
+        note($sformatf("%s: INTEGRAL %08h, %0d from before the loss", text, value, drift));
+        if (drift > 16384 || drift < -16384)
+            fail($sformatf("%s: INTEGRAL %08h after the tone returned, %08h before the loss", text, value, held));
+    endtask
+
+    task automatic test_tone_loss();
+        logic [31:0] status;
+        logic [31:0] held;
+        watchdog_cycles = 40000;
+        randomize_lanes();
+        set_skews(0, -1, 1, 0);
+        load_case("latency");
+        power_up();
+        write_register(SEED_ADDRESS, TONE_SEED);
+
+        train_lanes(32'h0);
+        void'(schedule_source(SOURCE_NOISY_TONE, real'(TONE_SEED) / 16777216.0, 100.0, 2.0));
+        wait_core(48);
+        write_register(CTRL_ADDRESS, 32'h0);
+        wait_valid(1'b1, RESET_DELAY + 200, "after training");
+        poll_status(32'h80, 32'h0, 200, "LOOP_HOLD clear", status);
+        valid_required = 1'b1;
+        wait_core(3000);
+        equalizer_answers = 1'b0;
+        equalizer_step    = 4 * TONE_SEED;
+        start_equalizer();
+        check_step(0, 0, 4096, 4096, -64.0, 64.0, 150.0, "locked before the loss");
+        read_register(INTEGRAL_ADDRESS, held);
+        note($sformatf("INTEGRAL %08h before the loss", held));
+
+        // Zeros on the X lanes
+        equalizer_on = 1'b0;
+        void'(schedule_source(SOURCE_ZERO_X));
+        check_relock(held, "tone replaced by zeros");
+
+        // Noise of 20 LSB rms on the X lanes
+        read_register(INTEGRAL_ADDRESS, held);
+        equalizer_on = 1'b0;
+        void'(schedule_source(SOURCE_NOISY_TONE, 0.0, 0.0, 20.0));
+        check_relock(held, "tone replaced by noise");
+        valid_required = 1'b0;
+
+        $display("FIGURE tone_loss_slips %0d", equalizer_slips);
+        equalizer_on    = 1'b0;
+        residual_manual = 1'b0;
+    endtask
