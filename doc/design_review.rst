@@ -215,8 +215,9 @@ reset, and the bound on ``STATUS.CLK_PRESENT`` after reset.
 =========================
 
 The reference model showed two weaknesses of the fixed design that are not
-faults of the plan's rules, and the review of ECO 1 a third. They are
-listed here with their status.
+faults of the plan's rules, and the review of ECO 1 a third. Two more faults
+were found after release 1.1, and the review of their repairs a sixth
+weakness. They are listed here with their status.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +251,38 @@ listed here with their status.
        d = 1,024, the model slips 47 times with release 1.1 and 251 times
        with ECO 1.
      - Medium
-     - Open. The correction needs ``e`` and both settings' ``kp``, so it
-       belongs in the loop filter as a bumpless transfer, outside ECO 1
-       (F2 of section 5). Model ``test_setting_change_with_a_standing_residual``
-       fails, as expected, for both releases.
+     - Closed in release 1.3. The loop filter moves the integral by the
+       opposite of the step, taken for the balance of the applied residual
+       in the last cycle in which the loop was not paused (specification
+       4.5, and P1 to P3 of section 6). Model
+       ``test_setting_change_with_a_standing_residual`` and the tests of the
+       loop repairs, bench ``setting_change``.
+   * - W4
+     - A read always went first when a read and a write waited together, so
+       a master that kept ``arvalid`` high for back-to-back reads held a
+       waiting write off for as long as the reads went on.
+     - Medium
+     - Closed in release 1.3. A read and a write that wait together are
+       taken in turn, so a waiting write goes after at most one read
+       (interface document, section 2). Bench ``axi_turns``.
+   * - W5
+     - With the tone absent (a zero input, for example) the detector gave
+       ``e = 1,136`` in every cycle, which drove the integral into
+       saturation, and the loop did not relock when the tone returned.
+     - High
+     - Closed in release 1.3. The detector flags the tone as present above
+       a tone of about 39 LSB, the tone counts only after sixteen present
+       errors in a row, and the loop pauses while it is absent, keeping its
+       integral, setting and residual (specification 4.4 and 4.7, and P4 of
+       section 6). Model ``test_zero_input_pauses_the_loop`` and
+       ``test_noise_in_place_of_the_tone``, bench ``tone_loss``.
+   * - W6
+     - A tone near the threshold flickers between present and absent, and
+       each pause zeroes the proportional term of a standing error, which
+       adds phase jitter while a residual is held (P5 of section 6).
+     - Low
+     - Open. The tone is expected well above the threshold (specification
+       4.7).
 
 5. Review of ECO 1
 ==================
@@ -298,18 +327,18 @@ the residual limit tests, and bench runs by their ``+test`` argument.
      - None in this ECO. The correction ``(2^-kp_old - 2^-kp_new) * e``
        needs ``e`` and ``kp`` of both settings, which the residual input
        does not receive, so it belongs in the loop filter as a bumpless
-       transfer. Stated in specification 4.6 and open as W3.
-     - Model ``test_setting_change_with_a_standing_residual``, which fails
-       as expected for both releases.
+       transfer. Carried as W3.
+     - Model ``test_setting_change_with_a_standing_residual``. Bench
+       ``setting_change``.
    * - F3
      - Dropping valid removed the held residual. At setting 0 with
        ``r0 = -2048`` settled, 1,100 cycles without a valid residual (a
        write of DELAY at d = 1,024) let all of it return at once, and the
        model slips within 3,000 cycles of the gap's start.
      - High
-     - A cycle without a valid residual, or with ``hold`` high, keeps the
+     - A cycle without a valid residual, or with the loop paused, keeps the
        target, the filtered and the applied residual. The term stays at
-       the applied residual and only ``hold`` zeroes it.
+       the applied residual and only a pause zeroes it.
      - Model ``test_valid_gap``, ``test_invalid_cycles_and_hold``. Bench
        ``residual_step``: DELAY rewritten at -2048 (1,048 cycles without a
        residual); case ``residual`` carries a gap of 300 words, compared
@@ -339,8 +368,8 @@ the residual limit tests, and bench runs by their ``+test`` argument.
        the limiter had reached it.
      - Low
      - Stated as such: for a constant residual within 192 LSB, once the
-       filter has landed on it, the term equals release 1.1's one cycle
-       later, and in cycles without a valid residual too.
+       filter has landed on it, the term equals release 1.1's term for it,
+       in cycles without a valid residual too.
      - Model ``test_settled_residual_is_applied_as_release_1_1``,
        ``test_filter_reaches_a_constant_target_exactly``.
    * - F7
@@ -366,23 +395,26 @@ now settled in specification 4.6, as the next table gives.
      - Resolution
    * - A1
      - Which cycle is zeroed, and which ``hold`` stops the residual.
-     - A term formed in a cycle with ``hold`` high is 0, and the loop
-       filter drops the term in a cycle with ``hold`` high. ``hold`` in the
-       cycle of the pin registers keeps the target, and ``hold`` in the
-       cycle of a move stops the filter. Invalid cycles zero nothing.
+     - The loop filter drops the term in a paused cycle (``hold`` high or
+       the tone absent). A pause in the cycle of the pin registers keeps
+       the target, and a pause in the cycle of a move stops the filter.
+       Invalid cycles zero nothing.
    * - A2
      - Whether ``residual_term`` is a register, and what shares its cycle.
-     - It is a register. The step registers take the limit, a 29-bit
-       subtraction, the shift by ``g`` and a 28-bit addition. The filtered
-       residual takes a 28-bit addition and its select. The term register
-       takes the shift by ``kr`` and the hold mask, as in release 1.1. The
-       residual path is one cycle longer, outside the loop budget.
+     - There is no term register. The step registers take the limit, a
+       29-bit subtraction, the shift by ``g`` and a 28-bit addition. The
+       filtered residual takes a 28-bit addition and its select. The loop
+       filter's first stage forms the term from the applied residual, with
+       the shift by ``kr`` beside the error's shift by ``ki`` (P2 of section
+       6). The residual path has the latency of release 1.1, outside the
+       loop budget.
    * - A3
      - Old or new ``s`` and ``kr`` in the boundary cycle of a setting
        change.
-     - Each register uses the ``kr`` and ``g`` of the cycle in which it is
-       loaded, so the first term with the new ``kr`` follows the new
-       ``ki`` by one cycle. The filtered residual keeps its value.
+     - The step register uses the ``g`` of the cycle in which it is loaded.
+       The loop filter forms the term with the ``kr`` of the same cycle as
+       ``ki``, so the new ``ki`` and ``kr`` take effect together (P2 of
+       section 6). The filtered residual keeps its value.
    * - A4
      - The rule for software tables: which d, which latency, who checks.
      - The largest DELAY written while the entry can be in use, L = 64,
@@ -392,7 +424,83 @@ now settled in specification 4.6, as the next table gives.
    * - A5
      - What a "step per valid cycle" means.
      - A move happens only at an edge after a cycle with a valid residual
-       and ``hold`` low, while ``hold`` is still low. Time constants count
-       such moves, so gaps stretch them.
+       and the loop not paused, while the loop is still not paused. Time
+       constants count such moves, so gaps stretch them.
 
-W2 of section 4 is closed by ECO 1, and F2 stays open as W3.
+W2 of section 4 is closed by ECO 1, and F2 is carried as W3, which release
+1.3 closes.
+
+6. Review of the loop repairs
+=============================
+
+The repairs that close W3 and W5 were reviewed in a first version, which
+took the compensation of a change of setting from the last window's mean
+error, formed the residual term in the residual input, and counted the tone
+after two present errors in a row. The faults found are listed below, each
+with the fix now in the specification. Model tests are named by their
+function in the tests of the loop repairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - A change of ``kp`` while the loop was paused was never compensated,
+       because the ``kp`` of the cycle before followed ``kp`` in every
+       cycle, paused or not. The F2 case (``r0 = 50``, setting 0 to 7 at
+       d = 1,024) with a 20-cycle hold or a tone dropout around the change
+       slipped from cycle 31,719 on.
+     - High
+     - ``balance_kept`` and ``kp_kept`` are loaded only in cycles in which
+       the loop is not paused, so a change made during a pause is
+       compensated in the first cycle after it (specification 4.5).
+     - Model ``test_change_during_hold``.
+   * - P2
+     - The first cycle of a new setting combined the new ``ki`` with a
+       residual term formed with the old ``kr``, a one-cycle step in
+       frequency. ``r0 = 1,700`` at setting 0, then setting 7 at
+       d = 1,024: 66 slips.
+     - High
+     - The loop filter forms the term from the applied residual with the
+       ``kr`` of the same cycle as ``ki`` (specification 4.5, 4.6).
+     - Model ``test_change_with_a_large_residual`` (``r0`` of 1,000, 1,700
+       and -1,700).
+   * - P3
+     - The window mean could be stale. A ``CTRL`` write to setting 7 about
+       1,600 cycles after a pull-in from a seed 5 MHz off, with no
+       residual, slipped 98 times, with a window mean of 72 while ``e`` was
+       0.
+     - Medium
+     - The compensation is taken for the balance of the applied residual,
+       formed in every cycle, which is 0 without a residual (specification
+       4.5).
+     - Model ``test_ctrl_write_keeps_the_loop``,
+       ``test_table_write_of_the_entry_in_use`` and
+       ``test_automatic_change_keeps_the_loop``. The failing case gives 0
+       slips.
+   * - P4
+     - Two present errors in a row let 30 to 40 LSB rms of noise through
+       (at 40 LSB in about 2.1e-2 of the cycles). With 40 LSB in place of
+       the tone for 200,000 cycles the loop ran unpaused in 4,181 cycles,
+       drifted 2 MHz and changed to setting 7, then slipped 521 times after
+       the tone returned.
+     - Medium
+     - The tone counts only after sixteen present errors in a row, which
+       noise of 40 LSB rms gives in about 4e-14 of the cycles
+       (specification 4.7).
+     - Model runs with 30 and 40 LSB rms in place of the tone for 200,000
+       cycles: 0 slips and the setting unchanged.
+   * - P5
+     - A tone near the threshold (about 39 LSB) flickers. Amplitude 40 with
+       ``r0 = 1,000`` is paused in 36% of cycles, and ``e`` is 113 LSB rms
+       against 21 at amplitude 42, the equalizer's residual 31.4 against
+       16.1 LSB rms. No slips.
+     - Low
+     - None. The tone is expected well above the threshold (specification
+       4.7). Listed as W6.
+     - None.

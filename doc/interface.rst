@@ -55,16 +55,15 @@ The equalizer link has an output delay of 578 ps and an input delay of 578 ps
 against ``clk_core``. ``eq_valid`` has no handshake, and the equalizer must take
 a word in every cycle in which it is high.
 
-From ECO 1 (release 1.2) on, the equalizer must return the residual measured
-on a word within 64 cycles. The latency counts from the ``clk_core`` cycle in
-which the word is on the ``eq_data`` pins, with ``eq_valid`` high, to the
-cycle in which its residual is on the ``eq_phase_err`` pins with
-``eq_phase_err_valid`` high. A longer latency adds to ``T`` in the
-Orbetello-TRU block specification, section 4.6, and can make the residual
-filter oscillate. A residual is taken in each cycle in which
-``eq_phase_err_valid`` is high, and from ECO 1 on a cycle in which it is low
-leaves the residual in force unchanged. Release 1.1 uses a residual once for
-each cycle in which ``eq_phase_err_valid`` is high.
+The equalizer must return the residual measured on a word within 64 cycles.
+The latency counts from the ``clk_core`` cycle in which the word is on the
+``eq_data`` pins, with ``eq_valid`` high, to the cycle in which its residual
+is on the ``eq_phase_err`` pins with ``eq_phase_err_valid`` high. A longer
+latency adds to ``T`` in the Orbetello-TRU block specification, section 4.6,
+and can make the residual filter oscillate. A residual is taken in each cycle
+in which ``eq_phase_err_valid`` is high, and a cycle in which it is low leaves
+the residual in force unchanged. Release 1.1 used a residual once for each
+cycle in which ``eq_phase_err_valid`` was high.
 
 1.3 West edge
 -------------
@@ -77,7 +76,7 @@ Port                Dir  Width  Description
 ``test_clk``        in   1      Scan shift clock, 100 MHz
 ``test_mode``       in   1      Selects ``test_clk`` for every clock
 ``scan_en``         in   1      Scan enable
-``s_axi_*``         --   --     AXI4-Lite slave, 12-bit address, 32-bit data
+``s_axi_*``         \--  \--    AXI4-Lite slave, 12-bit address, 32-bit data
 ==================  ===  =====  ============================================
 
 The AXI4-Lite port has the channels AW (``awaddr``, ``awvalid``,
@@ -128,43 +127,55 @@ first cycle in which the master holds a valid high with the interface free.
 A master that takes each response at once completes a transfer every four
 cycles, and one that holds valid high for the next transfer every three.
 
-==========================================  =======
+==========================================  ===========================
 Event                                       Cycle
-==========================================  =======
+==========================================  ===========================
 ``awready``, ``wready`` or ``arready``      2
-Register written or read data captured      2
+Request served by the register file         2, first core cycle
+Written value held by the register          2, second core cycle
 ``bvalid`` or ``rvalid``                    3
-==========================================  =======
+==========================================  ===========================
+
+A read returns the value of the core cycle in which it is served. A write
+takes effect in the next core cycle, the first in which the register holds
+the new value. For ``DELAY`` this is the cycle from which the Orbetello-TRU
+block specification, section 6, counts the rise of ``eq_valid``.
 
 When the address and the data of a write arrive apart, each ready comes two
 cycles after its own valid and ``bvalid`` one cycle after the later ready.
 Once either half of a write has been taken, the interface is committed to
-that write, and a read that arrives later waits for it. A read and a write
-presented in the same clk_axi cycle, with the interface free, are served in
-the same core cycle.
+that write, and a read that arrives later waits for it.
+
+A read and a write that wait together, with the interface free, are taken in
+turn. After a read the write goes first, and after a write, or after the AXI
+reset, the read goes first. A write counts as taken when its first half is.
+A waiting write is therefore taken after at most one read, and a waiting read
+after at most one write. The second transfer starts once the response of the
+first has been taken, with the timing of the table.
 
 2.1 Requests that meet
 ----------------------
 
 The outcome where requests meet on one register or resource is as follows.
 
-=====================================================  ==================================================
-Case                                                   Outcome
-=====================================================  ==================================================
-Read and write pending in the same cycle               The read is served first and returns the old value
-Read of a register that hardware updates in that cycle The value from before the update
-Hardware sets an ``EVENTS`` bit while software clears  The bit stays set
-New address while a transfer is in progress            Not accepted until the response has been taken
-``CTRL.TRAIN`` written to 1 during training            No effect; training continues
-``CTRL.TRAIN`` cleared during training                 Training stops, taps already aligned are kept
-``DELAY`` written during a refill                      The refill restarts at the new delay
-``DELAY`` written with its current value               The refill restarts
-``NCO_SEED`` written                                   Used by the NCO from the next cycle
-``BW_TABLE`` written while that setting is in use      Gains change from the next cycle
-``CTRL.BW_FIXED`` cleared                              The automatic setting is used from the next cycle
-``rst_core_n`` low during a transfer                   SLVERR, no effect
-``axi_aresetn`` low during a transfer                  Response lost, write of unknown outcome
-=====================================================  ==================================================
+=======================================================  ==================================================
+Case                                                     Outcome
+=======================================================  ==================================================
+Read and write pending in the same cycle                 Served in turn (section 2), the read with the old
+                                                         value if it goes first and the new value if second
+Read of a register that hardware updates in that cycle   The value from before the update
+Hardware sets an ``EVENTS`` bit while software clears    The bit stays set
+New address while a transfer is in progress              Not accepted until the response has been taken
+``CTRL.TRAIN`` written to 1 during training              No effect; training continues
+``CTRL.TRAIN`` cleared during training                   Training stops, taps already aligned are kept
+``DELAY`` written during a refill                        The refill restarts at the new delay
+``DELAY`` written with its current value                 The refill restarts
+``NCO_SEED`` written                                     Used by the NCO from the next cycle
+``BW_TABLE`` written while that setting is in use        Gains change from the next cycle
+``CTRL.BW_FIXED`` cleared                                The automatic setting is used from the next cycle
+``rst_core_n`` low during a transfer                     SLVERR, no effect
+``axi_aresetn`` low during a transfer                    Response lost, write of unknown outcome
+=======================================================  ==================================================
 
 3. Registers
 ============
@@ -219,11 +230,12 @@ Bits     Field           Reset  Description
 10:0     ``DELAY``       256    Cycles from line input to line output
 =======  ==============  =====  ============================================
 
-The whole written word is clamped: a value below 8 is stored as 8, and a value
-above 1,024, including one with bits set above bit 10, is stored as 1,024. The
-register reads back the stored value. Every write with at least one byte
-strobe set restarts the refill, even with an unchanged value. A write with no
-strobe set changes nothing.
+The block clamps the whole 32-bit word that the strobed bytes form with the
+stored value. A value below 8 is stored as 8, and a value above 1,024,
+including one with bits set above bit 10, is stored as 1,024. The register
+reads back the stored value. Every write with at least one byte strobe set
+restarts the refill, even with an unchanged value. A write with no strobe set
+changes nothing.
 
 3.4 NCO_SEED (0x00C)
 --------------------

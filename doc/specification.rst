@@ -49,21 +49,21 @@ The units are listed below in data-flow order with their latency in core
 cycles. Cycle 0 is the cycle in which a word is held in the deskew output
 register.
 
-==================  ======================  =======  ==========================================
+==================  ======================  =======  =============================================
 Unit                Module                  Cycles   Output register
-==================  ======================  =======  ==========================================
+==================  ======================  =======  =============================================
 Lane capture        ``tru_lane_capture``    1 lane   capture register at the pins
 Elastic buffer      ``tru_elastic_buffer``  3 to 4   read register (deskew tap 0)
 Deskew              ``tru_deskew``          1 + tap  deskew output register, cycle 0
 NCO mixer           ``tru_mixer``           2        complex products, cycle 2
 Decimating sum      ``tru_decimator``       2        complex sum, cycle 4
-Phase detector      ``tru_phase_detector``  6        phase error ``e``, cycle 10
+Phase detector      ``tru_phase_detector``  6        phase error ``e`` and ``present``, cycle 10
 Loop filter         ``tru_loop_filter``     2        proportional term and integral, cycle 12
 NCO                 ``tru_nco``             1        tone phase and frequency, cycle 13
 Mixer phasor table  ``tru_phasor``          2        mixer phasor, cycle 15
 Delay line          ``tru_delay_line``      d        line output register, cycle 1 + d
 Derotator           ``tru_derotator``       4        ``eq_data``, cycle 5 + d
-==================  ======================  =======  ==========================================
+==================  ======================  =======  =============================================
 
 2. Clocks, resets and modes
 ===========================
@@ -75,14 +75,14 @@ The block has the clocks in the next table. Each one passes through a
 ``tru_clock_mux`` at its entry, which selects ``test_clk`` while ``test_mode``
 is high.
 
-============================  ==========  ==================================================
-Clock                         Period      Source and relation
-============================  ==========  ==================================================
-``clk_core``                  888.9 ps    Core PLL; every unit except lane capture and AXI
-``clk_axi``                   1,777.8 ps  Synchronous to ``clk_core``, 2:1, rising edges aligned
-``lane_clk0`` to ``lane_clk3`` 888.9 ps   Forwarded by each ADC slice, asynchronous
-``test_clk``                  10 ns       Scan shift only
-============================  ==========  ==================================================
+==============================  ==========  ==================================================
+Clock                           Period      Source and relation
+==============================  ==========  ==================================================
+``clk_core``                    888.9 ps    Core PLL; every unit except lane capture and AXI
+``clk_axi``                     1,777.8 ps  Synchronous to ``clk_core``, 2:1, rising edges aligned
+``lane_clk0`` to ``lane_clk3``  888.9 ps    Forwarded by each ADC slice, asynchronous
+``test_clk``                    10 ns       Scan shift only
+==============================  ==========  ==================================================
 
 Paths between ``clk_core`` and ``clk_axi`` are synchronous and are timed over
 one core period in each direction. Each lane clock crosses into ``clk_core``
@@ -219,17 +219,18 @@ length is set by what the reset must clear:
 * the lane acknowledge, which must be loaded by the buffers before they leave
   reset. ``lane_reset_n`` falls after edge 1 and reaches the lane within the
   crossing bound of 500 ps. The lane synchronizer takes it at the next lane
-  edge and passes it one lane cycle later, the in-reset flag follows one lane
-  cycle after that, and the acknowledge synchronizer adds the crossing, two
-  core cycles and one more for a metastable first stage. The acknowledge is
-  therefore high by edge 8 and is loaded at edge 9, which needs L of at
-  least 8;
+  edge, or one lane edge later if its first stage goes metastable, and
+  passes it one lane cycle later. The in-reset flag follows one lane cycle
+  after that, and the acknowledge synchronizer adds the crossing, two core
+  cycles and one more for a metastable first stage. The acknowledge is
+  therefore high by edge 9 and is loaded at edge 10, which needs L of at
+  least 9;
 * the lane capture, write pointer, overflow flag and clock-present count,
   which need one lane edge each;
 * the AXI request handshake, which returns to idle within four core cycles
   of the first ``clk_axi`` edge that sees ``core_in_reset``.
 
-Sixteen cycles cover all of these with a margin of eight cycles, and the
+Sixteen cycles cover all of these with a margin of seven cycles, and the
 clock-present detector restarts its window of 64 cycles. For ``axi_aresetn``
 the length covers the registered AXI inputs and outputs and the request
 handshake, which takes at most four core cycles to return to idle once the
@@ -267,12 +268,20 @@ synchronized reset is low, and writes one word every lane cycle otherwise.
 The lane's synchronized reset (``lane_rst_n``) is ``rst_core_n`` after two
 core registers (``reset_pin_n`` and ``lane_reset_n``) and two lane registers,
 and the lane's in-reset flag follows one lane cycle later. The first word is
-written at the first lane edge with ``lane_rst_n`` high. A four-bit counter in each lane domain, cleared by the lane reset, runs on the
-lane clock, and its bit 3 (the lane clock divided by 16) crosses into the core
-through a synchronizer. The core reports the lane clock as present
+written at the first lane edge with ``lane_rst_n`` high. A four-bit counter
+in each lane domain, cleared by the lane reset, runs on the lane clock, and
+its bit 3 (the lane clock divided by 16) crosses into the core through a
+synchronizer. The core reports the lane clock as present
 (``STATUS.CLK_PRESENT``) in cycle *n* when that bit changed in one of the
-cycles n - 64 to n - 1. It is low during the core reset and first rises about
-16 core cycles after ``rst_core_n`` rises.
+cycles n - 64 to n - 1.
+
+``STATUS.CLK_PRESENT`` is low during the core reset and first rises in cycle
+L + 13 at the earliest and L + 17 at the latest, with edge *L* as in section
+2.2. The counter leaves reset at the second lane edge after ``lane_reset_n``
+rises at edge L + 1, or at the fourth with the crossing bound of 500 ps and a
+metastable first stage, and bit 3 rises eight lane edges later. The toggle
+synchronizer and the change detector then take three core edges, or five
+with the crossing and a metastable first stage.
 
 3.2 Elastic buffer
 ------------------
@@ -297,9 +306,10 @@ which the condition holds, the first read is made, and ``started`` and the
 first word appear in cycle c + 1. From then on the buffer reads one word every
 core cycle into its read register, which is tap 0 of the deskew, even after
 an underflow. Until the first read the read register keeps the value that it
-held when the core reset began. The fill seen by the core settles at 2 entries, with 3 to 4
-words really in the buffer, and half a lane period of phase wander moves it
-by one entry at most. The lane sees a fill of 5 against an overflow at 8.
+held when the core reset began. The fill seen by the core settles at 2
+entries. Counted before the read of the same edge, the buffer holds 4 words
+at the start (3 after the read), and half a lane period of phase wander keeps
+it at 3 to 5. The lane sees a fill of 5 against an overflow at 8.
 
 The binary pointers are kept 8 ahead of their Gray counts, so that synthesis
 can't merge a Gray bit with a binary bit and remove the launch register of a
@@ -344,13 +354,15 @@ aligned and its tap changes in cycle n + 2, and the deskew output uses the
 new tap from cycle n + 3. The earliest alignment is in cycle s + 10. A lane
 still pending after the comparison of cycle s + 1,024 is failed in cycle
 s + 1,026 and keeps its previous tap. Training is done when every lane is
-aligned or failed, and ``STATUS.TRAIN_DONE`` and ``EVENTS.TRAIN_ENDED`` are
-set in the cycle of the last lane's status. Only ``rst_core_n`` returns the
-taps to 7.
+aligned or failed. ``STATUS.TRAIN_DONE`` is set in the cycle of the last
+lane's status and ``EVENTS.TRAIN_ENDED`` in the next cycle. Only
+``rst_core_n`` returns the taps to 7.
 
-Clearing ``CTRL.TRAIN`` before training is done stops the comparisons. Lanes
-already aligned keep their taps, the others are neither aligned nor failed,
-and training is not done.
+Clearing ``CTRL.TRAIN`` before training is done stops the comparisons. The
+deskew sees ``CTRL.TRAIN`` in the cycle in which the register holds it, and a
+comparison judged in a cycle with it clear aligns no lane. Lanes already
+aligned keep their taps, the others are neither aligned nor failed, and
+training is not done.
 
 Two windows of a PRBS-7 sequence that are 32 to 448 bits apart are never
 equal, since none of those offsets is a multiple of 127, so a single match is
@@ -448,20 +460,29 @@ The phase detector is a vectoring CORDIC of 11 iterations on 21-bit signed
 4. ``e = (z + 2) >>> 2``, taken as 12 bits.
 
 The angles are ``A = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5`` and 3,
-which is ``round(atan(2^-i)/(2*pi)*16384)``. The detector takes six cycles,
-with its iterations registered as follows. ``e`` is the phase of the tone
+which is ``round(atan(2^-i)/(2*pi)*16384)``. ``e`` is the phase of the tone
 less the phase of the NCO.
 
-=====  ==========================================
+With ``e`` the detector registers the tone flag ``present``, which is set
+when ``x`` after iteration 8 is at least 32,768. That ``x`` is the magnitude
+of ``x + jy`` times the CORDIC gain of 1.6468. A tone of amplitude *A* LSB on
+each X lane gives a magnitude of about ``4 * 127 * A``, so ``x`` after
+iteration 8 is about ``837 * A``, and the threshold is a tone of about 39 LSB.
+A tone of 100 LSB gives about 83,700. A zero input gives ``x = 0``, with
+``e = 1,136`` and ``present`` clear.
+
+The detector takes six cycles, with its iterations registered as follows.
+
+=====  ====================================================
 Cycle  Steps
-=====  ==========================================
+=====  ====================================================
 1      Quadrant step, iterations 0 and 1
 2      Iterations 2 and 3
 3      Iterations 4 and 5
 4      Iterations 6 and 7
 5      Iteration 8
-6      Iterations 9 and 10, rounding to ``e``
-=====  ==========================================
+6      Iterations 9 and 10, rounding to ``e``, and ``present``
+=====  ====================================================
 
 Without iteration 10 every angle is an even sum whose values nearest zero are
 -4 and 4, so ``e`` could never be 0 and a loop at rest would always be pushed.
@@ -472,51 +493,82 @@ The last angle makes ``z`` odd, with -1 and 1 both rounding to ``e = 0``.
 
 The loop filter has two registered stages. Its gains are shifts from the
 bandwidth setting in use: ``kp`` (0 to 15), ``ki`` (0 to 31) and ``kr``
-(0 to 31). In the first stage, with ``e`` sign-extended:
+(0 to 31). ``pause`` is high while the loop is paused (section 4.7), and
+``b`` is the applied residual of the residual input (section 4.6). In the
+first stage, with ``e`` and ``b`` sign-extended to 32 bits:
 
-* ``proportional_1 = hold ? 0 : (e << 12) >>> kp`` (24 bits, per cycle);
-* ``delta_1 = hold ? 0 : ((e << 18) >>> ki) + residual_term`` (32 bits).
+* ``proportional_1 = pause ? 0 : (e << 12) >>> kp`` (24 bits, per cycle);
+* ``delta_1 = pause ? 0 : ((e << 18) >>> ki) + ((b >>> 1) >>> kr)``
+  (32 bits);
+* ``compensation_1``, given below (32 bits).
 
-In the second stage, ``integral = sat32(integral + delta_1)`` and
-``proportional = proportional_1``. The integral saturates at
+In the second stage, ``integral = sat32(integral + delta_1 + compensation_1)``
+and ``proportional = proportional_1``. The integral saturates at
 ``2^31 - 1`` and ``-2^31`` and never wraps. ``integral`` resets to 0. With
 these scales the proportional gain is ``2^-kp`` and the integral gain is
-``2^-ki`` per cycle, both as a phase step per cycle for a phase error.
+``2^-ki`` per cycle, both as a phase step per cycle for a phase error. The
+residual term ``(b >>> 1) >>> kr`` is formed with the ``kr`` of the same
+cycle as ``ki``, so the first cycle of a new setting uses both new shifts.
+
+The balance is the error at which the integral input balances the applied
+residual, ``-b * 2^(ki - kr)`` with ``b`` counted in LSB of ``e`` (section
+4.6). It is formed in every cycle as
+``-(b >>> min(31, max(0, 19 + kr - ki)))``, limited to -2,048 and 2,047
+(12 bits). At setting 0 the shift is 16, so the balance is -8 times ``b`` in
+LSB. The registers ``balance_kept`` (12 bits) and ``kp_kept`` (4 bits) take
+the balance and ``kp`` at the edge after every cycle in which ``pause`` is
+low, and keep their values otherwise. Both reset to 0. In a cycle in which
+``pause`` is low and ``kp`` differs from ``kp_kept``, the first stage
+registers
+
+``compensation_1 = (((balance_kept << 12) >>> kp_kept) - ((balance_kept << 12) >>> kp)) << 6``
+
+with ``balance_kept`` sign-extended, and 0 in every other cycle.
+
+A change of setting is bumpless. With a residual in force the error stands
+at the balance, and a new ``kp`` steps the proportional term of that error
+at once. The compensation moves the integral by the opposite step, in the
+same cycle as the new proportional term, so that the tracked advance
+``4*I + proportional`` (section 4.1) stays the same, to one LSB of ``I``,
+for an error equal to the kept balance. The balance follows ``b`` in every
+cycle, so it is current after a pull-in or a residual step, where a mean
+measured on the error would lag. The compensation covers every change of
+``kp`` in use: an automatic change, a write of ``CTRL.BW_FIXED`` or
+``CTRL.BW_SELECT``, and a write of the ``BW_TABLE`` entry in use. A change
+made while the loop is paused is compensated in the first cycle in which it
+is not, because ``kp_kept`` still holds the ``kp`` of the last cycle before
+the pause. Without a residual the balance is 0 and no compensation is made,
+and the loop's mean error is then 0 as well. A change of ``ki`` or ``kr``
+alone makes no step in the proportional term and is not compensated.
 
 4.6 Residual input
 ------------------
 
-This section applies from ECO 1 (release 1.2). The residual input limits and
-filters the equalizer's residual before it enters the integral path, so that
-no value or sequence of ``eq_phase_err``, steps across the whole 12-bit range
-and gaps in ``eq_phase_err_valid`` included, can move the loop's balance out
-of the range of the phase error. Release 1.1 applied each residual as it
-arrived, and nothing in a cycle without one. With release 1.1, a residual
-step above 300 (26 degrees) at setting 0 drives ``e`` past its range and the
-loop slips a cycle, so the equalizer must ramp larger corrections at that
-setting.
+The residual input limits and filters the equalizer's residual before it
+enters the integral path, so that no value or sequence of ``eq_phase_err``,
+steps across the whole 12-bit range and gaps in ``eq_phase_err_valid``
+included, can move the loop's balance out of the range of the phase error.
 
 ``eq_phase_err`` and ``eq_phase_err_valid`` are registered at the pins as
 ``r`` and ``v``. Behind them, residuals are carried in units of 2^-31 turn,
 19 bits below the LSB of ``r``, in the 28-bit signed registers ``t``
 (target), ``f`` (filtered residual), ``b`` (applied residual) and ``s``
 (step), and in the bit ``u`` (step valid). ``t``, ``f``, ``b`` and ``u``
-reset to 0. Within a cycle, let ``m = v and not hold``, let
+reset to 0. Within a cycle, let ``m = v and not pause``, let
 ``c = max(-192, min(192, r))`` and let ``x = m ? c << 19 : t``. At every
 clock edge the registers take the values in the next table, computed from
 the values of the cycle before the edge, with ``g`` chosen from ``kr`` as
 given further below.
 
-=================  ===========================================================
-Register           Next value
-=================  ===========================================================
-``t``              ``x``
-``u``              ``m``
-``s``              ``(x - f) >>> g``
-``b``              ``f + ((x - f) >>> 4)``
-``f``              ``(u and not hold) ? (s is 0 or -1 ? t : f + s) : f``
-``residual_term``  ``hold ? 0 : (b >>> 1) >>> kr``, ``b`` sign-extended to 32 bits
-=================  ===========================================================
+========  ===========================================================
+Register  Next value
+========  ===========================================================
+``t``     ``x``
+``u``     ``m``
+``s``     ``(x - f) >>> g``
+``b``     ``f + ((x - f) >>> 4)``
+``f``     ``(u and not pause) ? (s is 0 or -1 ? t : f + s) : f``
+========  ===========================================================
 
 The difference ``x - f`` is formed in 29 bits, which hold it without
 wrapping because both operands lie within ``192 * 2^19``. ``b`` lies between
@@ -524,26 +576,25 @@ wrapping because both operands lie within ``192 * 2^19``. ``b`` lies between
 ``2^-g`` of its distance to the target, and where that step is 0 or -1 (less
 than half an LSB from the target) ``f`` lands on the target, so that it
 reaches a constant residual exactly. ``b`` adds ``1/16`` of the distance at
-once. ``f`` moves only at an edge at which ``u`` is high and ``hold`` is low,
-so the filter counts only cycles with a valid residual and ``hold`` low, and
-a gap in ``eq_phase_err_valid`` stretches its response in time.
+once. ``f`` moves only at an edge at which ``u`` is high and ``pause`` is
+low, so the filter counts only cycles with a valid residual and the loop not
+paused, and a gap in ``eq_phase_err_valid`` stretches its response in time.
 
-A cycle without a valid residual, or with ``hold`` high, leaves ``t``, ``f``
-and ``b`` as they were, so the residual in force stays in the integral path
-through a gap and no step arises when residuals return. From the third cycle
-after the pin register ``v`` falls, ``residual_term`` is constant and
-formed from the held ``b``. A term formed in a cycle with ``hold`` high is 0, and the
-loop filter also drops the term in a cycle in which ``hold`` is high (4.5),
-so after a hold the term returns to the value that it had before.
+A cycle without a valid residual, or with the loop paused, takes no new
+target, and ``f`` stops after at most one more move, so ``b`` keeps the
+residual in force in the integral path through a gap and no step arises
+when residuals return. From the second cycle after the pin register ``v``
+falls, ``b`` is constant. The loop filter drops the residual term in a
+paused cycle (section 4.5) and forms it again from the kept ``b`` after the
+pause.
 
-The term enters the integral path only. A residual in the pin registers in
-cycle *n* changes ``b`` in cycle n + 1 and ``residual_term`` in cycle n + 2,
-one cycle later than in release 1.1, and this latency is not part of the loop
-budget. Each register takes the ``kr`` and ``g`` of the cycle in which it is
-loaded, so in the first cycle of a new setting the loop filter combines its
-new ``ki`` with a term formed from the old ``kr``. ``f`` keeps its value
-across a change of setting. A positive residual means that ``eq_data`` still
-carries a positive rotation.
+The residual enters the integral path only, through the term
+``(b >>> 1) >>> kr`` of section 4.5. A residual in the pin registers in cycle
+*n* changes ``b`` in cycle n + 1, ``delta_1`` in cycle n + 2 and the
+integral in cycle n + 3, and this latency is not part of the loop budget.
+``s`` takes the ``g`` of the cycle in which it is loaded, and ``f`` keeps its
+value across a change of setting. A positive residual means that ``eq_data``
+still carries a positive rotation.
 
 The filter shift ``g`` follows ``kr`` as the next table gives.
 
@@ -558,20 +609,20 @@ The filter shift ``g`` follows ``kr`` as the next table gives.
 =========  =====
 
 At equilibrium ``f = b = t``. A constant residual ``r0`` then leaves
-``r0 / (1 + 2^(ki - kr))`` at the equalizer as in release 1.1 while the
-loop's share stays within the limit, which by default means
-``|r0| <= 1,728``. Of a larger residual the loop takes
-``192 * 2^(ki - kr)`` (1,536 by default) and the equalizer keeps the rest.
-For a residual that stays constant within 192 LSB, and once ``f`` has
-reached it, ``residual_term`` equals release 1.1's ``(r << 18) >>> kr``, one
-cycle later, in every cycle with ``hold`` low, including cycles without a
-valid residual, in which release 1.1 gave 0. In every other case the terms
-differ.
+``r0 / (1 + 2^(ki - kr))`` at the equalizer while the loop's share stays
+within the limit, which by default means ``|r0| <= 1,728``. Of a larger
+residual the loop takes ``192 * 2^(ki - kr)`` (1,536 by default) and the
+equalizer keeps the rest. For a residual ``r`` that stays constant within
+192 LSB, once ``f`` holds it in a cycle *k* (``f = t = r << 19``), ``b`` is
+``r << 19`` from cycle k + 1 on. The residual term formed from it is
+``(r << 18) >>> kr`` in every cycle from k + 1 on in which the loop is not
+paused, with or without a valid residual, and enters ``delta_1`` one cycle
+later.
 
 The integral input balances at ``e = -b * 2^(ki - kr)``, but it drops the
-bits of ``e`` below ``2^(ki - 18)``, and the term drops those of ``b`` below
-``2^(kr - 18)`` LSB. For ``kr`` of 24 or less, where ``192 * 2^18`` is a
-multiple of ``2^kr``, the balance therefore lies within
+bits of ``e`` below ``2^(ki - 18)``, and the residual term drops those of
+``b`` below ``2^(kr - 18)`` LSB. For ``kr`` of 24 or less, where
+``192 * 2^18`` is a multiple of ``2^kr``, the balance therefore lies within
 
 ``|e| < 192 * 2^(ki - kr) + max(1, 2^(ki - 18))``
 
@@ -628,29 +679,55 @@ every entry that can be in use must meet ``kr <= 24``,
 ``2^g >= 12 * (DELAY + 80 + 2^(ki - kp))``, with the largest ``DELAY`` that
 software writes while the entry can be in use. The block does not check
 these rules, so the software that writes ``BW_TABLE`` and ``DELAY`` must. The
-equalizer need not ramp its corrections.
+equalizer need not ramp its corrections, and a change of setting with a
+residual held is bumpless (section 4.5).
 
-A change of setting is not bumpless while a residual is held. The held ``e``
-then changes the proportional term at once by
-``(2^-kp_old - 2^-kp_new) * e``, and the loop slips until the integral has
-caught up. In the reference model, ``r0 = 50`` held at setting 0 and a change
-to setting 7 at ``d = 1,024`` gives 47 slips with release 1.1 and 251 with
-ECO 1. The residual input sees neither ``e`` nor ``kp``, so the correction
-belongs in the loop filter.
-
-4.7 Loop hold
--------------
+4.7 Loop hold and pause
+-----------------------
 
 ``loop_ok`` is true when lanes 0 and 1 have started, neither has an overflow
 or underflow, and ``CTRL.TRAIN`` is clear. ``hold`` is low in cycle *n* only if
 ``loop_ok`` was true in each of the cycles n - 32 to n - 1, and high
-otherwise. While ``hold`` is high the integral keeps its value, the
-proportional and residual terms are zero and the variance window is frozen.
-The 32 cycles cover the deskew taps and the mixer, sum and detector
-pipeline, so that no stale or training word reaches the integral. The error
-used in cycle *n* comes from a word held in a buffer's read register in cycle
-n - 25 at the earliest (14 deskew taps, the deskew output register, and 2
-mixer, 2 sum and 6 detector cycles), which leaves 7 cycles in hand.
+otherwise. The 32 cycles cover the deskew taps and the mixer, sum and
+detector pipeline, so that no stale or training word reaches the integral.
+The error used in cycle *n* comes from a word held in a buffer's read
+register in cycle n - 25 at the earliest (14 deskew taps, the deskew output
+register, and 2 mixer, 2 sum and 6 detector cycles), which leaves 7 cycles in
+hand.
+
+The tone counts as present in a cycle only when ``present`` (section 4.4) is
+set with the error of that cycle and with each of the 15 errors before it,
+and as absent otherwise. The run is counted whether ``hold`` is high or not.
+Sixteen in a row are needed because noise alone passes the threshold. With
+no tone and 20 LSB rms of noise on each X lane, one error in about 2,100
+passes it, and with 40 LSB about one in seven, so sixteen in a row occur
+in about 4e-14 of the cycles.
+
+The loop is paused (``pause`` high) in a cycle in which ``hold`` is high or
+the tone is absent. While the loop is paused:
+
+* the integral keeps its value, and the proportional and residual terms are
+  zero (section 4.5);
+* the residual input takes no new target and its filter does not move
+  (section 4.6);
+* ``balance_kept`` and ``kp_kept`` keep their values, so a change of ``kp``
+  made during the pause is compensated when it ends (section 4.5);
+* the variance window is frozen, so no window ends and the automatic setting
+  cannot change (section 4.9).
+
+The NCO and the derotator keep running. An absent tone leaves ``hold``,
+``eq_valid`` and ``STATUS`` as they are. When the tone returns, the pause
+ends with the sixteenth present error. With the first present error in
+cycle *k* and ``hold`` low, the loop is paused up to cycle k + 14 and not in
+cycle k + 15, and the input of cycle k + 15 reaches the integral in cycle
+k + 17. The loop resumes from the integral, setting and residual that it
+held, so it relocks from the frequency that it tracked before the loss, and
+it re-acquires the phase as after a phase step.
+
+A tone near the threshold passes it in some cycles and not in others, and
+each pause zeroes the proportional term of a standing error, which adds
+phase jitter while a residual is held. The tone is therefore expected well
+above the threshold.
 
 4.8 Loop latency
 ----------------
@@ -681,25 +758,37 @@ A word in the deskew output register in cycle 0 changes the error in cycle
 --------------------
 
 The bandwidth select measures the variance of ``e`` over windows of 1,024
-errors, counting only the cycles in which ``hold`` is low. At the end of a
-window it computes ``mean = sum_e >>> 10``, ``mean_square = sum_e2 >> 10``
-and ``variance = max(mean_square - mean^2, 0)`` (22 bits, in units of
-2^-24 turn^2). The candidate is the lowest setting *k* whose
-``BW_TABLE[k].LIMIT`` is at least ``min(variance, 65535)``, or 7 if there is
-none.
+errors, counting only the cycles in which the loop is not paused (section
+4.7). At the end of a window it computes ``mean = sum_e >>> 10``,
+``mean_square = sum_e2 >> 10`` and ``variance = max(mean_square - mean^2, 0)``
+(22 bits, in units of 2^-24 turn^2). The candidate is the lowest setting *k*
+whose ``BW_TABLE[k].LIMIT`` is at least ``min(variance, 65535)``, or 7 if
+there is none.
 
 The automatic setting changes to the candidate only when the candidate
-differs from the current setting, equals the previous window's candidate,
-and at least four windows have ended since the last change. After reset the
-automatic setting is 0 and a change is allowed after two agreeing windows.
-``EVENTS.BW_CHANGED`` is set on every automatic change. The setting in use is
-``CTRL.BW_SELECT`` while ``CTRL.BW_FIXED`` is set, and the automatic setting
-otherwise. The automatic selection runs in both cases.
+differs from the automatic setting, equals the previous window's candidate,
+and at least four windows have ended since the last change, the one that
+ends included. After reset the automatic setting is 0 and a change is
+allowed after two agreeing windows. ``EVENTS.BW_CHANGED`` is set on every
+automatic change. The setting in use is ``CTRL.BW_SELECT`` while
+``CTRL.BW_FIXED`` is set, and the automatic setting otherwise. The automatic
+selection runs in both cases.
 
-A new setting takes effect for the errors that enter the loop filter from the
-8th cycle after the last error of the window. The integral keeps its value
-across a change. The delay line keeps its delay, because a change of delay
-would break the sustained stream.
+The results of a window appear in the cycles of the next table, counted from
+the cycle *w* of its last error.
+
+=======  ==================================================================
+Cycle    Result
+=======  ==================================================================
+w + 4    Candidate taken with the ``LIMIT`` fields of this cycle
+w + 5    ``VARIANCE`` and ``CANDIDATE`` hold the new values
+w + 8    New automatic setting and ``EVENTS.BW_CHANGED`` set, on a change
+=======  ==================================================================
+
+A new setting takes effect for the errors that enter the loop filter from
+cycle w + 8. The integral carries over a change, with the compensation of
+section 4.5. The delay line keeps its delay, because a change of delay would
+break the sustained stream.
 
 4.10 Group delay of each setting
 --------------------------------
@@ -840,12 +929,12 @@ width within 8 to 12 that comes nearest 50,000 placed instances. The counts
 are below. Both widths give more cells than the estimate, so the narrowest
 allowed width was chosen, and no function was cut.
 
-==================  ===========  ==================  =================
+==================  ===========  ===================  =================
 ``PHASOR_WIDTH``    Synthesis    Area of cells (um2)  Placed instances
-==================  ===========  ==================  =================
-10                  66,108       8,140               69,398
-8                   62,341       7,694               66,092 (run full-3)
-==================  ===========  ==================  =================
+==================  ===========  ===================  =================
+10                  66,108       8,140                69,398
+8                   62,341       7,694                66,092 (run full-3)
+==================  ===========  ===================  =================
 
 The deskew (8,202 cells with its 45 whole-word comparators) and the derotator
 (15,860 at width 10) are the largest units.
