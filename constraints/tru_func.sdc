@@ -96,10 +96,30 @@ set axi_inputs  [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_w
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
                             s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 
+# The AXI budgets count from clk_core's mean arrival at the registers, as
+# the equalizer's do, and the limits count them from clk_axi's. Each budget
+# is therefore set twice, the second time moved by the lag of clk_axi's mean
+# arrival behind clk_core's, and the timer keeps the tighter of the two.
+# The delays keep clk_axi and its register as reference, because OpenSTA
+# drops a port delay whose -reference_pin its clock does not reach. With
+# several corners loaded, each delay takes the lag that times it tighter.
+# The lag is measured when the file is read, so read it after the
+# parasitics.
+set axi_lags [lmap scene [get_scenes] {
+    expr {[mean_clock_arrival clk_axi $scene] - [mean_clock_arrival clk_core $scene]}
+}]
+set axi_lag_least [tcl::mathfunc::min {*}$axi_lags]
+set axi_lag_most  [tcl::mathfunc::max {*}$axi_lags]
+
 set_input_delay  {*}$axi_registers -max 889 $axi_inputs
 set_input_delay  {*}$axi_registers -min 0   $axi_inputs
 set_output_delay {*}$axi_registers -max 889 $axi_outputs
 set_output_delay {*}$axi_registers -min 0   $axi_outputs
+
+set_input_delay  {*}$axi_registers -max [expr {889 - $axi_lag_least}] -add_delay $axi_inputs
+set_input_delay  {*}$axi_registers -min [expr {-$axi_lag_most}]       -add_delay $axi_inputs
+set_output_delay {*}$axi_registers -max [expr {889 + $axi_lag_most}]  -add_delay $axi_outputs
+set_output_delay {*}$axi_registers -min $axi_lag_least                -add_delay $axi_outputs
 
 # ======================================================================
 # Resets and test
@@ -113,6 +133,8 @@ set_input_delay {*}$core_registers -max $core_half [get_ports {rst_core_n test_c
 set_input_delay {*}$core_registers -min 0          [get_ports {rst_core_n test_clk test_mode scan_en}]
 set_input_delay {*}$axi_registers  -max $axi_half  [get_ports axi_aresetn]
 set_input_delay {*}$axi_registers  -min 0          [get_ports axi_aresetn]
+set_input_delay {*}$axi_registers  -max [expr {$axi_half - $axi_lag_least}] -add_delay [get_ports axi_aresetn]
+set_input_delay {*}$axi_registers  -min [expr {-$axi_lag_most}]             -add_delay [get_ports axi_aresetn]
 
 # ======================================================================
 # Scan ports
@@ -141,15 +163,16 @@ foreach lane {0 1 2 3} {
     set capture "g_lane\[$lane\].u_lane_capture"
     set buffer  "g_lane\[$lane\].u_elastic_buffer"
 
-    # Write pointer. Synthesis merges Gray bit 3 with binary bit 3, so the
-    # pointer leaves from either register.
-    set from [get_cells "$buffer/write_gray* $buffer/write_binary*"]
+    # Write pointer, from its Gray register alone. The binary count runs
+    # eight ahead, so no binary bit equals a Gray bit and synthesis keeps
+    # every Gray register.
+    set from [get_cells $buffer/write_gray*]
     set to   [get_cells $buffer/g_write_gray*/first_stage*]
     set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
     set_false_path -hold -from $from -to $to
 
     # Read pointer, seen by the lane only for the overflow flag
-    set from [get_cells "$buffer/read_gray* $buffer/read_binary*"]
+    set from [get_cells $buffer/read_gray*]
     set to   [get_cells $buffer/g_read_gray*/first_stage*]
     set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
     set_false_path -hold -from $from -to $to

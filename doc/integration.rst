@@ -253,6 +253,10 @@ Skew of the two together             50.1 ps         38.0 ps
 ``clk_axi`` less ``clk_core`` means  +26.9 ps        +5.5 ps
 ===================================  ==============  ==============
 
+The lag of the ``clk_axi`` registers behind ``clk_core`` in the last row is
+timed inside the block (section 7). It gives the AXI inputs that much more
+setup margin and less hold margin, and the AXI outputs the reverse.
+
 The ``clk_core`` tree has 31.0 ps to spare against the 350 ps limit at SS,
 after its roots were placed beside the clock mux (block specification,
 section 7.6). A top-level change that moves the block's clock pin, its
@@ -332,9 +336,11 @@ an access in the first ``clk_axi`` cycle after a reset ends is accepted.
 
 Every input is driven in the constraints by ``BUFx4_ASAP7_75t_L``, every
 output is loaded with 4 fF, and ``eq_data`` and ``eq_valid`` with 10 fF. The
-budgets in functional mode are listed below. "Registers" means the clock's
-arrival at the register nearest the mean arrival of its tree, early for the
-minimum and late for the maximum.
+budgets in functional mode are listed below. "Registers" means the arrival
+of ``clk_core`` at the register nearest the mean arrival of its tree, early
+for the minimum and late for the maximum. The AXI ports and ``axi_aresetn``
+count from this point as well, although ``clk_axi`` times them, because the
+top balances its clocks to ``clk_core`` at the block's registers.
 
 =================================  =========  ==========  ========  =======
 Ports                              Clock      Counted at  Max (ps)  Min (ps)
@@ -355,7 +361,10 @@ counted at the ``test_clk`` registers, with a minimum of 0.
 The hand-off constraints resolve "Registers" to the numbers below, in ps,
 measured on the database at each corner. A
 ``set_input_delay -max`` is the budget plus the late arrival, and a
-``set_output_delay -max`` the budget less it.
+``set_output_delay -max`` the budget less it. The delays of the ``clk_axi``
+ports start from the ``clk_axi`` arrival and are moved by the lag of the
+``clk_axi`` registers' mean arrival behind that of ``clk_core``, which the
+file gives for each corner.
 
 =====  ==========  ==================  ==================
 Mode   Clock       SS early, late      FF early, late
@@ -499,8 +508,9 @@ The views are read as follows.
   platform's RC rules (``rcx_patterns.rules``) and via resistances. The kit
   has one set of rules, so the SS and FF files differ only in their date
   line, as sign-off's own extractions of the two corners are equal.
-- The constraints set their register arrivals by corner, so each is read in
-  one session for one corner, with ``tru_corner`` set first
+- The constraints set their register arrivals, and the functional ones the
+  lag of ``clk_axi``, by corner, so each is read in one session for one
+  corner, with ``tru_corner`` set first
   (``set tru_corner SS``). They source no other file. Every exception keeps
   its reason as a comment.
 - The timing models were written from the functional constraints without

@@ -477,9 +477,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # ======================================================================
 
 # Port budgets now count from the registers' mean clock arrival, which the
-# constraints measure when they are read with the tree built
+# constraints measure when they are read with the tree built and its wires
+# estimated
 set ::clock_tree_built 1
 sta::clear_sta
+estimate_parasitics -placement
 read_sdc $::env(TRU_SDC)
 estimate_parasitics -placement
 

@@ -34,15 +34,17 @@ set hold_margin  10
 set repair_args {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 
 # Nets that the repair changes are estimated from placement, every other
-# net keeps its extracted parasitics at both corners
+# net keeps its extracted parasitics at both corners. The constraints
+# measure the register arrivals that count the port budgets when they are
+# read, so the parasitics come first, as in sign-off.
 proc load_mode {sdc spef} {
-    set ::clock_tree_built 1
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
 }
 
 proc report_mode {label} {

@@ -66,10 +66,12 @@ set setup_room   60.0
 set room_file    $eco_dir/vt_setup_room.txt
 set slowed_file  $eco_dir/vt_slowed.txt
 
+# The constraints measure the register arrivals that count the port
+# budgets when they are read, so the parasitics come first, as in sign-off.
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? $::env(TRU_SHIFT_SDC) : $::env(TRU_SDC)}]
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 proc worst {kind} {
     return [sta::worst_slack -$kind]

@@ -129,10 +129,11 @@ flow-ci: place
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_place.odb --config $(FLOW_DIR)/config.mk \
-	    --synth-stat $(FLOW_REPORTS)/synth_stat.txt
+	    --synth-stat $(FLOW_REPORTS)/synth_stat.txt --pending $(TRU_ROOT)/signoff/pending
 
-# The check must fail on a settings file that routes signals on M8, and on a
-# placement with one SRAM moved out of its row
+# The check must fail on a settings file that routes signals on M8, on a
+# placement with one SRAM moved out of its row, and on a pending row for an
+# item that passes
 NEGATIVE := $(FLOW_WORK)/negative
 
 check-floorplan-negative:
@@ -144,7 +145,11 @@ check-floorplan-negative:
 	    $(FLOW_RESULTS)/3_place.odb $(NEGATIVE)/moved.odb > move_macro.log
 	! $(CHECK_FLOORPLAN) $(NEGATIVE)/moved.odb --config $(FLOW_DIR)/config.mk > $(NEGATIVE)/moved.log
 	grep -q '^FAIL  macros' $(NEGATIVE)/moved.log
-	@echo "check-floorplan-negative: the check failed on both bad inputs, as it must"
+	echo "floorplan:outline  a row for an item that passes" > $(NEGATIVE)/pending
+	! $(CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_place.odb --config $(FLOW_DIR)/config.mk \
+	    --pending $(NEGATIVE)/pending > $(NEGATIVE)/pending.log
+	grep -q '^FAIL  outline' $(NEGATIVE)/pending.log
+	@echo "check-floorplan-negative: the check failed on all three bad inputs, as it must"
 
 # Slack by clock, worst paths and a trial global route, of the placed design
 # and of the clock tree

@@ -33,13 +33,36 @@ PLACED_UTILIZATION = 0.75
 
 
 class Report:
-    def __init__(self):
+    """Items that fail and stand in the pending list under floorplan:ITEM
+    are printed as OPEN and not counted. A listed item that passes fails,
+    since its row must then be removed."""
+
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
 
     def check(self, name, passed, text):
+        if name in self.pending:
+            if passed:
+                print(f"FAIL  {name:<14} {text}; passes, but signoff/pending still lists it")
+                self.failures += 1
+            else:
+                print(f"OPEN  {name:<14} {text}; pending: {self.pending[name]}")
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {text}")
         if not passed:
             self.failures += 1
+
+
+def pending_items(path):
+    items = {}
+    if path is None or not path.exists():
+        return items
+    for line in path.read_text().splitlines():
+        fields = line.split(None, 1)
+        if len(fields) == 2 and fields[0].startswith("floorplan:"):
+            items[fields[0].split(":", 1)[1]] = fields[1].strip()
+    return items
 
 
 def settings(path):
@@ -397,6 +420,7 @@ def main():
     parser.add_argument("database", type=Path)
     parser.add_argument("--config", type=Path, default=Path("flow/config.mk"))
     parser.add_argument("--synth-stat", type=Path)
+    parser.add_argument("--pending", type=Path, help="the project's list of open items")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -404,7 +428,7 @@ def main():
     block = db.getChip().getBlock()
     config = settings(args.config)
 
-    report = Report()
+    report = Report(pending_items(args.pending))
     check_outline(report, block, config, args.synth_stat)
     check_macros(report, block, config)
     check_keepouts(report, block, config)

@@ -10,7 +10,11 @@ import sys
 
 ARRIVAL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
 TREE_BUILT = re.compile(r"^if\s+\{\[info exists ::clock_tree_built\][^{]*\}\s*\{\s*(.*?)\s*\}$", re.S)
-PORT_DELAY = re.compile(r"^(set_(input|output)_delay)(\s+)\{\*\}\$(\w+)(\s+)-(max|min)(\s+)(\S+)(.*)$", re.S)
+LAGS = re.compile(r"^set\s+(\w+)\s+\[lmap\s+(\w+)\s+\[get_scenes\]\s+\{\s*expr\s+\{"
+                  r"\[mean_clock_arrival\s+(\w+)\s+\$\2\]\s*-\s*\[mean_clock_arrival\s+(\w+)\s+\$\2\]\}\s*\}\]$", re.S)
+PORT_DELAY = re.compile(r"^(set_(input|output)_delay)(\s+)\{\*\}\$(\w+)(\s+)-(max|min)(\s+)"
+                        r"(\[expr\s+\{[^{}]*\}\]|\S+)(.*)$", re.S)
+EXPRESSION = re.compile(r"^\[expr\s+\{([^{}]*)\}\]$")
 LEFT_OVER = ["at_mean_arrival", "mean_clock_arrival", "clock_tree_built", "reference_pin", "/opt/"]
 
 
@@ -32,6 +36,9 @@ def commands(text):
 
 def budget(direction, side, value, variable):
     arrival = f"${variable}_{'late' if side == 'max' else 'early'}"
+    inner = EXPRESSION.match(value)
+    if inner:
+        value = f"({inner.group(1).strip()})"
     if direction == "input":
         return arrival if value == "0" else f"[expr {{{value} + {arrival}}}]"
     return f"[expr {{-{arrival}}}]" if value == "0" else f"[expr {{{value} - {arrival}}}]"
@@ -58,10 +65,11 @@ def arrival_table(name, clocks, records):
         "# Register arrivals",
         "# ======================================================================",
         "",
-        "# The port budgets count from the clock at the register nearest the mean",
-        "# arrival of its tree, early for -min and late for -max, in ps, as read",
-        "# from the final database at each corner. The file is therefore read in",
-        "# one session for each corner, with tru_corner set to SS or FF.",
+        "# Each clock's arrival at the register nearest the mean arrival of its",
+        "# tree, early for -min and late for -max, in ps, as read from the final",
+        "# database at each corner. The port budgets count from these, so the",
+        "# file is read in one session for each corner, with tru_corner set to",
+        "# SS or FF.",
         f"if {{![info exists ::tru_corner] || $::tru_corner ni {{{' '.join(records)}}}}} {{",
         f"    error \"{name}: set tru_corner to {' or '.join(records)} before reading\"",
         "}",
@@ -116,6 +124,25 @@ def main():
             if not clocks:
                 body.append("\x00arrivals")
             clocks[match.group(1)] = match.group(2)
+            continue
+
+        # The lag between two clocks' mean arrivals becomes this corner's
+        # figure. The comment above it speaks of a session with several
+        # corners, so it is replaced.
+        match = LAGS.match(stripped)
+        if match:
+            variable, _, later, earlier = match.groups()
+            for corner, record in records.items():
+                if later not in record["clocks"] or earlier not in record["clocks"]:
+                    sys.exit(f"write_sdc: no {corner} mean arrival for {later} or {earlier}")
+            while body and isinstance(body[-1], str) and body[-1].lstrip().startswith("#"):
+                body.pop()
+            lags = " ".join(f"{corner} {record['clocks'][later]['mean'] - record['clocks'][earlier]['mean']:.3f}"
+                            for corner, record in records.items())
+            body.append(f"# Lag of the {later} registers' mean arrival behind {earlier}'s at each\n"
+                        f"# corner, in ps. The {later} port budgets are moved by it, so that they\n"
+                        f"# count from {earlier}'s mean arrival.\n"
+                        f"set {variable} [dict get {{{lags}}} $::tru_corner]")
             continue
 
         match = TREE_BUILT.match(stripped)
