@@ -252,7 +252,7 @@ weakness. They are listed here with their status.
        with ECO 1.
      - Medium
      - Closed in release 1.3. The loop filter moves the integral by the
-       opposite of the step, taken for the balance of the applied residual
+       opposite of the step, taken for the balance of the filtered residual
        in the last cycle in which the loop was not paused (specification
        4.5, and P1 to P3 of section 6). Model
        ``test_setting_change_with_a_standing_residual`` and the tests of the
@@ -476,7 +476,7 @@ function in the tests of the loop repairs.
        residual, slipped 98 times, with a window mean of 72 while ``e`` was
        0.
      - Medium
-     - The compensation is taken for the balance of the applied residual,
+     - The compensation is taken for the balance of the filtered residual,
        formed in every cycle, which is 0 without a residual (specification
        4.5).
      - Model ``test_ctrl_write_keeps_the_loop``,

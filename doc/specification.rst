@@ -510,12 +510,14 @@ these scales the proportional gain is ``2^-kp`` and the integral gain is
 residual term ``(b >>> 1) >>> kr`` is formed with the ``kr`` of the same
 cycle as ``ki``, so the first cycle of a new setting uses both new shifts.
 
-The balance is the error at which the integral input balances the applied
-residual, ``-b * 2^(ki - kr)`` with ``b`` counted in LSB of ``e`` (section
-4.6). It is formed in every cycle as
-``-(b >>> min(31, max(0, 19 + kr - ki)))``, limited to -2,048 and 2,047
-(12 bits). At setting 0 the shift is 16, so the balance is -8 times ``b`` in
-LSB. The registers ``balance_kept`` (12 bits) and ``kp_kept`` (4 bits) take
+The balance is the error at which the integral input balances the
+filtered residual, ``-f * 2^(ki - kr)`` with ``f`` counted in LSB of ``e``
+(section 4.6). It is formed in every cycle as
+``-((f >>> 16) >>> min(15, max(0, 3 + kr - ki)))`` (12 bits), which is exact
+for every entry that meets the table rules of section 4.6 (``ki - kr`` of 3
+at most), since ``f`` stays within 192 LSB. At setting 0 the balance is -8
+times ``f`` in LSB. ``f`` is taken rather than ``b`` because ``b`` carries
+1/16 of every new residual and its noise. The registers ``balance_kept`` (12 bits) and ``kp_kept`` (4 bits) take
 the balance and ``kp`` at the edge after every cycle in which ``pause`` is
 low, and keep their values otherwise. Both reset to 0. In a cycle in which
 ``pause`` is low and ``kp`` differs from ``kp_kept``, the first stage
@@ -530,9 +532,9 @@ at the balance, and a new ``kp`` steps the proportional term of that error
 at once. The compensation moves the integral by the opposite step, in the
 same cycle as the new proportional term, so that the tracked advance
 ``4*I + proportional`` (section 4.1) stays the same, to one LSB of ``I``,
-for an error equal to the kept balance. The balance follows ``b`` in every
-cycle, so it is current after a pull-in or a residual step, where a mean
-measured on the error would lag. The compensation covers every change of
+for an error equal to the kept balance. The balance follows ``f`` in every
+cycle, so it is current after a pull-in, where a mean measured on the
+error would lag. The compensation covers every change of
 ``kp`` in use: an automatic change, a write of ``CTRL.BW_FIXED`` or
 ``CTRL.BW_SELECT``, and a write of the ``BW_TABLE`` entry in use. A change
 made while the loop is paused is compensated in the first cycle in which it

@@ -406,11 +406,11 @@ class TruModel:
         return (applied >> 1) >> kr
 
     @staticmethod
-    def balance(applied, ki, kr):
-        """Error at which the integral input balances the applied residual,
+    def balance(filtered, ki, kr):
+        """Error at which the integral input balances the filtered residual,
         exact for entries with ki - kr of 3 at most."""
         shift = max(0, min(15, 3 + kr - ki))
-        return -((applied >> 16) >> shift)
+        return -((filtered >> 16) >> shift)
 
     @staticmethod
     def compensation(balance, pause, kp_kept, kp):
@@ -525,7 +525,7 @@ class TruModel:
         proportional_1, delta_1 = self.filter_first_stage(self.error, term, pause, kp, ki)
         compensation_1 = self.compensation(self.balance_kept, pause, self.kp_kept, kp)
         if not pause:
-            self.balance_kept, self.kp_kept = self.balance(applied, ki, kr), kp
+            self.balance_kept, self.kp_kept = self.balance(self.residual_filtered, ki, kr), kp
         integral = saturate32(self.integral + self.delta_1 + self.compensation_1)
         proportional = self.proportional_1
         residual_term, residual_step, residual_filtered = self.residual_next(

@@ -355,6 +355,7 @@ module tru #(
     logic [4:0]   ki_shift;
     logic [4:0]   kr_shift;
     logic [27:0]  applied_residual;
+    logic [27:0]  filtered_residual;
     logic [23:0]  proportional;
     logic [23:0]  derotation_phase;
     logic [23:0]  derotation_step;
@@ -409,7 +410,8 @@ module tru #(
         .eq_phase_err_valid (eq_phase_err_valid),
         .pause              (loop_pause),
         .kr_shift           (kr_shift),
-        .applied            (applied_residual)
+        .applied            (applied_residual),
+        .filtered           (filtered_residual)
     );
 
     tru_loop_filter u_loop_filter (
@@ -419,6 +421,7 @@ module tru #(
         .error         (phase_error),
         .tone_present  (tone_present),
         .applied       (applied_residual),
+        .filtered      (filtered_residual),
         .kp_shift      (kp_shift),
         .ki_shift      (ki_shift),
         .kr_shift      (kr_shift),

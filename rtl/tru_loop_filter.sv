@@ -9,6 +9,7 @@ module tru_loop_filter (
     input  logic [11:0] error,
     input  logic        tone_present,
     input  logic [27:0] applied,
+    input  logic [27:0] filtered,
     input  logic [3:0]  kp_shift,
     input  logic [4:0]  ki_shift,
     input  logic [4:0]  kr_shift,
@@ -89,9 +90,10 @@ module tru_loop_filter (
     // With a residual in force the error balances away from zero, and a
     // new kp would step its proportional term at once. The integral takes
     // that step over, so that the tracked advance stays the same. The
-    // balance comes from the applied residual, b * 2^(ki - kr) with b in
-    // LSB, and is kept with kp from the last cycle that was not paused.
-    // Entries within the table rules have ki - kr of 3 at most, and b stays
+    // balance comes from the filtered residual, f * 2^(ki - kr) with f in
+    // LSB, which carries less of the equalizer's noise than the applied
+    // residual. It is kept with kp from the last cycle that was not paused.
+    // Entries within the table rules have ki - kr of 3 at most, and f stays
     // within 192 LSB, so the balance fits 12 bits.
     logic signed [6:0]  balance_shift_wide;
     logic        [3:0]  balance_shift;
@@ -108,7 +110,7 @@ module tru_loop_filter (
         end else begin
             balance_shift = 4'(balance_shift_wide);
         end
-        balance = -(12'(signed'(applied) >>> 16) >>> balance_shift);
+        balance = -(12'(signed'(filtered) >>> 16) >>> balance_shift);
     end
 
     always_ff @(posedge clk) begin

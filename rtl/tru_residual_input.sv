@@ -9,7 +9,8 @@ module tru_residual_input (
     input  logic        eq_phase_err_valid,
     input  logic        pause,
     input  logic [4:0]  kr_shift,
-    output logic [27:0] applied
+    output logic signed [27:0] applied,
+    output logic signed [27:0] filtered
 );
 
     // ------------------------------------------------------------------
@@ -38,7 +39,6 @@ module tru_residual_input (
     // Residuals are carried in units of 2^-31 turn, 19 bits below the LSB
     // of eq_phase_err. The target is limited to 192 LSB, so that the
     // balance of the integral path stays inside the range of the error.
-    logic signed [27:0] filtered;
     logic signed [27:0] target;
     logic               step_valid;
     logic signed [27:0] step;

@@ -2126,7 +2126,7 @@
 
     // After a change of the gains in use, no cycle may slip within `cycles`
     // and the rotation may not pass PEAK_AFTER_CHANGE
-    localparam real PEAK_AFTER_CHANGE = 1024.0;
+    localparam real PEAK_AFTER_CHANGE = 512.0;
 
     task automatic check_change(input longint cycles, input string text);
         int slips;
@@ -2153,12 +2153,11 @@
     // loop slips a few thousand cycles later.
     //
     // The compensation is exact for an error equal to the balance that the
-    // loop filter keeps, -8 times the applied residual, which carries 1/16
-    // of the latest residual and so half of its noise. Setting 7 holds any
-    // difference as 2^7 times as much rotation, and its integral input
-    // ignores errors below 256 LSB, so transients of several hundred LSB
-    // are expected. PEAK_AFTER_CHANGE, a quarter turn, leaves half the way
-    // to a slip.
+    // loop filter keeps, -8 times the filtered residual. Setting 7 holds
+    // any difference as 2^7 times as much rotation, and its integral input
+    // ignores errors below 256 LSB, so transients of some tens of LSB are
+    // expected. PEAK_AFTER_CHANGE, an eighth of a turn, leaves three
+    // quarters of the way to a slip.
     task automatic test_setting_change();
         logic [31:0] control;
         logic [31:0] status;
