@@ -243,7 +243,8 @@ weakness. They are listed here with their status.
        phase error past its range, and the loop slips a cycle.
      - Low
      - Release 1.1 asks the equalizer to ramp larger corrections at that
-       setting. Closed by ECO 1 (section 5), from release 1.2.
+       setting. Closed in release 1.3 by the residual input of ECO 1
+       (section 5).
    * - W3
      - A change of bandwidth setting while a residual is held changes the
        proportional term at once by ``(2^-kp_old - 2^-kp_new) * e``. With

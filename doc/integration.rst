@@ -254,8 +254,9 @@ Skew of the two together             50.1 ps         38.0 ps
 ===================================  ==============  ==============
 
 The lag of the ``clk_axi`` registers behind ``clk_core`` in the last row is
-timed inside the block (section 7). It gives the AXI inputs that much more
-setup margin and less hold margin, and the AXI outputs the reverse.
+timed inside the block (section 7). Each AXI budget is timed from both
+means, so the lag costs the AXI inputs hold margin and the outputs setup
+margin when it is positive, and the reverse when it is negative.
 
 The ``clk_core`` tree has 31.0 ps to spare against the 350 ps limit at SS,
 after its roots were placed beside the clock mux (block specification,
@@ -340,7 +341,9 @@ budgets in functional mode are listed below. "Registers" means the arrival
 of ``clk_core`` at the register nearest the mean arrival of its tree, early
 for the minimum and late for the maximum. The AXI ports and ``axi_aresetn``
 count from this point as well, although ``clk_axi`` times them, because the
-top balances its clocks to ``clk_core`` at the block's registers.
+top balances its clocks to ``clk_core`` at the block's registers. The block
+also times them from the ``clk_axi`` registers' own mean arrival, and the
+tighter of the two applies.
 
 =================================  =========  ==========  ========  =======
 Ports                              Clock      Counted at  Max (ps)  Min (ps)
@@ -362,9 +365,9 @@ The hand-off constraints resolve "Registers" to the numbers below, in ps,
 measured on the database at each corner. A
 ``set_input_delay -max`` is the budget plus the late arrival, and a
 ``set_output_delay -max`` the budget less it. The delays of the ``clk_axi``
-ports start from the ``clk_axi`` arrival and are moved by the lag of the
-``clk_axi`` registers' mean arrival behind that of ``clk_core``, which the
-file gives for each corner.
+ports are set twice from the ``clk_axi`` arrival, once as they are and once
+moved by the lag of the ``clk_axi`` registers' mean arrival behind that of
+``clk_core``, which the file gives for each corner.
 
 =====  ==========  ==================  ==================
 Mode   Clock       SS early, late      FF early, late

@@ -275,13 +275,20 @@ synchronizer. The core reports the lane clock as present
 (``STATUS.CLK_PRESENT``) in cycle *n* when that bit changed in one of the
 cycles n - 64 to n - 1.
 
-``STATUS.CLK_PRESENT`` is low during the core reset and first rises in cycle
-L + 13 at the earliest and L + 17 at the latest, with edge *L* as in section
-2.2. The counter leaves reset at the second lane edge after ``lane_reset_n``
-rises at edge L + 1, or at the fourth with the crossing bound of 500 ps and a
-metastable first stage, and bit 3 rises eight lane edges later. The toggle
-synchronizer and the change detector then take three core edges, or five
-with the crossing and a metastable first stage.
+``STATUS.CLK_PRESENT`` is cleared with the core units at edge 2 and first
+reads 1 in cycle L + 13 at the earliest and L + 15 at the latest, with edge
+*L* as in section 2.2. ``lane_reset_n`` rises at edge L + 1, and the lane
+synchronizer takes it at the first lane edge that it reaches. The count
+leaves reset one lane edge later, and bit 3 rises eight lane edges after
+that. The toggle synchronizer takes bit 3 at the first core edge that it
+reaches, and ``CLK_PRESENT`` is set two core edges later. Each of the two
+synchronizers loses at most one edge to its crossing delay (at most 500 ps)
+or to a metastable first stage, since both fall within one clock period.
+L + 13 is reached when neither loses an edge, L + 15 when both do, which
+needs crossing delays that add up to more than a period, and a lane edge
+that coincides with a core edge gives L + 14. In a netlist the skew of the
+two trees (up to 160 ps) can move the earliest to L + 12 where both
+crossings are shorter than that skew.
 
 3.2 Elastic buffer
 ------------------

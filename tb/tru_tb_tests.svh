@@ -1572,7 +1572,8 @@
     // the rotation by more than half a turn counts as a cycle slip. It
     // returns r0 plus that rotation, limited to 12 bits, 64 cycles later,
     // the latency that the interface allows, and returns no valid residual
-    // for a cycle in which eq_valid was low. residual_value is set with a
+    // for a cycle in which eq_valid was low or the X lanes of eq_data were
+    // all zero, since it then sees no tone. residual_value is set with a
     // non-blocking assignment, since the residual driver reads it at the
     // same edge.
     localparam int EQUALIZER_LATENCY = 64;
@@ -1615,7 +1616,7 @@
         logic [12:0] answer;
         if (equalizer_on) begin
             answer = '0;
-            if (eq_valid === 1'b1) begin
+            if (eq_valid === 1'b1 && eq_data[63:0] != '0) begin
                 rotation = wrap_turn(output_angle(eq_data) - tone_turned() - equalizer_reference);
                 if (equalizer_tracking && (rotation - equalizer_rotation > 2048.0 || equalizer_rotation - rotation > 2048.0))
                     equalizer_slips++;
@@ -2117,6 +2118,13 @@
         // Both streams at once alternate
         write_register(SEED_ADDRESS, 32'h0044_4444);
         run_turns(40, 40, 0, 0, 32'h00A5_6000, 32'h0044_4444, 1'b1, "40 writes and 40 reads");
+
+        // The read before axi_aresetn gives the write the turn, and the
+        // reset must hand it back to the read
+        read_register(ID_ADDRESS, value);
+        request_axi_reset(0);
+        wait_resets();
+        run_turns(1, 1, 0, 0, 32'h00A5_7000, 32'h00A5_6027, 1'b1, "read and write after a read and axi_aresetn");
         write_register(SEED_ADDRESS, 32'h0);
     endtask
 
@@ -2144,6 +2152,85 @@
             fail($sformatf("%s: peak rotation %0.0f, beyond %0.0f", text, equalizer_peak, PEAK_AFTER_CHANGE));
     endtask
 
+    // CTRL from setting 0 to 7 while the tone is absent and the loop
+    // pauses. INTEGRAL must hold through the write. The change is
+    // compensated once, in the first cycle after the pause, by 8,128 times
+    // the kept balance (kp 5 to 12). The balance is -8 times the filtered
+    // residual, which settles at r0 / 9, and is expected within 1 LSB of
+    // the filter's value. The mean answer of a window is not used, because
+    // it lags the filter for several thousand cycles after a change. Beside
+    // the step, the integral input at setting 7 moves INTEGRAL by at most
+    // 14 per cycle (8 for the error, 6 for the residual). The pause zeroes
+    // the proportional term of the standing error, so the phase runs off by
+    // about 1.4 LSB per cycle and is re-acquired as a phase step.
+    localparam longint STEP_PER_BALANCE = 8128;
+    localparam longint INPUT_PER_CYCLE  = 14;
+
+    task automatic check_paused_change(input logic [31:0] control);
+        logic [31:0] held;
+        logic [31:0] value;
+        logic [31:0] again;
+        longint      held_at;
+        longint      read_from;
+        longint      returned;
+        longint      step;
+        longint      balance;
+        longint      drift;
+        logic [31:0] entry;
+        real         ratio;
+        real         expected;
+
+        entry    = default_table(0);
+        ratio    = 2.0 ** real'(int'(entry[8:4]) - int'(entry[13:9]));
+        expected = -ratio * real'(equalizer_r0) / (1.0 + ratio);
+
+        // Tone absent and the setting changed
+        void'(schedule_source(SOURCE_ZERO_X));
+        wait_core(64);
+        read_register(INTEGRAL_ADDRESS, held);
+        write_register(CTRL_ADDRESS, CTRL_BW_FIXED | (32'd7 << 4));
+        expect_register(STATUS_ADDRESS, 32'h7 << 9, 32'h0000_0E80, "with the tone absent and BW_SELECT 7 fixed");
+        for (int i = 0; i < 3; i++) begin
+            held_at = cycle;
+            expect_register(INTEGRAL_ADDRESS, held, 32'hFFFF_FFFF, "while the tone is absent, after the CTRL write");
+        end
+
+        // Tone back and the single step
+        void'(schedule_source(SOURCE_NOISY_TONE, 0.0, 100.0, 2.0));
+        returned = cycle;
+        value    = held;
+        while (value == held && cycle - returned < 400) begin
+            read_from = cycle;
+            read_register(INTEGRAL_ADDRESS, value);
+            if (value == held)
+                held_at = read_from;
+        end
+        step    = longint'($signed(value)) - longint'($signed(held));
+        balance = (step >= 0 ? step + STEP_PER_BALANCE / 2 : step - STEP_PER_BALANCE / 2) / STEP_PER_BALANCE;
+        drift   = step - STEP_PER_BALANCE * balance;
+        note($sformatf("INTEGRAL %08h while the tone was absent and %08h after its return, a step of %0d x %0d and %0d, balance expected near %0.1f",
+                       held, value, balance, STEP_PER_BALANCE, drift, expected));
+        if (value == held)
+            fail($sformatf("INTEGRAL still %08h %0d cycles after the tone returned", held, cycle - returned));
+        else if (drift > INPUT_PER_CYCLE * (cycle - held_at) || -drift > INPUT_PER_CYCLE * (cycle - held_at))
+            fail($sformatf("INTEGRAL moved by %0d after the tone returned, not one step of %0d times a balance and %0d cycles of input",
+                           step, STEP_PER_BALANCE, cycle - held_at));
+        else if (real'(balance) < expected - ratio || real'(balance) > expected + ratio)
+            fail($sformatf("compensation after the tone returned for a balance of %0d, expected %0.1f within %0.0f",
+                           balance, expected, ratio));
+
+        // No second step
+        read_from = cycle;
+        read_register(INTEGRAL_ADDRESS, again);
+        drift = longint'($signed(again)) - longint'($signed(value));
+        if (drift > INPUT_PER_CYCLE * (cycle - read_from) || -drift > INPUT_PER_CYCLE * (cycle - read_from))
+            fail($sformatf("INTEGRAL moved by %0d in the %0d cycles after the compensation", drift, cycle - read_from));
+
+        check_change(8192, "CTRL write from setting 0 to 7 while the tone was absent");
+        write_register(CTRL_ADDRESS, control);
+        check_change(8192, "CTRL write back to setting 0");
+    endtask
+
     // Changes of the gains in use while the loop holds a residual. The
     // equalizer answers r0 = 50 plus the rotation that it sees, so at
     // setting 0 the loop holds 8/9 of it as a standing error near -44. At
@@ -2162,7 +2249,7 @@
         logic [31:0] control;
         logic [31:0] status;
         logic [31:0] entry;
-        watchdog_cycles = 60000;
+        watchdog_cycles = 64000;
         randomize_lanes();
         set_skews(0, 1, -1, 0);
         load_case("latency");
@@ -2190,6 +2277,7 @@
         check_change(8192, "CTRL write from setting 0 to 7 under r0 of 50");
         write_register(CTRL_ADDRESS, control);
         check_change(8192, "CTRL write from setting 7 to 0 under r0 of 50");
+        check_paused_change(control);
 
         // BW_TABLE write of entry 0 from KP 5 to KP 11, with KI and KR of
         // setting 6
