@@ -354,6 +354,7 @@ module tru #(
     logic [3:0]   kp_shift;
     logic [4:0]   ki_shift;
     logic [4:0]   kr_shift;
+    logic [3:0]   balance_shift;
     logic [27:0]  applied_residual;
     logic [27:0]  filtered_residual;
     logic [23:0]  proportional;
@@ -398,6 +399,7 @@ module tru #(
         .kp_shift          (kp_shift),
         .ki_shift          (ki_shift),
         .kr_shift          (kr_shift),
+        .balance_shift     (balance_shift),
         .variance          (variance),
         .candidate         (candidate),
         .changed           (bandwidth_changed)
@@ -425,6 +427,7 @@ module tru #(
         .kp_shift      (kp_shift),
         .ki_shift      (ki_shift),
         .kr_shift      (kr_shift),
+        .balance_shift (balance_shift),
         .hold          (loop_hold),
         .pause         (loop_pause),
         .proportional  (proportional),

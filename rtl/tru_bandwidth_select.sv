@@ -15,6 +15,7 @@ module tru_bandwidth_select (
     output logic [3:0]   kp_shift,
     output logic [4:0]   ki_shift,
     output logic [4:0]   kr_shift,
+    output logic [3:0]   balance_shift,
     output logic [21:0]  variance,
     output logic [2:0]   candidate,
     output logic         changed
@@ -220,12 +221,32 @@ module tru_bandwidth_select (
 
     logic [13:0] entry;
 
+    // The loop filter's balance shifts by 3 + kr - ki, limited to 0 to 15.
+    // The table holds still between writes, so the shift is formed for
+    // each entry and selected with the gains, which arrive late.
+    logic signed [6:0] shift_wide [8];
+    logic        [3:0] shifts     [8];
+
     always_comb begin
-        setting  = bandwidth_fixed ? bandwidth_select : automatic_setting;
-        entry    = bandwidth_table[32*setting +: 14];
-        kp_shift = entry[3:0];
-        ki_shift = entry[8:4];
-        kr_shift = entry[13:9];
+        for (int k = 0; k < 8; k++) begin
+            shift_wide[k] = 7'sd3 + 7'(bandwidth_table[32*k+9 +: 5]) - 7'(bandwidth_table[32*k+4 +: 5]);
+            if (shift_wide[k] < 0) begin
+                shifts[k] = '0;
+            end else if (shift_wide[k] > 7'sd15) begin
+                shifts[k] = 4'd15;
+            end else begin
+                shifts[k] = 4'(shift_wide[k]);
+            end
+        end
+    end
+
+    always_comb begin
+        setting       = bandwidth_fixed ? bandwidth_select : automatic_setting;
+        entry         = bandwidth_table[32*setting +: 14];
+        kp_shift      = entry[3:0];
+        ki_shift      = entry[8:4];
+        kr_shift      = entry[13:9];
+        balance_shift = shifts[setting];
     end
 
 endmodule

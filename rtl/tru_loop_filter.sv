@@ -13,6 +13,7 @@ module tru_loop_filter (
     input  logic [3:0]  kp_shift,
     input  logic [4:0]  ki_shift,
     input  logic [4:0]  kr_shift,
+    input  logic [3:0]  balance_shift,
     output logic        hold,
     output logic        pause,
     output logic [23:0] proportional,
@@ -90,36 +91,27 @@ module tru_loop_filter (
     // With a residual in force the error balances away from zero, and a
     // new kp would step its proportional term at once. The integral takes
     // that step over, so that the tracked advance stays the same. The
-    // balance comes from the filtered residual, f * 2^(ki - kr) with f in
+    // balance comes from the filtered residual, -f * 2^(ki - kr) with f in
     // LSB, which carries less of the equalizer's noise than the applied
-    // residual. It is kept with kp from the last cycle that was not paused.
-    // Entries within the table rules have ki - kr of 3 at most, and f stays
-    // within 192 LSB, so the balance fits 12 bits.
-    logic signed [6:0]  balance_shift_wide;
-    logic        [3:0]  balance_shift;
-    logic signed [11:0] balance;
-    logic signed [11:0] balance_kept;
+    // residual. It is kept negated, as level, with kp from the last cycle
+    // that was not paused, and negated back after the register, out of the
+    // way of the late gains. Entries within the table rules have ki - kr of
+    // 3 at most, and f stays within 192 LSB, so the balance fits 12 bits.
+    logic signed [11:0] level;
+    logic signed [11:0] level_kept;
     logic        [3:0]  kp_kept;
 
     always_comb begin
-        balance_shift_wide = 7'sd3 + 7'(kr_shift) - 7'(ki_shift);
-        if (balance_shift_wide < 0) begin
-            balance_shift = '0;
-        end else if (balance_shift_wide > 7'sd15) begin
-            balance_shift = 4'd15;
-        end else begin
-            balance_shift = 4'(balance_shift_wide);
-        end
-        balance = -(12'(signed'(filtered) >>> 16) >>> balance_shift);
+        level = 12'(signed'(filtered) >>> 16) >>> balance_shift;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            balance_kept <= '0;
-            kp_kept      <= '0;
+            level_kept <= '0;
+            kp_kept    <= '0;
         end else if (!pause) begin
-            balance_kept <= balance;
-            kp_kept      <= kp_shift;
+            level_kept <= level;
+            kp_kept    <= kp_shift;
         end
     end
 
@@ -128,7 +120,7 @@ module tru_loop_filter (
     logic signed [31:0] compensation_1;
 
     always_comb begin
-        balance_proportional = {balance_kept, 12'b0};
+        balance_proportional = {-level_kept, 12'b0};
         proportional_step    = 25'(balance_proportional >>> kp_kept) - 25'(balance_proportional >>> kp_shift);
     end
 
