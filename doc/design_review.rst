@@ -457,7 +457,7 @@ function in the tests of the loop repairs.
        d = 1,024) with a 20-cycle hold or a tone dropout around the change
        slipped from cycle 31,719 on.
      - High
-     - ``balance_kept`` and ``kp_kept`` are loaded only in cycles in which
+     - ``level_kept`` and ``kp_kept`` are loaded only in cycles in which
        the loop is not paused, so a change made during a pause is
        compensated in the first cycle after it (specification 4.5).
      - Model ``test_change_during_hold``.

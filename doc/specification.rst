@@ -519,20 +519,21 @@ cycle as ``ki``, so the first cycle of a new setting uses both new shifts.
 
 The balance is the error at which the integral input balances the
 filtered residual, ``-f * 2^(ki - kr)`` with ``f`` counted in LSB of ``e``
-(section 4.6). It is formed in every cycle as
-``-((f >>> 16) >>> min(15, max(0, 3 + kr - ki)))`` (12 bits), which is exact
-for every entry that meets the table rules of section 4.6 (``ki - kr`` of 3
-at most), since ``f`` stays within 192 LSB. At setting 0 the balance is -8
-times ``f`` in LSB. ``f`` is taken rather than ``b`` because ``b`` carries
-1/16 of every new residual and its noise. The registers ``balance_kept`` (12 bits) and ``kp_kept`` (4 bits) take
-the balance and ``kp`` at the edge after every cycle in which ``pause`` is
-low, and keep their values otherwise. Both reset to 0. In a cycle in which
-``pause`` is low and ``kp`` differs from ``kp_kept``, the first stage
-registers
+(section 4.6). The loop filter forms its negation in every cycle as
+``level = (f >>> 16) >>> min(15, max(0, 3 + kr - ki))`` (12 bits), which is
+exact for every entry that meets the table rules of section 4.6 (``ki - kr``
+of 3 at most), since ``f`` stays within 192 LSB. At setting 0 the balance
+is -8 times ``f`` in LSB. ``f`` is taken rather than ``b`` because ``b``
+carries 1/16 of every new residual and its noise. The shift is formed for
+each table entry and selected with the gains. The registers ``level_kept``
+(12 bits) and ``kp_kept`` (4 bits) take ``level`` and ``kp`` at the edge
+after every cycle in which ``pause`` is low, and keep their values
+otherwise. Both reset to 0. In a cycle in which ``pause`` is low and ``kp``
+differs from ``kp_kept``, the first stage registers
 
-``compensation_1 = (((balance_kept << 12) >>> kp_kept) - ((balance_kept << 12) >>> kp)) << 6``
+``compensation_1 = (((-level_kept << 12) >>> kp_kept) - ((-level_kept << 12) >>> kp)) << 6``
 
-with ``balance_kept`` sign-extended, and 0 in every other cycle.
+with ``-level_kept`` sign-extended, and 0 in every other cycle.
 
 A change of setting is bumpless. With a residual in force the error stands
 at the balance, and a new ``kp`` steps the proportional term of that error
@@ -719,7 +720,7 @@ the tone is absent. While the loop is paused:
   zero (section 4.5);
 * the residual input takes no new target and its filter does not move
   (section 4.6);
-* ``balance_kept`` and ``kp_kept`` keep their values, so a change of ``kp``
+* ``level_kept`` and ``kp_kept`` keep their values, so a change of ``kp``
   made during the pause is compensated when it ends (section 4.5);
 * the variance window is frozen, so no window ends and the automatic setting
   cannot change (section 4.9).

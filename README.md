@@ -40,13 +40,13 @@ full-11 at commit ce17cd7, and ECO 1's from run full-12 at commit d510c15.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | Function, latencies, loop, training, resets, floorplan, clocking, scan, the RTL freeze, the clock transition limit and the hold margin; section 4.6 gives the residual input of ECO 1 |
-| `doc/interface.rst` | Ports, AXI behaviour, collisions and the register map |
-| `doc/integration.rst` | Integration notes of release 1.1: outline, pins, supplies, layers, clocks, resets, budgets, scan, bring-up, IR share, the views and timing at sign-off |
-| `doc/design_review.rst` | Review tables R1 to R11, S1, S2 and T1 to T5, the weaknesses found later, and the review of ECO 1 (F1 to F7) |
+| `doc/specification.rst` | Function, latencies, loop with its pause while the tone is absent and its bumpless gain changes, residual input, training, resets, floorplan, clocking, scan, the RTL freeze, the clock transition limit and the hold margin |
+| `doc/interface.rst` | Ports, AXI behaviour with the turns of meeting reads and writes, collisions and the register map |
+| `doc/integration.rst` | Integration notes: outline, pins, supplies, layers, clocks, resets, budgets, scan, bring-up, IR share, the views and timing at sign-off |
+| `doc/design_review.rst` | Review tables R1 to R11, S1, S2 and T1 to T5, the weaknesses found later (W1 to W6), the review of ECO 1 (F1 to F7) and of the loop repairs (P1 to P5) |
 | `runs/runs.rst` | Table of implementation runs and a record of each run that decided something |
-| `eco/` | ECO 1 as patches on the frozen RTL and bench, with its make targets |
-| `formal/` | The proof that mutant survivor 93 cannot change the block's behaviour |
+| `eco/` | ECO 1 as patches on release 1.1's RTL and bench, with its stage on the routed database and make targets; outside the build and CI (they run at commit 53d7e5d) |
+| `formal/` | The proof that mutant survivor 93 cannot change the block's behaviour, and the proof of the residual input against specification 4.6 |
 | `runs/excerpts/` | Short excerpts of the reports: worst paths, clock reports, congestion, routing, sign-off |
 
 ## Using it
@@ -59,20 +59,18 @@ pytest is installed by CI from PyPI.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model tests (without ECO 1's closed-loop tests), bench, coverage and mutants, the flow through placement with its checks, and the proof of ECO 1's residual input with its negative test (about 20 minutes) |
+| `make test` | The CI test: model tests (without the closed-loop ones), bench, coverage and mutants, the flow through placement with its checks, and the proof of the residual input with its negative test (about 30 minutes) |
+| `make model-loop` | The model's closed-loop tests of the residual input and of the loop repairs (about 9 minutes) |
 | `make cases` | Regenerates the bit-exact cases in `tests/cases` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages; each restarts from the stage whose inputs changed |
 | `make lint` | Verilator lint of the RTL, with stand-ins for the three kit cells that it instantiates |
 | `make eco` | Repair on the routed database (`flow/eco.tcl`), threshold swaps on the repaired wires (`flow/eco_vt.tcl`), then fill, reports and GDS as the run variant `eco` |
-| `make signoff` | Rebuilds release 1.1 to GDS with the repair and the swap step, then runs `signoff run signoff/tru.toml --record`, the project's own checks, the hand-off views and ECO 1's stage side by side; once the stage is done, ECO 1's sign-off (`signoff/tru_eco1.toml`), own checks and views follow. Each is logged in `build/logs` (release 1.1 alone, run full-11: 2 hours 5 minutes) |
+| `make signoff` | Builds the design to GDS with the repair and the swap step, then runs `signoff run signoff/tru.toml --record`, the project's own checks and the hand-off views side by side, each logged in `build/logs` |
 | `make own-checks` | Gray pointers, clock trees, Vt share, scan shift, four-state reset and clock transition, each with its negative test |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, LEF, Liberty (func, SS and FF), netlists with and without supplies, SPEF, one SDC per mode and the pin order, with a consistency check and its negative test |
 | `make layout-image` | The placed and routed pictures |
 | `make prove-m93` | Proves mutant survivor 93 equivalent to the design (SBY, abc pdr, 6 to 10 minutes); `prove-m93-negative` fails on a mutant that is not |
-| `make eco1-function` | ECO 1's model tests, then design, bench, coverage and mutants of `signoff/tru_eco1.toml` on the patched copy that `make eco1-src` builds |
-| `make eco1-prove` | Proves the patched residual input equal to specification 4.6's table (SBY, abc pdr, under a minute); `eco1-prove-negative` fails on a copy without the carry of the 1/16 share |
-| `make eco1-stage` | ECO 1 on release 1.1's routed database (`eco/eco1_stage.tcl`): netlist edit of the resynthesized residual input, repair in both modes, route of the touched nets, fill and GDS in `build/eco1/flow` |
-| `make eco1-own-checks`, `eco1-handoff` | The own checks and hand-off views of ECO 1's database, in `build/eco1` |
+| `make prove-residual` | Proves the residual input equal to specification 4.6's table (SBY, abc pdr, under a minute); `prove-residual-negative` fails on a copy without the carry of the 1/16 share |
 
 `build/` is a work folder and is not committed. Sign-off reads the repair's
 results in `build/flow/results/asap7/tru/eco`.
@@ -121,86 +119,73 @@ view and are estimates.
 | Four-state reset | no control output unknown | pass | `four_state` |
 | Hand-off views | every view, ports consistent | built and consistent (11 views), negative check fails | `make handoff` |
 
+## Release 1.3
+
+Release 1.3 is a new layout of the RTL that carries ECO 1's residual input
+(specification 4.6) and the loop repairs: reads and writes that meet on the
+AXI port are served in turn, a change of bandwidth setting with a residual
+in force is bumpless (specification 4.5), and the loop pauses while the tone
+is absent and resumes when it returns (specification 4.7). The AXI budgets
+are timed from clk_core's mean arrival at the flops as well as from
+clk_axi's (integration notes, section 7). @@RELEASE13@@
+
+## Release 1.2 (ECO 1 on release 1.1's database): not made
+
+ECO 1 was to be made on release 1.1's routed database as release 1.2. Its
+stage ran through edit, placement and repair, but its detailed route did
+not converge in run full-12 (1,097 violations after passes 7 and 8, all in
+the die's north-west corner where the 1,291 new cells were packed), and a
+run with three free sites beside the new cells (eco1-b) was stopped after
+two passes at 947 (`runs/eco1.rst`). Release 1.3 carries the ECO's residual
+input in its RTL and was laid out anew, so no ECO on the routed database is
+needed. The ECO's patches and scripts stay in `eco/`, with their make
+targets in `eco/eco1.mk`, and its sign-off configuration in
+`signoff/tru_eco1.toml` with its locked limits; the Makefile no longer
+includes them, and they run at commit 53d7e5d, whose README names the
+targets. `doc/images/tru_eco1_cells_full12.png` and
+`runs/excerpts/eco1_full12.txt` show that stage.
+
 ## Release 1.1
 
-Release 1.1 of `tru` is commit ce17cd7 and its run full-11 (above). The
-views of `build/handoff` from that run are its hand-off: GDS, LEF, Liberty
-at SS and FF, netlists, SPEF, one SDC per mode and the pin order, described
-in `doc/integration.rst`. The integration notes, this README and the run
-record give that run's figures. Later commits keep its flow, constraints
-and RTL, and `make signoff` builds its database again before ECO 1. The
-rebuild is not bit for bit: run full-12 rebuilt it at commit 7f5297c with
-setup +22.2 ps, hold +0.5 ps, 8,834.6 um2 of cells and 88.0 mW (full-11:
-+19.5 ps, +0.3 ps, 8,832.6 um2, 88.0 mW), and sign-off passed on it (28
-checks). The database of release 1.1 is the one of full-11; to rebuild it,
-check out commit ce17cd7 into an empty folder and run `make signoff` there.
-
-## Release 1.2 (ECO 1): not signed off
-
-Release 1.2 is to be ECO 1 made on release 1.1's routed database. It is
-**not signed off**. What is built and what failed, with the figures of run
-full-12 (`runs/eco1.rst`):
-
-- The patch and its function checks (`make eco1-function`, `make
-  eco1-prove`), and the stage on the routed database (`make eco1-stage`):
-  1,291 new cells in the residual input (80 flops), 217 cells removed
-  (210 of the unit, 7 repair buffers), no base cell moved, resized or
-  swapped, 1,400 nets without wires or guides and routed again, all others
-  kept. Timing estimated after the stage's repair: setup +21.2 ps at SS
-  (a base path), hold +6.1 ps (func, FF) and +1.1 ps (shift, FF).
-- `make signoff` runs release 1.1's sign-off, own checks and views beside
-  the ECO's stage, and then the ECO's. In full-12 the base passed sign-off
-  and its own checks and views twice. The ECO's detailed route did not
-  converge: the new cells fill the die's north-west corner beside the
-  unit's ports, and the router's violations lie there (1,097 after both
-  its seventh and eighth pass, where the base's own route had none after
-  five). The run was stopped, so the ECO's database, sign-off, own checks
-  and views were not made. `signoff/pending` lists each check of
-  `signoff/tru_eco1.toml` that cannot pass without that database.
-- `doc/images/tru_eco1_cells_full12.png` (made by `flow/layout_image.py
-  --start`, as `make eco1-image` does) shows the new cells in red on
-  full-12's unrouted ECO database, and `runs/excerpts/eco1_full12.txt` the
-  stage's and the router's lines.
-- `signoff run signoff/tru.toml --release` on full-12's rebuild of release
-  1.1 passed (29 checks, record equal to that run's own `--record`).
-- `signoff/tru_eco1.toml` has the [frozen] table and the goals (cells added
-  at most 1,900, nets rerouted at most 3,800). Its frozen check passes on
-  the stage's unrouted database (1,338 cells added, 187 nets rerouted by
-  then).
+Release 1.1 is commit ce17cd7 and its run full-11: `make signoff` in a
+clone of that commit, with an empty environment and HOME, from an empty
+build folder, in one command that was not restarted (2 hours 5 minutes).
+It ended with SIGNOFF PASS in `func` and `shift` at SS, TT and FF, the
+project's own checks passing and the hand-off views agreeing, and
+`signoff run signoff/tru.toml --release` on its database passed with
+nothing open (29 checks). To rebuild it, check out commit ce17cd7 into an
+empty folder and run `make signoff` there; run full-12 did so at commit
+7f5297c and found the rebuild close but not bit for bit (setup +22.2 ps
+against +19.5 ps, hold +0.5 ps against +0.3 ps, 8,834.6 um2 of cells
+against 8,832.6 um2), and sign-off passed on it too.
 
 ## Open items
 
-`signoff/pending` holds the checks of ECO 1 (release 1.2) that cannot pass
-without its database. The following are open or weak.
+`signoff/pending` lists what is not met, with its figure and cause. The
+following are open or weak.
 
-- Hold margin: the 5 ps that specification 7.9 keeps for a top is met in
-  functional mode and not on the shift-mode paths from the input ports to
-  their first registers (+0.3 ps at FF, +3.5 ps at TT, +4.6 ps at SS). The
-  swap step of release 1.1 read the constraints before the parasitics and
-  counted those ports from another register than sign-off. With the order
-  corrected, the step reaches +3.4 ps at FF on full-11's repaired database,
-  where the last path's cells are already RVT (run vt-11). The correction
-  is not in the frozen flow, which must rebuild release 1.1. The routed
-  repair's sessions have the same order and two corners loaded together,
-  which is not changed. The integration notes
-  (section 13) ask the top for 5 ps on those inputs.
-- ECO 1 (specification 4.6, design review section 5): the patches, the
-  proof of the unit and the stage are made, and the stage's route does not
-  converge (release 1.2 above, `runs/eco1.rst`). With the three-site
-  padding now in the stage, the router's first two iterations ended at
-  3,310 and 947 violations (2,315 after two in full-12), and that run was
-  stopped there (eco1-b). Release 1.1 therefore still
-  needs the equalizer to ramp large corrections at setting 0 (W2). The
-  [frozen] exceptions name repair buffers of full-12's base, and the
-  seeded router pin is that base's too; a base built otherwise may differ.
-  ECO 1's bench run `residual_step` is an extra bench, since the design's
-  bench has its twelve runs, and sign-off does not count an extra bench at
-  a release. Three hand-made mutants of the ECO's unit survive.
-- `make signoff` does not rebuild release 1.1 bit for bit (setup +22.2 ps
-  against +19.5 ps, runs full-11 and full-12); the cause was not found.
-- W3 (design review, section 4): a change of bandwidth setting while a
-  residual is held slips the loop, in release 1.1 and with ECO 1. The fix
-  belongs in the loop filter.
+- Starting utilization (`floorplan:start_util` in `signoff/pending`): the
+  outline was fixed at RTL freeze for 53.0% (13,312 um2 of cells and
+  SRAMs), and the RTL of release 1.3 synthesizes to @@UTIL@@ on it, above
+  the floorplan check's 52 to 54%. The function added since the freeze
+  (the residual input, the compensation of a gain change, the pause) takes
+  the difference; no function is cut to meet it.
+@@HOLDMARGIN@@
+- The three new bench runs (`axi_turns`, `setting_change`, `tone_loss`)
+  and `residual_step` are extra benches, since the design's bench has its
+  twelve runs, and sign-off does not count an extra bench at a release.
+  Their model counterparts run in `make model-loop`, outside CI.
+- W6 (design review, section 4): a tone near the detector's threshold
+  flickers between present and absent, which adds phase jitter while a
+  residual is held. No slip was seen.
+- The balance for the compensation of a gain change is exact only for
+  table entries within the rules of specification 4.6 (`ki - kr` of 3 at
+  most); the bench never writes an entry outside them.
+- Two hand-made mutants of the residual input, from the work on ECO 1,
+  survive the bench: the landing on the target and the filter-shift
+  boundary at `kr` 22, which no default setting uses (`runs/eco1.rst`). A
+  third, the hold mask on the term register, no longer applies, since the
+  loop filter now forms the term.
 - W1 and the six ambiguities of the reset review (design review, section 3)
   stay open.
 - The repair on the routed database cannot keep the wires of untouched nets
@@ -212,6 +197,10 @@ without its database. The following are open or weak.
 - The Liberty models and the clock report give different clk_core figures,
   by what they count (integration notes, section 5.2). The top balances
   against the models.
+- With two corners loaded, the flow's sessions time each AXI budget with
+  the lag of the corner that makes it tighter, which over-constrains the
+  other corner by up to the difference of the lags; sign-off times one
+  corner at a time.
 
 ## Release 1.0
 
