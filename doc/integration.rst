@@ -13,10 +13,10 @@ AXI4-Lite on its west edge. Its function, registers and reset behaviour
 are specified in the Orbetello-TRU block specification and the Orbetello-TRU
 interface document, which are cited here by section.
 
-These notes describe release 1.1. Every figure below comes from run full-11,
+These notes describe release 1.3. Every figure below comes from run full-14,
 ``make signoff`` from an empty build folder at the release commit, which
 built the database, signed it off and built the views in one command (run
-record *Runs full-10 and full-11: release 1.1*). They are taken from the
+record *Runs full-13 and full-14: release 1.3*). They are taken from the
 sign-off report, the project's own checks and ``make handoff`` of that run.
 
 1. Outline
@@ -155,7 +155,7 @@ M8     Grid                                 Closed over the core
 M9     Supply straps                        VDD and VSS pins, open between
 =====  ===================================  ===================================
 
-The block's wires in its 2.16 um margin (short pieces on M1 to M5, mostly
+The block's wires in its 2.16 um margin (short pieces on M1 to M6, mostly
 pin stubs) are obstructions of their own, cut back where they touch a pin, so the top can route in the rest of the margin. The top should
 keep its cells out of a halo of 2.16 um around the outline, the block's own
 core margin, so that every pin keeps a clear approach on its layer from
@@ -212,20 +212,20 @@ figures, which are listed below for the rising edge.
 ===============  ==============  ==============
 Clock pin        SS min-max      FF min-max
 ===============  ==============  ==============
-``clk_core``     227.3-286.9 ps  147.2-191.4 ps
-``clk_axi``      265.6-284.1 ps  163.1-174.9 ps
-``lane_clk0``    108.1-125.0 ps  66.5-80.2 ps
-``lane_clk1``    109.0-124.2 ps  67.0-79.0 ps
-``lane_clk2``    108.9-128.0 ps  67.3-83.0 ps
-``lane_clk3``    108.7-127.9 ps  67.3-82.7 ps
+``clk_core``     217.5-275.8 ps  139.7-187.6 ps
+``clk_axi``      246.6-264.2 ps  149.2-160.5 ps
+``lane_clk0``    108.6-124.8 ps  66.9-80.4 ps
+``lane_clk1``    109.6-127.8 ps  68.1-82.6 ps
+``lane_clk2``    109.2-125.5 ps  67.5-80.1 ps
+``lane_clk3``    108.5-129.5 ps  66.7-85.3 ps
 ===============  ==============  ==============
 
 The project's clock report (``scripts/clock_report.tcl``) holds the trees to
 the specification's limits. It counts from the clock port with the
 ``BUFx4_ASAP7_75t_L`` that the constraints put at every input and with the
 constraints' 5% late derate, over the register clock pins, and lists the
-SRAM clock pins apart. Its ``clk_core`` maximum, 319.0 ps at SS, is the
-Liberty model's 286.9 ps on the same latest register plus the driver and the
+SRAM clock pins apart. Its ``clk_core`` maximum, 309.1 ps at SS, is the
+Liberty model's 275.8 ps on the same latest register plus the driver and the
 derate. Run full-9 split the same difference (37.3 ps there) into 20.7 ps of
 driver and 16.6 ps of derate. Balanced to the clock report, a top would
 count both twice. The report's figures in functional mode are these.
@@ -233,13 +233,13 @@ count both twice. The report's figures in functional mode are these.
 ======================  =========  ==============  =======  ==============  =======
 Clock pins              Count      SS min-max      SS skew  FF min-max      FF skew
 ======================  =========  ==============  =======  ==============  =======
-``clk_core`` registers  5,758      271.0-319.0 ps  48.0 ps  169.7-207.8 ps  38.0 ps
-``clk_core`` SRAMs      8          276.7-293.2 ps  16.5 ps  172.9-184.9 ps  12.0 ps
-``clk_axi`` registers   109        315.6-321.0 ps  5.4 ps   186.6-192.2 ps  5.5 ps
-``lane_clk0``           313        126.7-136.7 ps  10.0 ps  76.4-86.7 ps    10.3 ps
-``lane_clk1``           313        128.5-136.1 ps  7.6 ps   77.3-85.4 ps    8.2 ps
-``lane_clk2``           313        128.7-140.1 ps  11.4 ps  78.0-89.7 ps    11.7 ps
-``lane_clk3``           313        128.6-140.0 ps  11.4 ps  78.0-89.3 ps    11.3 ps
+``clk_core`` registers  5,854      261.6-309.1 ps  47.5 ps  162.0-204.5 ps  42.5 ps
+``clk_core`` SRAMs      8          268.5-293.2 ps  24.7 ps  167.0-186.1 ps  19.1 ps
+``clk_axi`` registers   110        289.8-295.1 ps  5.4 ps   170.0-175.3 ps  5.3 ps
+``lane_clk0``           313        127.5-136.7 ps  9.2 ps   76.9-86.9 ps    10.0 ps
+``lane_clk1``           313        129.4-139.9 ps  10.6 ps  78.7-89.3 ps    10.6 ps
+``lane_clk2``           313        129.3-137.7 ps  8.4 ps   78.3-86.8 ps    8.5 ps
+``lane_clk3``           313        128.1-141.5 ps  13.5 ps  77.0-92.0 ps    15.0 ps
 ======================  =========  ==============  =======  ==============  =======
 
 The two synchronous trees are compared in the next table, over their
@@ -248,9 +248,9 @@ registers.
 ===================================  ==============  ==============
 Item                                 SS              FF
 ===================================  ==============  ==============
-``clk_core`` and ``clk_axi``         271.0-321.0 ps  169.7-207.8 ps
-Skew of the two together             50.1 ps         38.0 ps
-``clk_axi`` less ``clk_core`` means  +26.9 ps        +5.5 ps
+``clk_core`` and ``clk_axi``         261.6-309.1 ps  162.0-204.5 ps
+Skew of the two together             47.5 ps         42.5 ps
+``clk_axi`` less ``clk_core`` means  +5.0 ps         -9.2 ps
 ===================================  ==============  ==============
 
 The lag of the ``clk_axi`` registers behind ``clk_core`` in the last row is
@@ -258,7 +258,7 @@ timed inside the block (section 7). Each AXI budget is timed from both
 means, so the lag costs the AXI inputs hold margin and the outputs setup
 margin when it is positive, and the reverse when it is negative.
 
-The ``clk_core`` tree has 31.0 ps to spare against the 350 ps limit at SS,
+The ``clk_core`` tree has 40.9 ps to spare against the 350 ps limit at SS,
 after its roots were placed beside the clock mux (block specification,
 section 7.6). A top-level change that moves the block's clock pin, its
 driver or its slew changes the figures above, and the limit holds for the
@@ -271,13 +271,13 @@ are judged in functional mode only.
 ======================  ==============  ==============
 Tree                    SS min-max      FF min-max
 ======================  ==============  ==============
-``clk_core``            378.3-426.3 ps  225.7-263.8 ps
-``clk_axi``             435.7-441.1 ps  244.3-249.8 ps
-``lane_clk0``           398.6-408.6 ps  225.0-235.3 ps
-``lane_clk1``           407.4-415.0 ps  229.3-237.4 ps
-``lane_clk2``           401.9-413.3 ps  227.2-238.9 ps
-``lane_clk3``           407.8-419.2 ps  230.5-241.8 ps
-Every tree              378.3-441.1 ps  225.0-263.8 ps
+``clk_core``            391.4-438.9 ps  230.7-273.2 ps
+``clk_axi``             464.0-469.3 ps  258.6-263.9 ps
+``lane_clk0``           437.2-446.4 ps  246.3-256.3 ps
+``lane_clk1``           448.8-459.4 ps  252.9-263.5 ps
+``lane_clk2``           435.3-443.7 ps  245.5-254.0 ps
+``lane_clk3``           445.2-458.6 ps  250.4-265.4 ps
+Every tree              391.4-469.3 ps  230.7-273.2 ps
 ======================  ==============  ==============
 
 5.3 Clock transition
@@ -291,9 +291,9 @@ their crowded parents.
 ======  ===========================  ========  ==========  ================
 Corner  Pins                         Limit     Worst pin   Pins over limit
 ======  ===========================  ========  ==========  ================
-SS      Every tree pin               80 ps     74.2 ps     0
-FF      Every tree pin               80 ps     70.0 ps     0
-TT      Register clock pins          60 ps     pass        0
+SS      Every tree pin               80 ps     69.3 ps     0
+FF      Every tree pin               80 ps     69.7 ps     0
+TT      Register clock pins          60 ps     48.5 ps     0
 ======  ===========================  ========  ==========  ================
 
 6. Resets
@@ -372,9 +372,9 @@ moved by the lag of the ``clk_axi`` registers' mean arrival behind that of
 =====  ==========  ==================  ==================
 Mode   Clock       SS early, late      FF early, late
 =====  ==========  ==================  ==================
-func   clk_core    247.455, 291.463    157.169, 183.768
-func   clk_axi     274.851, 318.485    164.624, 189.428
-shift  test_clk    340.328, 400.826    205.081, 238.842
+func   clk_core    243.865, 287.629    154.948, 182.031
+func   clk_axi     252.345, 292.804    150.087, 172.827
+shift  test_clk    358.581, 423.822    216.090, 251.268
 =====  ==========  ==================  ==================
 
 The constraints name each register. The lane crossings keep their
@@ -391,8 +391,8 @@ listed below.
 ================  ======================================================
 Item              Value
 ================  ======================================================
-Chains            ``scan_in[15:0]`` to ``scan_out[15:0]``, 441 or 442
-                  flops each (7,061 in all), every chain
+Chains            ``scan_in[15:0]`` to ``scan_out[15:0]``, 447 or 448
+                  flops each (7,158 in all), every chain
                   from and to a ``clk_core`` flop
 Shift clock       ``test_clk``, 100 MHz, on the west edge
 Mode select       ``test_mode`` high selects ``test_clk`` in all six clock
@@ -450,14 +450,13 @@ the 3% limit is what the block leaves. The figures are in the next table.
 ======  ===============  ====================  ================  ===============
 Rail    Block drop       Limit (3% of 0.63 V)  Left for the top  Worst point
 ======  ===============  ====================  ================  ===============
-VDD     13.3 mV (2.12%)  18.9 mV               5.6 mV (0.88%)    90.05, 59.67
-VSS     12.7 mV (2.01%)  18.9 mV               6.2 mV (0.99%)    177.07, 78.30
+VDD     15.4 mV (2.45%)  18.9 mV               3.5 mV (0.55%)    90.18, 60.21
+VSS     18.6 mV (2.95%)  18.9 mV               0.3 mV (0.05%)    90.18, 59.94
 ======  ===============  ====================  ================  ===============
 
-The worst points are given in um in block coordinates. The VDD point lies at
-a decimator register near the middle of the die, and the VSS point at a
-clock leaf buffer in the channel between the two lane 3 SRAMs. The block's
-power on the same workload is 88.0 mW at SS.
+The worst points are given in um in block coordinates. Both lie at the same
+``clk_core`` tree buffer (``clkbuf_1_0_0_core_clock_regs``) near the middle
+of the die. The block's power on the same workload is 88.6 mW at SS.
 
 11. Estimates from the SRAM view
 ================================
@@ -533,7 +532,7 @@ It then reads the LEF and both models in OpenROAD. The check is seen to fail
 on a copy of the views whose pin order lacks ``eq_valid``
 (``make handoff-check-negative``, run by ``make handoff``).
 
-The views of release 1.1 were built by ``make signoff`` beside the sign-off
+The views of release 1.3 were built by ``make signoff`` beside the sign-off
 run and the project's own checks, as in the next table.
 
 =====================  ===============================================
@@ -542,7 +541,7 @@ Item                   Value
 ``HANDOFF_RESULTS``    ``build/flow/results/asap7/tru/eco``
 ``HANDOFF_OUT``        ``build/handoff``
 Jobs and threads       ``make``, 2 threads in each OpenROAD session
-Wall time              about 8.5 minutes
+Wall time              about 11 minutes
 Result                 11 views agree, and the check fails on the copy
                        without ``eq_valid``
 =====================  ===============================================
@@ -558,22 +557,24 @@ OCV. Its worst slacks are listed below.
 =====  ======  ==========  =========
 Mode   Corner  Setup (ps)  Hold (ps)
 =====  ======  ==========  =========
-func   SS      +19.5       +20.3
-func   TT      +100.3      +11.6
-func   FF      +135.5      +6.0
-shift  SS      +2,686.9    +4.6
-shift  TT      +3,203.9    +3.5
-shift  FF      +3,476.5    +0.3
+func   SS      -1.6        +20.2
+func   TT      +108.5      +11.4
+func   FF      +147.1      +1.6
+shift  SS      +2,659.9    +7.7
+shift  TT      +3,185.2    +6.2
+shift  FF      +3,466.0    +1.6
 =====  ======  ==========  =========
 
-In functional mode hold closes with at least 6.0 ps beyond the uncertainty,
-above the 5 ps that the block specification (section 7.9) keeps for a top's
-view of the block. In shift mode the paths from the input ports to their
-first registers close with less: 0.3 ps at FF, from ``eq_phase_err[8]`` to its
-pin register. A top must leave 5 ps of hold on the block's inputs in shift
-mode beyond the block's constraints, for example by driving them no earlier
-than 5 ps after the minimum input delay that ``tru_shift.sdc`` gives. The
-worst hold paths of shift mode at each corner start at input ports
-(``s_axi_wdata`` at SS, ``lane0_data`` at TT, ``eq_phase_err`` at FF). Paths
-between the block's own registers read at least 6.0 ps in the threshold swap
-step, which times them as sign-off does.
+Release 1.3 does not pass sign-off. Setup fails in functional mode at SS by
+1.6 ps, on one of 14,953 endpoints, from ``u_registers/bandwidth_fixed`` to
+``u_loop_filter/delta_1[27]``. The threshold swap step read the same
+-1.6 ps after its swaps. Every other mode and corner meets setup.
+
+Hold closes in both modes, but not by the 5 ps that the block specification
+(section 7.9) keeps for a top's view of the block. At FF the worst path in
+both modes reads 1.6 ps, between the block's own registers, from
+``u_phase_detector/error[7]`` to the scan input of
+``u_decimator/pair_imag[0][6]``. The threshold swap step reached the same
+1.6 ps there and slowed no cell of it. The paths from the input ports to
+their first registers close with at least 6.2 ps in shift mode
+(``s_axi_wstrb[3]`` at TT) and 17.0 ps in functional mode.

@@ -1057,11 +1057,11 @@ the trunk's resistance, which matters little here, because the trunk is
 short. In run full-9 the wires from the mux to the core's clock gates added
 14.1 ps of the latest register's 348.9 ps at SS, so halving their resistance
 would gain a few picoseconds at most. With double spacing alone, the
-``clk_core`` tree of release 1.1 (run full-11) reaches 319.0 ps with 48.0 ps
-of skew and at most 74.2 ps of transition at any tree pin, against 350 ps,
+``clk_core`` tree of release 1.3 (run full-14) reaches 309.1 ps with 47.5 ps
+of skew and at most 69.7 ps of transition at any tree pin, against 350 ps,
 80 ps and 80 ps. The trunk therefore keeps double spacing only.
 
-The ``clk_axi`` tree has only 109 registers and is about 130 ps shorter than
+The ``clk_axi`` tree has only 110 registers and is about 130 ps shorter than
 the core tree. A chain of BUFx2 delay buffers at the functional input of its
 clock mux brings its mean insertion delay to that of ``clk_core``. In shift
 mode ``test_clk`` drives all six trees, and chains at the test inputs of the
@@ -1167,7 +1167,7 @@ at its clock pin. Between 20 and 40 ps it grows from 3.4 to 9.0 ps (table of
 section 7.8), so a top that sees the clock pins of a path's capture flop
 20 ps slower than the block does loses up to 5.6 ps. The margin is that
 figure rounded down to 5 ps, since the block's register clock pins stay
-under 50 ps (48.7 ps in run full-11), inside the range of that step.
+near 50 ps (52.8 ps at SS in run full-14), about the range of that step.
 
 The margin is sought after the routed repair, on the extracted wires that
 sign-off reads, not by a larger margin in the repair, whose full reroute
@@ -1179,11 +1179,24 @@ is at least 60 ps. The twins share their layout, so no wire changes. RVT
 cells are loaded in every stage but kept from synthesis and repair, so they
 appear only where this step puts them.
 
-Release 1.1 reaches the margin in functional mode (6.0 ps at FF) and not on
-the shift-mode paths from the input ports to their first registers, which
-close by 0.3 ps at FF. Its swap step read the constraints before the
-parasitics and so counted those ports from another register than sign-off.
-With that order corrected, the step reaches 3.4 ps there, where the last
-path's cells are already RVT (run record *Runs full-10 and full-11*). A top
-must therefore leave 5 ps of hold on the block's inputs in shift mode, in
-addition to the block's constraints (integration notes, section 13).
+Release 1.3 (run full-14) does not reach the margin, and its sign-off fails
+setup by 1.6 ps in functional mode at SS. Its worst slacks at sign-off are
+listed below.
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      -1.6        +20.2
+func   TT      +108.5      +11.4
+func   FF      +147.1      +1.6
+shift  SS      +2,659.9    +7.7
+shift  TT      +3,185.2    +6.2
+shift  FF      +3,466.0    +1.6
+=====  ======  ==========  =========
+
+Hold falls short of the margin at FF in both modes, on one path between the
+block's own registers (``u_phase_detector/error[7]`` to the scan input of
+``u_decimator/pair_imag[0][6]``), where the swap step also read 1.6 ps and
+slowed no cell. The shift-mode paths from the input ports to their first
+registers, short of the margin in release 1.1, close by at least 6.2 ps
+(integration notes, section 13).

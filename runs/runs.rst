@@ -435,3 +435,36 @@ area without SRAMs, fill and taps, where the run recorded it.
      - --
      - --
      - ``eco1.rst``
+   * - dev-13
+     - 8
+     - the loop repairs' first form, flow through placement with its checks (development); stopped by the starting utilization check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``full13.rst``
+   * - full-13
+     - 8
+     - make signoff from an empty build folder (2fe2bd5); routed clean, stopped in the routed repair's reroute
+     - -6.4 (tree stage); -1.6 (routed repair, estimated)
+     - -6.4 (tree stage)
+     - --
+     - 0
+     - 0 (base route)
+     - --
+     - --
+     - ``full13.rst``
+   * - full-14
+     - 8
+     - make signoff from an empty build folder (60387a8), paused ten minutes; sign-off failed slack only
+     - -1.6 (sign-off, 1 endpoint)
+     - -1.6
+     - +1.6 (func and shift, FF, one scan hop)
+     - 0
+     - 0
+     - 69,314
+     - --
+     - ``full13.rst``

@@ -10,31 +10,30 @@ OpenROAD-flow-scripts and judged in the modes `func` and `shift`.
 
 ![Routed design](doc/images/tru_routed.png)
 
-The routed design of run full-11, release 1.1, after its repair on the
+The routed design of run full-14, release 1.3, after its repair on the
 routed database (230.58 x 115.29 um), M2 to M7: M2 blue, M3 green, M4 yellow,
 M5 red, M6 purple and M7 cyan. The power straps on M5 to M7 form the regular
 grid, and the SRAM row of four mirrored pairs crosses the middle, with
 signals passing over it on M5 to M7. The placement by unit, with its legend,
 is in `doc/images/tru_placed.png`.
 
-**Release 1.1 is signed off.** It is commit ce17cd7, built by run full-11:
-`make signoff` in a clone of that commit, with an empty environment and
-HOME, from an empty build folder, in one command that was not restarted.
-It ended with status 0 after 2 hours 5 minutes, with SIGNOFF PASS in `func`
-and `shift` at SS, TT and FF and the locked limits compared, the project's
-own checks passing, and the hand-off views built from the same database
-and found to agree. `signoff run signoff/tru.toml --release` on that
-database then ended in SIGNOFF PASS with nothing open (29 checks passed,
-the lock compared and the record within 2% of `runs/signoff.csv`). Every
-figure below comes from run full-11 unless a row names another run. What is
-closed and open is listed below.
+**Release 1.3 is not signed off.** It is commit 60387a8, built by run
+full-14: `make signoff` in a clone of that commit, with an empty environment
+and HOME, from an empty build folder, in one command (paused once for ten
+minutes while another run freed memory). Sign-off passed every check but
+`slack`, which missed setup in `func` at SS by 1.6 ps on one of 14,953
+endpoints (`u_registers/bandwidth_fixed` to `u_loop_filter/delta_1[27]`).
+The project's own checks passed and the hand-off views were built and
+found to agree. The sign-off ended in SIGNOFF FAIL with 27 checks passed and `slack` failed (`runs/excerpts/signoff_full14.txt`). `signoff/pending` lists the setup miss, the
+starting utilization and the hold margin for integration, each with its
+figure and cause. Every figure below comes from run full-14 at commit
+60387a8 unless a row names another run; later commits change documents and
+records only.
 
-**Release 1.2 (ECO 1) is not signed off.** Its stage on release 1.1's
-routed database is built and runs through edit, placement and repair, but
-its detailed route did not converge in run full-12 (commits 7f5297c and
-d510c15), so `signoff/pending` lists the checks of `signoff/tru_eco1.toml`
-that cannot pass without its database. Release 1.1's figures come from run
-full-11 at commit ce17cd7, and ECO 1's from run full-12 at commit d510c15.
+**Release 1.1 is signed off** (commit ce17cd7, run full-11) and stays the
+signed-off database. Release 1.2, ECO 1 on release 1.1's routed database,
+was not made: its route did not converge, and release 1.3 carries its
+residual input in a new layout instead.
 
 ## Documents
 
@@ -77,14 +76,14 @@ results in `build/flow/results/asap7/tru/eco`.
 
 ## Targets and results
 
-The RTL is that of commit 789ab02: the frozen RTL of commit ccc1332 with the
-pipelined reset tree and the six-cycle phase detector, changed after the
-freeze for the sign-off timing report of run full-3 (specification, sections
-2.2, 4.4 and 7.7). The figures come from run full-11 at commit ce17cd7
-(`runs/signoff.csv`, the project's checks and `make handoff` of the same
-command), unless a row names another run. `runs/full10.rst` has the record
-of runs full-10 and full-11. SRAM figures rest on the SRAM's typical-only
-view and are estimates.
+The RTL is that of commit 60387a8: the frozen RTL of commit ccc1332 with
+the pipelined reset tree and the six-cycle phase detector (specification,
+sections 2.2, 4.4 and 7.7), the residual input of ECO 1 and the loop
+repairs. The figures come from run full-14 at commit 60387a8 (its sign-off
+report, `runs/signoff.csv`, the project's checks and `make handoff` of the
+same command), unless a row names another run. `runs/full13.rst` has the
+record of runs full-13 and full-14. SRAM figures rest on the SRAM's
+typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -92,30 +91,32 @@ view and are estimates.
 | Loop latency | at most 16 cycles | 15 | bench `loop` |
 | Lane skew and wander | 3 cycles each way, half a lane period | aligned, no overflow or underflow, 1.0 word per cycle | bench `skew_a`, `skew_b` |
 | Resets | each alone, in traffic, at minimum length, together, swept over transfers | pass | bench `resets`, `restart` |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% / 70% | pass; lines 100%, branches 99.2%, mutants all 100%, control 95.0%; survivor 93 proved equivalent (`make prove-m93`) | sign-off |
+| AXI: every request completes | a waiting write after at most one read | pass | bench `axi_turns` (extra bench) |
+| Change of setting with a residual held | no slip | no slip (model: 0 in 400,000 cycles of the issue's case) | bench `setting_change` (extra bench), `make model-loop` |
+| Relock after the tone is absent | lock again without a reset | relocks within 300 cycles after zeros or 20 LSB of noise | bench `tone_loss` (extra bench), `make model-loop` |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% / 70% | pass; lines 100%, branches 99.3%, mutants all 100%, control 95.0%; survivor 93 proved equivalent on this RTL (`make prove-m93`) | sign-off |
 | Gate-level simulation, equivalence, RTL match | pass | pass | sign-off `gatesim`, `equiv`, `rtl` |
 | Crossings and structure | pass | pass (10 lockup latches listed) | sign-off |
-| Outline | 2:1, 53% at the start | 230.58 x 115.29 um (26,584 um2), 53.3% from synthesis | sign-off `goals`, floorplan check |
-| Placed instances | about 50,000 (estimate) | 65,458 cells and 3,673 taps at `PHASOR_WIDTH` 8 | `vt_report.py` |
-| Setup at SS after placement | -44 ps or better | +2.0 ps, TNS 0 | run full-4, ideal clocks |
-| Setup, func, SS | 0 | +19.5 ps | sign-off `slack` |
-| Hold, func and shift, SS, TT and FF | 0 | +0.3 ps (shift, FF, an input port path); func +6.0 ps at FF | sign-off `slack` |
-| Hold margin for integration | 5 ps (specification 7.9) | met in func (+6.0 ps); not met on shift-mode input port paths (+0.3 ps at FF) | sign-off `slack`, integration notes 13 |
+| Outline | 2:1, 53% at the start | 230.58 x 115.29 um (26,584 um2); 54.6% from synthesis, listed in `signoff/pending` | sign-off `goals`, floorplan check |
+| Placed instances | about 50,000 (estimate) | 69,314 cells and 3,673 taps at `PHASOR_WIDTH` 8 | `vt_report.py` |
+| Setup, func, SS | 0 | **-1.6 ps** on 1 of 14,953 endpoints (listed in `signoff/pending`); TT +108.5 ps, FF +147.1 ps | sign-off `slack` |
+| Hold, func and shift, SS, TT and FF | 0 | +1.6 ps (one scan hop, FF, both modes); every other path +6.2 ps or more | sign-off `slack` |
+| Hold margin for integration | 5 ps (specification 7.9) | not met on one scan hop (+1.6 ps at FF), met elsewhere (listed in `signoff/pending`) | sign-off `slack`, integration notes 13 |
 | Slew, capacitance, port buffers | pass | pass | sign-off `electrical` |
-| clk_core insertion, skew | 350 ps, 80 ps | 319.0 ps, 48.0 ps (SS, func; full-9: 348.9 ps) | `clock_report.tcl`, extracted |
-| Lane clock insertion, skew | 150 ps, 80 ps | 140.1 ps, 11.4 ps (SS, func) | `clock_report.tcl`, extracted |
-| clk_axi against clk_core | balanced | 26.9 ps late, 50.1 ps of skew together | `clock_report.tcl`, extracted |
-| Clock transition | 80 ps on every tree pin, SS and FF, both modes | 74.2 ps | `clock_slew.tcl`, extracted |
+| clk_core insertion, skew | 350 ps, 80 ps | 309.1 ps, 47.5 ps (SS, func) | `clock_report.tcl`, extracted |
+| Lane clock insertion, skew | 150 ps, 80 ps | 141.5 ps, 13.5 ps (SS, func) | `clock_report.tcl`, extracted |
+| clk_axi against clk_core | balanced; AXI budgets from clk_core at the flops | 5.0 ps late at SS, 9.2 ps early at FF, 47.5 ps of skew together; budgets timed from both means | `clock_report.tcl`, extracted; `constraints/tru_func.sdc` |
+| Clock transition | 80 ps on every tree pin, SS and FF, both modes | 69.7 ps | `clock_slew.tcl`, extracted |
 | Clock-pin slew at TT | 60 ps (sign-off) | pass | sign-off `clocks` |
-| Gray pointer delay, skew | 500 ps, 100 ps | 191.9 ps, 41.8 ps | `gray_report.tcl`, extracted |
-| SLVT share | at most 35% | 15.2% of cells (RVT 0.05%) | `vt_report.py` |
-| Utilization | 53% at the start | 53.3% from synthesis, 56.2% in the floorplan database with taps, 58.0% at the end | floorplan check, `vt_report.py` |
-| Static IR drop at SS, SRAMs at 4 mW | 3% | 2.12% on VDD, 2.01% on VSS | sign-off `ir` |
-| Power at SS on the workload | -- | 88.0 mW | sign-off `power` |
+| Gray pointer delay, skew | 500 ps, 100 ps | 190.7 ps, 18.4 ps | `gray_report.tcl`, extracted |
+| SLVT share | at most 35% | 15.4% of cells (RVT 0.01%) | `vt_report.py` |
+| Utilization | 53% at the start | 54.6% from synthesis, 57.5% in the floorplan database with taps, 59.6% at the end | floorplan check, `vt_report.py` |
+| Static IR drop at SS, SRAMs at 4 mW | 3% | 2.45% on VDD, 2.95% on VSS | sign-off `ir` |
+| Power at SS on the workload | -- | 88.6 mW | sign-off `power` |
 | Routing, DRC, LVS, grid | pass | pass | sign-off |
 | Antennas | no violation | the kit has no antenna rules for sign-off; the flow's `check_antennas` finds none | flow log |
 | Clock tree checks, constraints | pass | pass | sign-off `clocks`, `sdc`, `constrained`, `exceptions` |
-| Scan chains | balanced, lockups at tree changes | 441 or 442 flops in each of 16, 10 lockup latches; shift simulation passes | floorplan check, `scan_shift.py` |
+| Scan chains | balanced, lockups at tree changes | 447 or 448 flops in each of 16, 10 lockup latches; shift simulation passes | floorplan check, `scan_shift.py` |
 | Four-state reset | no control output unknown | pass | `four_state` |
 | Hand-off views | every view, ports consistent | built and consistent (11 views), negative check fails | `make handoff` |
 
@@ -127,7 +128,14 @@ AXI port are served in turn, a change of bandwidth setting with a residual
 in force is bumpless (specification 4.5), and the loop pauses while the tone
 is absent and resumes when it returns (specification 4.7). The AXI budgets
 are timed from clk_core's mean arrival at the flops as well as from
-clk_axi's (integration notes, section 7). @@RELEASE13@@
+clk_axi's (integration notes, section 7). Run full-14 at commit 60387a8
+built it (above, and `runs/full13.rst`); it misses setup by 1.6 ps on one
+endpoint and the 5 ps hold margin for integration, so it is not signed off.
+Its views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists,
+SPEF, one SDC per mode and the pin order) are described in
+`doc/integration.rst`. Run full-13 at commit 2fe2bd5 routed the same design
+with the balance register as its worst setup path and was stopped in its
+repair; commit 60387a8 shortened that path.
 
 ## Release 1.2 (ECO 1 on release 1.1's database): not made
 
@@ -166,11 +174,26 @@ following are open or weak.
 
 - Starting utilization (`floorplan:start_util` in `signoff/pending`): the
   outline was fixed at RTL freeze for 53.0% (13,312 um2 of cells and
-  SRAMs), and the RTL of release 1.3 synthesizes to @@UTIL@@ on it, above
+  SRAMs), and the RTL of release 1.3 synthesizes to 54.6% on it, above
   the floorplan check's 52 to 54%. The function added since the freeze
   (the residual input, the compensation of a gain change, the pause) takes
   the difference; no function is cut to meet it.
-@@HOLDMARGIN@@
+- Setup in `func` at SS (`tru:slack:setup/func/SS` in `signoff/pending`):
+  -1.6 ps on one endpoint, from `u_registers/bandwidth_fixed` through the
+  selection of the gains to `u_loop_filter/delta_1[27]` (run full-14). The
+  loop filter's first stage now shifts both the error and the applied
+  residual by the late gains before its 32-bit add. The routed repair left
+  -8.4 ps on its estimate and the threshold swap step -1.6 ps, with the
+  path's cells already SLVT. Not yet mended: a timing ECO on the routed
+  database, or the two terms added in the loop filter's second stage, with
+  a new run.
+- Hold margin for integration (`hold_margin` in `signoff/pending`): the
+  5 ps that specification 7.9 keeps for a top is not met on one scan hop
+  (`u_phase_detector/error[7]` to the scan input of
+  `u_decimator/pair_imag[0][6]`, +1.6 ps at FF in both modes); every other
+  path keeps 6.2 ps or more, the shift-mode input ports included (release
+  1.1: +0.3 ps there), since the swap step now reads the parasitics before
+  the constraints.
 - The three new bench runs (`axi_turns`, `setting_change`, `tone_loss`)
   and `residual_step` are extra benches, since the design's bench has its
   twelve runs, and sign-off does not count an extra bench at a release.
