@@ -23,10 +23,11 @@ and HOME, from an empty build folder, in one command (paused once for ten
 minutes while another run freed memory). Sign-off passed every check but
 `slack`, which missed setup in `func` at SS by 1.6 ps on one of 14,953
 endpoints (`u_registers/bandwidth_fixed` to `u_loop_filter/delta_1[27]`).
-The project's own checks passed and the hand-off views were built and
-found to agree. The sign-off ended in SIGNOFF FAIL with 27 checks passed and `slack` failed (`runs/excerpts/signoff_full14.txt`). `signoff/pending` lists the setup miss, the
-starting utilization and the hold margin for integration, each with its
-figure and cause. Every figure below comes from run full-14 at commit
+The sign-off ended in SIGNOFF FAIL with 27 checks passed and `slack`
+failed (`runs/excerpts/signoff_full14.txt`). The project's own checks
+passed and the hand-off views were built and found to agree.
+`signoff/pending` lists the setup miss, the starting utilization and the
+hold margin for integration, each with its figure and cause. Every figure below comes from run full-14 at commit
 60387a8 unless a row names another run; later commits change documents and
 records only.
 
@@ -92,7 +93,7 @@ typical-only view and are estimates.
 | Lane skew and wander | 3 cycles each way, half a lane period | aligned, no overflow or underflow, 1.0 word per cycle | bench `skew_a`, `skew_b` |
 | Resets | each alone, in traffic, at minimum length, together, swept over transfers | pass | bench `resets`, `restart` |
 | AXI: every request completes | a waiting write after at most one read | pass | bench `axi_turns` (extra bench) |
-| Change of setting with a residual held | no slip | no slip (model: 0 in 400,000 cycles of the issue's case) | bench `setting_change` (extra bench), `make model-loop` |
+| Change of setting with a residual held | no slip | no slip (model: 0 in 400,000 cycles at r0 = 50, setting 0 to 7, d = 1,024) | bench `setting_change` (extra bench), `make model-loop` |
 | Relock after the tone is absent | lock again without a reset | relocks within 300 cycles after zeros or 20 LSB of noise | bench `tone_loss` (extra bench), `make model-loop` |
 | Bench, coverage, mutants | pass, 90% lines and branches, 85% / 70% | pass; lines 100%, branches 99.3%, mutants all 100%, control 95.0%; survivor 93 proved equivalent on this RTL (`make prove-m93`) | sign-off |
 | Gate-level simulation, equivalence, RTL match | pass | pass | sign-off `gatesim`, `equiv`, `rtl` |
