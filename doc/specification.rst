@@ -470,13 +470,18 @@ The angles are ``A = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5`` and 3,
 which is ``round(atan(2^-i)/(2*pi)*16384)``. ``e`` is the phase of the tone
 less the phase of the NCO.
 
-With ``e`` the detector registers the tone flag ``present``, which is set
-when ``x`` after iteration 8 is at least 32,768. That ``x`` is the magnitude
-of ``x + jy`` times the CORDIC gain of 1.6468. A tone of amplitude *A* LSB on
+With ``e`` the detector registers the tone flag ``present``. It is set
+when ``e`` differs from the error of the cycle before by -1,024 to 1,024
+(modulo 4,096), so that the phase moved by a quarter turn or less, and
+``x`` after iteration 8 is at least 8,192. That ``x`` is the magnitude of
+``x + jy`` times the CORDIC gain of 1.6468. A tone of amplitude *A* LSB on
 each X lane gives a magnitude of about ``4 * 127 * A``, so ``x`` after
-iteration 8 is about ``837 * A``, and the threshold is a tone of about 39 LSB.
-A tone of 100 LSB gives about 83,700. A zero input gives ``x = 0``, with
-``e = 1,136`` and ``present`` clear.
+iteration 8 is about ``837 * A`` and the floor is a tone of about 10 LSB.
+The floor rejects a zero input, which gives ``x = 0`` and a constant
+``e = 1,136``, and a small offset on the X lanes. A tracked tone moves the
+phase by far less than a quarter turn in a cycle, while the phase of noise
+without a tone is uniform, so noise alone sets ``present`` in half the
+cycles.
 
 The detector takes six cycles, with its iterations registered as follows.
 
@@ -505,17 +510,18 @@ bandwidth setting in use: ``kp`` (0 to 15), ``ki`` (0 to 31) and ``kr``
 first stage, with ``e`` and ``b`` sign-extended to 32 bits:
 
 * ``proportional_1 = pause ? 0 : (e << 12) >>> kp`` (24 bits, per cycle);
-* ``delta_1 = pause ? 0 : ((e << 18) >>> ki) + ((b >>> 1) >>> kr)``
-  (32 bits);
+* ``error_term_1 = pause ? 0 : (e << 18) >>> ki`` (32 bits);
+* ``residual_term_1 = pause ? 0 : (b >>> 1) >>> kr`` (32 bits);
 * ``compensation_1``, given below (32 bits).
 
-In the second stage, ``integral = sat32(integral + delta_1 + compensation_1)``
+In the second stage,
+``integral = sat32(integral + error_term_1 + residual_term_1 + compensation_1)``
 and ``proportional = proportional_1``. The integral saturates at
 ``2^31 - 1`` and ``-2^31`` and never wraps. ``integral`` resets to 0. With
 these scales the proportional gain is ``2^-kp`` and the integral gain is
 ``2^-ki`` per cycle, both as a phase step per cycle for a phase error. The
-residual term ``(b >>> 1) >>> kr`` is formed with the ``kr`` of the same
-cycle as ``ki``, so the first cycle of a new setting uses both new shifts.
+residual term is formed with the ``kr`` of the same cycle as ``ki``, so the
+first cycle of a new setting uses both new shifts.
 
 The balance is the error at which the integral input balances the
 filtered residual, ``-f * 2^(ki - kr)`` with ``f`` counted in LSB of ``e``
@@ -706,12 +712,13 @@ register, and 2 mixer, 2 sum and 6 detector cycles), which leaves 7 cycles in
 hand.
 
 The tone counts as present in a cycle only when ``present`` (section 4.4) is
-set with the error of that cycle and with each of the 15 errors before it,
+set with the error of that cycle and with each of the 47 errors before it,
 and as absent otherwise. The run is counted whether ``hold`` is high or not.
-Sixteen in a row are needed because noise alone passes the threshold. With
-no tone and 20 LSB rms of noise on each X lane, one error in about 2,100
-passes it, and with 40 LSB about one in seven, so sixteen in a row occur
-in about 4e-14 of the cycles.
+Noise without a tone sets ``present`` in half the cycles, so 48 in a row
+occur in about 3.6e-15 of the cycles, at any noise level. A tone above the
+floor counts as present unless its noise moves the phase by more than a
+quarter turn between two errors. A step of the tone's phase by more than a
+quarter turn pauses the loop for 48 cycles.
 
 The loop is paused (``pause`` high) in a cycle in which ``hold`` is high or
 the tone is absent. While the loop is paused:
@@ -727,17 +734,17 @@ the tone is absent. While the loop is paused:
 
 The NCO and the derotator keep running. An absent tone leaves ``hold``,
 ``eq_valid`` and ``STATUS`` as they are. When the tone returns, the pause
-ends with the sixteenth present error. With the first present error in
-cycle *k* and ``hold`` low, the loop is paused up to cycle k + 14 and not in
-cycle k + 15, and the input of cycle k + 15 reaches the integral in cycle
-k + 17. The loop resumes from the integral, setting and residual that it
+ends with the 48th present error. With the first present error in
+cycle *k* and ``hold`` low, the loop is paused up to cycle k + 46 and not in
+cycle k + 47, and the input of cycle k + 47 reaches the integral in cycle
+k + 49. The loop resumes from the integral, setting and residual that it
 held, so it relocks from the frequency that it tracked before the loss, and
 it re-acquires the phase as after a phase step.
 
-A tone near the threshold passes it in some cycles and not in others, and
-each pause zeroes the proportional term of a standing error, which adds
-phase jitter while a residual is held. The tone is therefore expected well
-above the threshold.
+A tone near the floor of 10 LSB passes it in some cycles and not in
+others, and each pause zeroes the proportional term of a standing error,
+which adds phase jitter while a residual is held. The tone is therefore
+expected above about 15 LSB.
 
 4.8 Loop latency
 ----------------

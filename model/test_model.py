@@ -254,16 +254,21 @@ def test_hold_freezes_loop():
         assert model.bandwidth.count == count
 
 
-def test_setting_change_reaches_filter():
-    # A full-scale tone whose phase jumps at random in every word gives a
-    # variance far above every limit, so setting 7 is chosen after two
-    # windows.
-    rng = np.random.default_rng(8)
+def jumping_words(rng, spread, count):
     words = []
-    for phase in rng.uniform(0, 2 * np.pi, 2200):
+    for phase in rng.uniform(-spread, spread, count):
         x_in_phase = [int(round(100 * np.cos(phase)))] * 4
         x_quadrature = [int(round(100 * np.sin(phase)))] * 4
         words.append(tuple(x_in_phase + x_quadrature) + tuple(int(v) for v in rng.integers(-128, 128, 8)))
+    return words
+
+
+def test_setting_change_reaches_filter():
+    # A full-scale tone whose phase jumps at random within 40 degrees of
+    # its mean in every word gives a variance far above every limit, so
+    # setting 7 is chosen after two windows.
+    rng = np.random.default_rng(8)
+    words = jumping_words(rng, np.radians(40), 2200)
     model = TruModel(START_WORD, delay=16, bw_fixed=False)
     model.deskew = words[0]
     trace = []
@@ -275,6 +280,22 @@ def test_setting_change_reaches_filter():
     for n in range(effective - 20, effective + 20):
         kp = DEFAULT_BW_TABLE[7 if n >= effective else 0][0]
         assert trace[n + 1][1] == (trace[n][0] << 12) >> kp
+
+
+def test_random_phase_pauses_loop():
+    # With its phase drawn anew over the whole turn in every word, the tone
+    # is taken for noise: the loop stays paused and no window ends.
+    rng = np.random.default_rng(8)
+    words = jumping_words(rng, np.pi, 2200)
+    model = TruModel(START_WORD, delay=16, bw_fixed=False)
+    model.deskew = words[0]
+    integrals = []
+    for n in range(2150):
+        model.step(words[n + 1])
+        integrals.append(model.integral)
+    # the pipeline still carries the start word's errors up to cycle 12
+    assert len(set(integrals[12:])) == 1
+    assert model.bandwidth.changes == []
 
 
 # ----------------------------------------------------------------------

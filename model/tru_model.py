@@ -23,11 +23,12 @@ CORDIC_REGISTERS = len(CORDIC_STAGES) - 1
 WINDOW_LENGTH    = 1024
 SETTING_LATENCY  = 8
 
-# An error carries the tone when its CORDIC x after iteration 8 reaches
-# TONE_THRESHOLD, and the loop pauses unless the error of the cycle and the
-# PRESENT_RUN - 1 errors before it all carry it.
-TONE_THRESHOLD   = 1 << 15
-PRESENT_RUN      = 16
+# An error carries the tone when it moved by a quarter turn or less from
+# the error before it and its CORDIC x after iteration 8 reaches TONE_FLOOR.
+# The loop pauses unless the error of the cycle and the PRESENT_RUN - 1
+# errors before it all carry it.
+TONE_FLOOR       = 1 << 13
+PRESENT_RUN      = 48
 
 # Residual input. Residuals are carried in units of 2^-31
 # turn, RESIDUAL_FRACTION bits below the LSB of eq_phase_err, and the target
@@ -141,8 +142,9 @@ def cordic_round(z):
     return signed((z + 2) >> 2, 12)
 
 
-def tone_present(stage):
-    return stage[0] >= TONE_THRESHOLD
+def tone_present(stage, error, last_error):
+    move = signed(error - last_error, 12)
+    return stage[0] >= TONE_FLOOR and -1024 <= move <= 1024
 
 
 def phase_detector(x, y):
@@ -335,7 +337,7 @@ class TruModel:
             stages.append(cordic_stage(stage, *stages[-1]))
         self.cordic = tuple(stages)
         self.error = cordic_round(cordic_stage(CORDIC_REGISTERS, *stages[-1])[2])
-        self.present = tone_present(stages[-1])
+        self.present = tone_present(stages[-1], self.error, self.error)
         self.present_run = PRESENT_RUN - 1 if self.present else 0
 
         self.tracked_1 = 0
@@ -509,7 +511,7 @@ class TruModel:
             cordic_stage(stage, *self.cordic[stage - 1]) for stage in range(1, CORDIC_REGISTERS))
         error = cordic_round(cordic_stage(CORDIC_REGISTERS, *self.cordic[-1])[2])
 
-        present = tone_present(self.cordic[-1])
+        present = tone_present(self.cordic[-1], error, self.error)
 
         # loop filter and residual input
         if not self.present:

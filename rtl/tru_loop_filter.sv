@@ -45,23 +45,22 @@ module tru_loop_filter (
     // Tone absent
     // ------------------------------------------------------------------
 
-    // The tone counts only after 16 errors in a row have carried it,
-    // because noise or data alone passes the detector's threshold in
-    // single cycles. The loop pauses while the tone is absent as it does
-    // during hold.
-    logic [3:0] present_run;
+    // The tone counts only after 48 errors in a row have carried it,
+    // because noise alone carries it in half the errors. The loop pauses
+    // while the tone is absent as it does during hold.
+    logic [5:0] present_run;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             present_run <= '0;
         end else if (!tone_present) begin
             present_run <= '0;
-        end else if (present_run != 4'd15) begin
-            present_run <= present_run + 4'd1;
+        end else if (present_run != 6'd47) begin
+            present_run <= present_run + 6'd1;
         end
     end
 
-    assign pause = hold || !(tone_present && present_run == 4'd15);
+    assign pause = hold || !(tone_present && present_run == 6'd47);
 
     // ------------------------------------------------------------------
     // Stage 1: scaled error and integral input
@@ -71,7 +70,8 @@ module tru_loop_filter (
     logic signed [31:0] error_integral;
     logic signed [31:0] residual_wide;
     logic signed [23:0] proportional_1;
-    logic signed [31:0] delta_1;
+    logic signed [31:0] error_term_1;
+    logic signed [31:0] residual_term_1;
 
     always_comb begin
         error_proportional = pause ? '0 : {error, 12'b0};
@@ -79,9 +79,12 @@ module tru_loop_filter (
         residual_wide      = pause ? '0 : 32'(signed'(applied) >>> 1);
     end
 
+    // The two integral terms are added in stage 2, because the gains arrive
+    // late from the register file and leave no room for an add here.
     always_ff @(posedge clk) begin
-        proportional_1 <= error_proportional >>> kp_shift;
-        delta_1        <= (error_integral >>> ki_shift) + (residual_wide >>> kr_shift);
+        proportional_1  <= error_proportional >>> kp_shift;
+        error_term_1    <= error_integral >>> ki_shift;
+        residual_term_1 <= residual_wide >>> kr_shift;
     end
 
     // ------------------------------------------------------------------
@@ -141,7 +144,8 @@ module tru_loop_filter (
     logic               integral_low;
 
     always_comb begin
-        integral_sum  = 34'(signed'(integral)) + 34'(delta_1) + 34'(compensation_1);
+        integral_sum  = 34'(signed'(integral)) + 34'(error_term_1) + 34'(residual_term_1)
+                        + 34'(compensation_1);
         integral_high = integral_sum > 34'sh0_7fff_ffff;
         integral_low  = integral_sum < -34'sh0_8000_0000;
     end

@@ -29,6 +29,14 @@ module tru_phase_detector (
 
     localparam logic [13:0] QUARTER_TURN = 14'd4096;
 
+    // The error of a rounded angle less the last error, 12 bits, is -1024
+    // to 1024
+    function automatic logic quarter_or_less(input logic [13:0] rounded, input logic [11:0] last);
+        logic [13:0] move;
+        move = rounded - {last, 2'b00};
+        return move[13] == move[12] || move[13:2] == 12'h400;
+    endfunction
+
     // One iteration on the vector {x, y, z} (21, 21 and 14 bits), in two
     // forms. When the sign of y comes from a register it chooses add or
     // subtract through an inverted operand and a carry in. When it comes
@@ -147,10 +155,13 @@ module tru_phase_detector (
     logic        [13:0] angle_down_up;
     logic        [13:0] angle_down_down;
     logic        [13:0] final_z;
+    logic        [3:0]  steady;
+    logic               final_steady;
 
     // Only the angle leaves the last stage. The four angles that iterations
     // 9 and 10 can reach, with the rounding half, are formed beside the adder
     // for y, and the signs of y before and after iteration 9 only select one.
+    // Whether each is steady against the last error is formed the same way.
     always_comb begin
         last_x          = stage[4][55:35];
         last_y          = stage[4][34:14];
@@ -160,19 +171,25 @@ module tru_phase_detector (
         angle_up_down   = last_z + angle(9) - angle(10) + 14'd2;
         angle_down_up   = last_z - angle(9) + angle(10) + 14'd2;
         angle_down_down = last_z - angle(9) - angle(10) + 14'd2;
+        steady[0]       = quarter_or_less(angle_up_up, error);
+        steady[1]       = quarter_or_less(angle_up_down, error);
+        steady[2]       = quarter_or_less(angle_down_up, error);
+        steady[3]       = quarter_or_less(angle_down_down, error);
         case ({last_y < 0, final_y < 0})
-            2'b00:   final_z = angle_up_up;
-            2'b01:   final_z = angle_up_down;
-            2'b10:   final_z = angle_down_up;
-            default: final_z = angle_down_down;
+            2'b00:   begin final_z = angle_up_up;     final_steady = steady[0]; end
+            2'b01:   begin final_z = angle_up_down;   final_steady = steady[1]; end
+            2'b10:   begin final_z = angle_down_up;   final_steady = steady[2]; end
+            default: begin final_z = angle_down_down; final_steady = steady[3]; end
         endcase
     end
 
-    // x after iteration 8 is the vector's magnitude times 1.6468. Below
-    // 2^15, a tone of about 39 LSB, the error carries no usable phase.
+    // The tone is taken as present when the phase moved by a quarter turn or
+    // less since the last error, which noise alone does in half the cycles,
+    // and x after iteration 8 is at least 2^13 (a tone of about 10 LSB),
+    // which a zero or near-zero input never reaches.
     always_ff @(posedge clk) begin
         error        <= 12'(final_z >> 2);
-        tone_present <= last_x >= 21'sd32768;
+        tone_present <= last_x >= 21'sd8192 && final_steady;
     end
 
 endmodule
