@@ -606,7 +606,7 @@ pause.
 
 The residual enters the integral path only, through the term
 ``(b >>> 1) >>> kr`` of section 4.5. A residual in the pin registers in cycle
-*n* changes ``b`` in cycle n + 1, ``delta_1`` in cycle n + 2 and the
+*n* changes ``b`` in cycle n + 1, ``residual_term_1`` in cycle n + 2 and the
 integral in cycle n + 3, and this latency is not part of the loop budget.
 ``s`` takes the ``g`` of the cycle in which it is loaded, and ``f`` keeps its
 value across a change of setting. A positive residual means that ``eq_data``
@@ -632,8 +632,8 @@ equalizer keeps the rest. For a residual ``r`` that stays constant within
 192 LSB, once ``f`` holds it in a cycle *k* (``f = t = r << 19``), ``b`` is
 ``r << 19`` from cycle k + 1 on. The residual term formed from it is
 ``(r << 18) >>> kr`` in every cycle from k + 1 on in which the loop is not
-paused, with or without a valid residual, and enters ``delta_1`` one cycle
-later.
+paused, with or without a valid residual, and enters ``residual_term_1``
+one cycle later.
 
 The integral input balances at ``e = -b * 2^(ki - kr)``, but it drops the
 bits of ``e`` below ``2^(ki - 18)``, and the residual term drops those of

@@ -116,11 +116,12 @@ plusargs  = ["+test=restart", "+test=restart +seed=2"]
 
 # Runs that the design's bench cannot add to its twelve: full-range residual
 # steps at settings 0, 3, 5, 6 and 7, reads and writes served in turn, gain
-# changes under a standing residual, and the loop's pause while the tone is
-# absent
+# changes under a standing residual, the loop's pause while the tone is
+# absent, and lock on a weak tone of 32 and 25 LSB
 [[extra_bench]]
 top       = "tru_tb"
 files     = ["tb/tru_tb.sv"]
 inc       = ["tb"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=residual_step", "+test=axi_turns", "+test=setting_change", "+test=tone_loss"]
+plusargs  = ["+test=residual_step", "+test=axi_turns", "+test=setting_change", "+test=tone_loss",
+             "+test=weak_tone"]

@@ -648,6 +648,7 @@ module tru_tb;
             "axi_turns":      selected = 14;
             "setting_change": selected = 15;
             "tone_loss":      selected = 16;
+            "weak_tone":      selected = 17;
             default: begin
                 configured = 1'b1;
                 fail($sformatf("unknown test %s", test_name));
@@ -676,5 +677,6 @@ module tru_tb;
     initial begin wait (selected == 14); test_axi_turns();      finished = 1'b1; end
     initial begin wait (selected == 15); test_setting_change(); finished = 1'b1; end
     initial begin wait (selected == 16); test_tone_loss();      finished = 1'b1; end
+    initial begin wait (selected == 17); test_weak_tone();      finished = 1'b1; end
 
 endmodule

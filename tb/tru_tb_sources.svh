@@ -12,6 +12,7 @@
     localparam int  SOURCE_PRBS_0     = 7;
     localparam int  SOURCE_PRBS_FROM  = 8;
     localparam int  SOURCE_NOISY_TONE = 9;
+    localparam int  SOURCE_WANDER     = 10;
 
     localparam int  SCHEDULE_SIZE     = 512;
     localparam int  SCHEDULE_MARGIN   = 8;
@@ -32,6 +33,18 @@
     // First pattern index of each lane under SOURCE_PRBS_FROM, where lane 0
     // sends the pattern throughout
     longint      prbs_start [4];
+
+    // Phase walk shared by the X tone and the Y symbol under SOURCE_WANDER.
+    // It is kept for the last WALK_SAMPLES samples only, which covers every
+    // lane's skew and wander.
+    localparam int WALK_SAMPLES = 4096;
+
+    real    walk_phase [WALK_SAMPLES];
+    real    walk_last;
+    real    walk_sigma;
+    longint walk_end;
+    real    symbol_offset;
+    real    symbol_amplitude;
 
     // ------------------------------------------------------------------
     // Setup
@@ -55,6 +68,12 @@
         schedule_frequency[0] = 0.0;
         schedule_amplitude[0] = 0.0;
         schedule_sigma[0]     = 0.0;
+
+        walk_last        = 0.0;
+        walk_sigma       = 0.0;
+        walk_end         = 0;
+        symbol_offset    = 0.0;
+        symbol_amplitude = 0.0;
     endfunction
 
     // ------------------------------------------------------------------
@@ -147,6 +166,58 @@
         return word;
     endfunction
 
+    function automatic real walk_noise(longint sample);
+        longint unsigned h;
+        real             radius;
+        real             angle;
+        h      = mix64(longint'(unsigned'(sample)) ^ 64'h7F4A_7C15_F39C_C060);
+        radius = $sqrt(-2.0 * $ln((real'(h[63:32]) + 1.0) / 4294967296.0));
+        angle  = 2.0 * PI * real'(h[31:0]) / 4294967296.0;
+        return radius * $cos(angle);
+    endfunction
+
+    // Walk phase of a sample in turns, extended on demand
+    function automatic real walk_at(longint sample);
+        while (walk_end <= sample) begin
+            walk_last += walk_sigma * walk_noise(walk_end);
+            walk_phase[int'(walk_end % WALK_SAMPLES)] = walk_last;
+            walk_end++;
+        end
+        if (sample < walk_end - WALK_SAMPLES) begin
+            fail($sformatf("phase walk asked for sample %0d, older than the %0d kept", sample, WALK_SAMPLES));
+            return 0.0;
+        end
+        return walk_phase[int'(sample % WALK_SAMPLES)];
+    endfunction
+
+    // X lanes of a tone with additive noise of sigma LSB rms, and Y lanes of
+    // one symbol turning by symbol_offset per sample, both under the walk
+    function automatic logic [31:0] wander_word(int lane, longint index, real frequency, real amplitude, real sigma);
+        logic [31:0] word;
+        longint      position;
+        real         phase;
+        real         value;
+        int          sample;
+        for (int s = 0; s < 4; s++) begin
+            position = 4 * index + longint'(s);
+            if (lane < 2) begin
+                phase  = 2.0 * PI * (frequency * real'(position) + walk_at(position));
+                value  = (lane == 0) ? amplitude * $cos(phase) : amplitude * $sin(phase);
+                value += sigma * sample_noise(lane, index, s);
+            end else begin
+                phase = 2.0 * PI * (symbol_offset * real'(position) + walk_at(position));
+                value = (lane == 2) ? symbol_amplitude * $cos(phase) : symbol_amplitude * $sin(phase);
+            end
+            sample = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+            if (sample > 127)
+                sample = 127;
+            if (sample < -128)
+                sample = -128;
+            word[8 * s +: 8] = 8'(sample);
+        end
+        return word;
+    endfunction
+
     function automatic logic [31:0] lane_word(int lane, longint index);
         int     entry;
         longint offset;
@@ -177,6 +248,8 @@
                 return lane < 2 ? noisy_tone_word(lane, index, schedule_frequency[entry], schedule_amplitude[entry],
                                                   schedule_sigma[entry])
                                 : random_word(lane, index);
+            SOURCE_WANDER:
+                return wander_word(lane, index, schedule_frequency[entry], schedule_amplitude[entry], schedule_sigma[entry]);
             SOURCE_ZERO_X:
                 return lane < 2 ? 32'h0 : random_word(lane, index);
             SOURCE_RANDOM:
@@ -222,4 +295,17 @@
     // Switch every lane at the first index that none has sent yet
     function automatic longint schedule_source(int mode, real frequency = 0.0, real amplitude = 0.0, real sigma = 0.0);
         return schedule_at(lane_index_now() + SCHEDULE_MARGIN, mode, frequency, amplitude, sigma);
+    endfunction
+
+    // The walk starts again from 0 at the entry's first sample
+    function automatic longint schedule_wander(real frequency, real amplitude, real sigma, real offset, real walk,
+                                               real symbol);
+        longint from;
+        from             = schedule_source(SOURCE_WANDER, frequency, amplitude, sigma);
+        walk_end         = 4 * from;
+        walk_last        = 0.0;
+        walk_sigma       = walk;
+        symbol_offset    = offset;
+        symbol_amplitude = symbol;
+        return from;
     endfunction

@@ -237,6 +237,11 @@
     // cycle W + 2. Reads and writes presented alike are served alike, so
     // the cycles follow from the presentation cycles. KP 15 holds the
     // proportional term at -2, so the phase stays in its table step.
+    //
+    // The integral starts to move 64 cycles after the seed write, with the
+    // 48th present error as in the NCO_SEED check of the axi test. The wait
+    // of 73 cycles after the write's response puts the first read about 18
+    // cycles after that.
     task automatic check_table_next_cycle(input logic [31:0] entry);
         axi_result_t first;
         axi_result_t second;
@@ -249,7 +254,7 @@
         write_register(TABLE_ADDRESS, {entry[31:9], 5'd18, 4'd15});
         offset_tone_phase();
         write_register(SEED_ADDRESS, 32'(QUARTER_TONE));
-        wait_core(40);
+        wait_core(73);
         axi_sync();
         axi_transfer(read_request(INTEGRAL_ADDRESS), first);
         axi_transfer(read_request(INTEGRAL_ADDRESS), second);
@@ -511,12 +516,14 @@
     // deskew word of W + 4 and the error changes in W + 14. Under a seed of
     // 0 the quarter-rate tone cancels, so the tone counts as absent and the
     // loop pauses. A seed of a quarter turn per sample leaves the tone phase
-    // where it was, inside its table step, and gives e = -10 with the tone
-    // present. The sixteenth such error in a row ends the pause in W + 29,
-    // and the integral changes from W + 31. With KI 31 it then falls by
-    // exactly 1 in every cycle, while KP 15 and the integral frequency move
-    // the phase by only 6 per cycle.
-    localparam int SEED_LATENCY = 30;
+    // where it was, inside its table step, and gives e = -10. That error
+    // moved by 1,146 from the 1,136 of the cancelled input, more than a
+    // quarter turn, so the first present error is the one of W + 15. The
+    // 48th present error in a row ends the pause in W + 62, and the integral
+    // changes from W + 64. With KI 31 it then falls by exactly 1 in every
+    // cycle, while KP 15 and the integral frequency move the phase by only
+    // 6 per cycle. The reads run every 8 cycles up to two past the move.
+    localparam int SEED_LATENCY = 63;
 
     task automatic check_seed_next_cycle();
         axi_result_t write;
@@ -537,7 +544,7 @@
 
         axi_sync();
         axi_transfer(write_request(SEED_ADDRESS, 32'h0040_0000), write);
-        for (int i = 1; i <= 5; i++) begin
+        for (int i = 1; i <= SEED_LATENCY / 8 + 2; i++) begin
             while (cycle < write.start_cycle + 8 * i)
                 @(posedge clk_core);
             axi_sync();
@@ -2386,4 +2393,156 @@
         $display("FIGURE tone_loss_slips %0d", equalizer_slips);
         equalizer_on    = 1'b0;
         residual_manual = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // weak_tone
+    // ------------------------------------------------------------------
+
+    // A weak tone, 2e-5 turn per sample off the seed, with 2 LSB rms of
+    // noise on each X lane and a random-walk phase noise of 2e-5 turn rms
+    // per sample, which the Y symbol of 80 LSB carries as well. The loop
+    // must lock and hold the derotated symbol still. An unlocked loop
+    // leaves the symbol turning by 8e-5 turn per cycle, about 580 degrees
+    // over the measurement.
+    //
+    // The derotation at d = 256 takes d times the filtered advance off the
+    // tracked phase, and that filter settles with a time constant of 1,024
+    // cycles. After the loop locks, the symbol therefore still turns by up
+    // to 256 x 8e-5 turn (7.4 degrees), decaying with that time constant,
+    // and WEAK_SETTLE of eight time constants leaves under 0.01 degree.
+    //
+    // With a tone of 100 LSB the spread is about 2 degrees, set by the
+    // rounding of the output samples, the derotation phasor steps of 0.35
+    // degree and the phase walk across the delay line. The detector noise
+    // at 25 LSB adds about 0.3 degree rms of tracked phase, at most 3
+    // degrees peak to peak over the measurement. WEAK_SPREAD leaves about
+    // twice that sum and is under a thirtieth of a turn, so a slip, a loop
+    // that stays paused or one left at the seed fails.
+    localparam real WEAK_OFFSET  = 2.0e-5;
+    localparam real WEAK_WALK    = 2.0e-5;
+    localparam real WEAK_NOISE   = 2.0;
+    localparam real WEAK_SYMBOL  = 80.0;
+    localparam int  WEAK_DELAY   = 256;
+    localparam int  WEAK_SETTLE  = 8192;
+    localparam int  WEAK_WORDS   = 20000;
+    localparam real WEAK_SPREAD  = 10.0;
+
+    // Angle of the summed Y samples of an output word, in degrees
+    function automatic real symbol_angle(logic [127:0] word);
+        real in_phase;
+        real quadrature;
+        in_phase   = 0.0;
+        quadrature = 0.0;
+        for (int s = 0; s < 4; s++) begin
+            in_phase   += real'($signed(word[64 + 8 * s +: 8]));
+            quadrature += real'($signed(word[96 + 8 * s +: 8]));
+        end
+        return $atan2(quadrature, in_phase) * 180.0 / PI;
+    endfunction
+
+    // Bring-up as in the Orbetello-TRU integration notes, section 9, with a
+    // tone of `amplitude` LSB, then the spread of the unwrapped symbol
+    // angle over WEAK_WORDS words
+    task automatic run_weak_tone(input real amplitude, output real spread);
+        logic [31:0] status;
+        logic [31:0] integral;
+        real         angle;
+        real         last;
+        real         unwrapped;
+        real         step;
+        real         low;
+        real         high;
+        real         sum;
+        real         square;
+        real         mean;
+        real         expected;
+        longint      settled;
+
+        // Clocks and buffers
+        poll_status(32'h000F_F000, 32'h000F_F000, 100, "CLK_PRESENT and STARTED on every lane", status);
+
+        // Training, then seed, setting and delay while CTRL.TRAIN is set
+        train_lanes(CTRL_BW_FIXED);
+        write_register(SEED_ADDRESS, TONE_SEED);
+        write_register(DELAY_ADDRESS, WEAK_DELAY);
+
+        // Pattern stopped, then CTRL.TRAIN cleared
+        void'(schedule_wander(real'(TONE_SEED) / 16777216.0 + WEAK_OFFSET, amplitude, WEAK_NOISE, WEAK_OFFSET, WEAK_WALK,
+                              WEAK_SYMBOL));
+        wait_core(48);
+        write_register(CTRL_ADDRESS, CTRL_BW_FIXED);
+        wait_valid(1'b1, WEAK_DELAY + 200, "after training");
+        poll_status(32'h80, 32'h0, 200, "LOOP_HOLD clear", status);
+        valid_required = 1'b1;
+        settled = cycle + WEAK_SETTLE;
+        wait_core(WEAK_SETTLE);
+
+        // Unwrapped symbol angle
+        low       = 0.0;
+        high      = 0.0;
+        sum       = 0.0;
+        square    = 0.0;
+        unwrapped = 0.0;
+        last      = 0.0;
+        for (int i = 0; i < WEAK_WORDS; ) begin
+            @(posedge clk_core);
+            if (eq_valid === 1'b1) begin
+                angle = symbol_angle(eq_data);
+                if (i == 0)
+                    unwrapped = angle;
+                else begin
+                    step = angle - last;
+                    while (step >= 180.0)
+                        step -= 360.0;
+                    while (step < -180.0)
+                        step += 360.0;
+                    unwrapped += step;
+                end
+                last = angle;
+                if (i == 0 || unwrapped < low)
+                    low = unwrapped;
+                if (i == 0 || unwrapped > high)
+                    high = unwrapped;
+                sum    += unwrapped;
+                square += unwrapped * unwrapped;
+                i++;
+            end
+        end
+        valid_required = 1'b0;
+        spread = high - low;
+        mean   = sum / real'(WEAK_WORDS);
+        read_register(INTEGRAL_ADDRESS, integral);
+        expected = WEAK_OFFSET * 16777216.0 * 256.0;
+        note($sformatf("tone of %0.0f LSB: symbol angle from %0.2f to %0.2f degrees (mean %0.2f, rms %0.3f) over %0d words from cycle %0d, INTEGRAL %0d against %0.0f for the offset",
+                       amplitude, low, high, mean, $sqrt(square / real'(WEAK_WORDS) - mean * mean), WEAK_WORDS, settled,
+                       $signed(integral), expected));
+        read_status(status);
+        if (loop_hold_of(status) || overflow_of(status) !== 4'h0 || underflow_of(status) !== 4'h0)
+            fail($sformatf("tone of %0.0f LSB: STATUS %08h after the measurement", amplitude, status));
+        if (spread > WEAK_SPREAD)
+            fail($sformatf("tone of %0.0f LSB: derotated symbol spread over %0.2f degrees, beyond %0.1f", amplitude, spread,
+                           WEAK_SPREAD));
+
+        // The walk's frequency noise moves the integral by about a tenth of
+        // the offset rms, so half of it is allowed
+        if (real'($signed(integral)) < 0.5 * expected || real'($signed(integral)) > 1.5 * expected)
+            fail($sformatf("tone of %0.0f LSB: INTEGRAL %0d, expected %0.0f within half", amplitude, $signed(integral), expected));
+    endtask
+
+    task automatic test_weak_tone();
+        real spread;
+        watchdog_cycles = 80000;
+        randomize_lanes();
+        set_skews(0, 1, -1, 0);
+        power_up();
+        run_weak_tone(32.0, spread);
+        $display("FIGURE weak_tone_spread_deg %0.2f", spread);
+
+        // Both resets again, and the bring-up at 25 LSB
+        request_core_reset(0);
+        request_axi_reset(0);
+        wait_resets();
+        run_weak_tone(25.0, spread);
+        $display("FIGURE weak_tone_25_spread_deg %0.2f", spread);
     endtask
