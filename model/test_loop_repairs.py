@@ -2,12 +2,14 @@
 # test_loop_repairs.py    Bumpless gain changes and the tone-absent pause
 # ----------------------------------------------------------------------
 
+import math
+
 import numpy as np
 import pytest
 
-from stimulus import SAMPLE_RATE, tone_payload
+from stimulus import SAMPLE_RATE, quantize, tone_payload
 from test_residual_limit import START_WORD, LateEqualizer, tone_words
-from tru_model import TruModel
+from tru_model import PRESENT_RUN, TruModel
 
 # Cycle slips are counted from this many cycles after a disturbance, so
 # that the phase re-acquired after a pause does not count as one
@@ -26,7 +28,7 @@ class NoPause(TruModel):
     """The loop runs on whatever the detector gives while the tone is absent."""
 
     def step(self, next_word, residual_valid=False, residual=0, hold=False):
-        self.present, self.present_run = True, 15
+        self.present, self.present_run = True, PRESENT_RUN - 1
         return super().step(next_word, residual_valid, residual, hold)
 
 
@@ -182,3 +184,76 @@ def test_strong_noise_in_place_of_the_tone(noise):
     assert slips == []
     assert abs(after - before) < 1 << 16
 
+
+# ----------------------------------------------------------------------
+# Weak and noisy tones
+# ----------------------------------------------------------------------
+
+DRIFT  = 2e-5
+SYMBOL = 80
+
+
+def drifting_words(count, amplitude, noise, seed):
+    """X lanes carry a tone DRIFT turn per sample above the seed's
+    frequency, and Y lanes a constant symbol of SYMBOL LSB turned by the
+    same offset. Both take one random walk of DRIFT turn rms per sample."""
+    rng = np.random.default_rng(seed)
+    t = np.arange(4 * count)
+    drift = 2 * math.pi * (DRIFT * t + np.cumsum(rng.normal(0.0, DRIFT, t.size)))
+    tone = 2 * math.pi * TONE_SEED / (1 << 24) * t + drift
+    lanes = (amplitude * np.cos(tone) + rng.normal(0.0, noise, t.size),
+             amplitude * np.sin(tone) + rng.normal(0.0, noise, t.size),
+             SYMBOL * np.cos(drift),
+             SYMBOL * np.sin(drift))
+    samples = np.concatenate([quantize(lane).reshape(count, 4) for lane in lanes], axis=1)
+    return [tuple(int(v) for v in row) for row in samples]
+
+
+def symbol_run(amplitude, noise, seed, locked=5000, measured=20000):
+    """Setting 0, DELAY 256 and no residual. Returns the rms and the peak
+    deviation in degrees of the derotated symbol's phase from its mean, the
+    fraction of paused cycles and the slips, all over the measured words."""
+    words = drifting_words(locked + measured + 1, amplitude, noise, seed)
+    model = TruModel(START_WORD, delay=256, bw_select=0, seed=TONE_SEED)
+    model.deskew = words[0]
+    previous = model.error
+    angles = []
+    paused = 0
+    slips = []
+    for cycle in range(locked + measured):
+        model.step(words[cycle + 1])
+        if cycle >= locked:
+            paused += not (model.present and model.present_run == PRESENT_RUN - 1)
+            if abs(model.error - previous) > 2048:
+                slips.append(cycle)
+            angles.extend(np.arctan2(model.eq_data[12:16], model.eq_data[8:12]))
+        previous = model.error
+
+    angles = np.array(angles)
+    mean = math.atan2(np.sin(angles).mean(), np.cos(angles).mean())
+    deviation = np.degrees((angles - mean + math.pi) % (2 * math.pi) - math.pi)
+    return np.sqrt(np.mean(deviation ** 2)), np.abs(deviation).max(), paused / measured, slips
+
+
+@pytest.mark.parametrize("amplitude", [32, 25])
+def test_weak_clean_tone_is_tracked(amplitude):
+    # Rounding the symbol and eq_data gives about 1.5 degrees of peak
+    # deviation on its own, as a tone of 100 LSB shows, and the loop adds
+    # about 0.3 degrees rms at 25 LSB. A loop that stays paused leaves the
+    # symbol turning by 1.6 turns over the measured words.
+    rms, peak, paused, slips = symbol_run(amplitude, 2.0, seed=amplitude)
+    assert slips == []
+    assert paused == 0
+    assert rms < 1.0
+    assert peak < 3.0
+
+
+def test_noisy_strong_tone_keeps_the_loop_running():
+    # With 40 LSB of noise about 2.5e-6 of the errors are taken as absent,
+    # mostly for a phase turned by more than a quarter turn, and each pauses
+    # the loop for 48 cycles, so about 1e-4 of the cycles are paused. This
+    # seed has one such pause.
+    rms, peak, paused, slips = symbol_run(100, 40.0, seed=4)
+    assert slips == []
+    assert paused < 5e-3
+    assert rms < 3.0
