@@ -217,7 +217,8 @@ reset, and the bound on ``STATUS.CLK_PRESENT`` after reset.
 The reference model showed two weaknesses of the fixed design that are not
 faults of the plan's rules, and the review of ECO 1 a third. Two more faults
 were found after release 1.1, and the review of their repairs a sixth
-weakness. They are listed here with their status.
+weakness. Release 1.3 showed a seventh, and its repair leaves an eighth.
+They are listed here with their status.
 
 .. list-table::
    :header-rows: 1
@@ -271,19 +272,48 @@ weakness. They are listed here with their status.
        ``e = 1,136`` in every cycle, which drove the integral into
        saturation, and the loop did not relock when the tone returned.
      - High
-     - Closed in release 1.3. The detector flags the tone as present above
-       a tone of about 39 LSB, the tone counts only after sixteen present
-       errors in a row, and the loop pauses while it is absent, keeping its
-       integral, setting and residual (specification 4.4 and 4.7, and P4 of
-       section 6). Model ``test_zero_input_pauses_the_loop`` and
+     - Closed in release 1.3, with the presence rule of W7 since release
+       1.4. The loop pauses while the tone is absent, keeping its integral,
+       setting and residual (specification 4.4 and 4.7, and P4 of section
+       6). Model ``test_zero_input_pauses_the_loop`` and
        ``test_noise_in_place_of_the_tone``, bench ``tone_loss``.
    * - W6
-     - A tone near the threshold flickers between present and absent, and
-       each pause zeroes the proportional term of a standing error, which
-       adds phase jitter while a residual is held (P5 of section 6).
+     - A tone near the detector's threshold flickers between present and
+       absent, and each pause zeroes the proportional term of a standing
+       error, which adds phase jitter while a residual is held (P5 of
+       section 6).
      - Low
-     - Open. The tone is expected well above the threshold (specification
-       4.7).
+     - Release 1.4 lowers the level at which this happens from about 39
+       LSB to the floor of about 10 LSB (W7). Open at the floor, where the
+       tone is expected to stand well above it (specification 4.7).
+   * - W7
+     - Release 1.3 took the tone as present only at a magnitude of about
+       39 LSB of tone, a level set to reject 40 LSB rms of noise from
+       single decimated sums. A clean tone of 25 to 36 LSB, 2 LSB rms of
+       noise, 2e-5 turn per sample off the seed, kept the loop paused for
+       good, and the NCO ran at the seed.
+     - High
+     - Closed in release 1.4. An error carries the tone when its phase
+       moved by a quarter turn or less from the error before it and the
+       magnitude is above a floor of about 10 LSB, and the loop runs after
+       48 such errors in a row (specification 4.4 and 4.7). Noise alone
+       passes in half the cycles at any level. Bench ``weak_tone``, model
+       ``test_weak_clean_tone_is_tracked`` and
+       ``test_noisy_strong_tone_keeps_the_loop_running``.
+   * - W8
+     - The presence rule of W7 takes a step of the tone's phase by more
+       than a quarter turn between two errors for an absent tone and pauses
+       the loop for 48 cycles. A constant offset of about 10 LSB or more on
+       the X lanes counts as a tone at 0 Hz, which the loop follows when
+       the seed lies within its pull-in range of 0 Hz. When the tone is
+       lost, the first noise error passes the rule in about half the cases
+       and enters the integral (at setting 0 a frequency step of up to
+       about 137 kHz), and a run of 48 on noise alone, once in days at the
+       highest levels, lets about two more in.
+     - Low
+     - Open. A tracked tone's phase moves by far less than a quarter turn
+       in a cycle. The bench's phase step of exactly a quarter turn is
+       taken as present. The relock tests of W5 pass.
 
 5. Review of ECO 1
 ==================
@@ -491,9 +521,9 @@ function in the tests of the loop repairs.
        drifted 2 MHz and changed to setting 7, then slipped 521 times after
        the tone returned.
      - Medium
-     - The tone counts only after sixteen present errors in a row, which
-       noise of 40 LSB rms gives in about 4e-14 of the cycles
-       (specification 4.7).
+     - The tone counted only after sixteen present errors in a row, which
+       noise of 40 LSB rms gives in about 4e-14 of the cycles. Release 1.4
+       counts 48 under the rule of W7 (specification 4.7).
      - Model runs with 30 and 40 LSB rms in place of the tone for 200,000
        cycles: 0 slips and the setting unchanged.
    * - P5

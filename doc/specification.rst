@@ -478,7 +478,8 @@ when ``e`` differs from the error of the cycle before by -1,024 to 1,024
 each X lane gives a magnitude of about ``4 * 127 * A``, so ``x`` after
 iteration 8 is about ``837 * A`` and the floor is a tone of about 10 LSB.
 The floor rejects a zero input, which gives ``x = 0`` and a constant
-``e = 1,136``, and a small offset on the X lanes. A tracked tone moves the
+``e = 1,136``, and a constant offset of less than about 10 LSB on the X
+lanes, which is otherwise a tone at 0 Hz. A tracked tone moves the
 phase by far less than a quarter turn in a cycle, while the phase of noise
 without a tone is uniform, so noise alone sets ``present`` in half the
 cycles.
@@ -717,7 +718,8 @@ and as absent otherwise. The run is counted whether ``hold`` is high or not.
 Noise without a tone sets ``present`` in half the cycles, so 48 in a row
 occur in about 3.6e-15 of the cycles, at any noise level. A tone above the
 floor counts as present unless its noise moves the phase by more than a
-quarter turn between two errors. A step of the tone's phase by more than a
+quarter turn between two errors, which at a tone of 100 LSB with 40 LSB rms
+of noise on each X lane happens in about 2.5e-6 of the errors. A step of the tone's phase by more than a
 quarter turn pauses the loop for 48 cycles.
 
 The loop is paused (``pause`` high) in a cycle in which ``hold`` is high or
