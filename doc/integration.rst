@@ -13,11 +13,15 @@ AXI4-Lite on its west edge. Its function, registers and reset behaviour
 are specified in the Orbetello-TRU block specification and the Orbetello-TRU
 interface document, which are cited here by section.
 
-These notes describe release 1.3. Every figure below comes from run full-14,
-``make signoff`` from an empty build folder at the release commit, which
-built the database, signed it off and built the views in one command (run
-record *Runs full-13 and full-14: release 1.3*). They are taken from the
-sign-off report, the project's own checks and ``make handoff`` of that run.
+These notes describe release 1.4. Every figure below comes from run full-15
+unless another run is named (run record *Run full-15: release 1.4*). That run
+built the layout with ``make eco`` in a clean clone of commit 5a96117, the
+RTL of release 1.4, with an empty environment and HOME in an empty build
+folder, and signed it off with ``make signoff`` in the same folder at commit
+6a3281f, which changes only the bench, the model, the documents and the
+sign-off's pending list, so the flow and repair stages found their inputs
+unchanged. The figures are taken from the sign-off report, the project's own
+checks and the hand-off views of that run.
 
 1. Outline
 ==========
@@ -212,20 +216,20 @@ figures, which are listed below for the rising edge.
 ===============  ==============  ==============
 Clock pin        SS min-max      FF min-max
 ===============  ==============  ==============
-``clk_core``     217.5-275.8 ps  139.7-187.6 ps
-``clk_axi``      246.6-264.2 ps  149.2-160.5 ps
-``lane_clk0``    108.6-124.8 ps  66.9-80.4 ps
-``lane_clk1``    109.6-127.8 ps  68.1-82.6 ps
-``lane_clk2``    109.2-125.5 ps  67.5-80.1 ps
-``lane_clk3``    108.5-129.5 ps  66.7-85.3 ps
+``clk_core``     216.2-278.5 ps  137.5-185.1 ps
+``clk_axi``      252.7-270.7 ps  153.7-165.2 ps
+``lane_clk0``    109.4-129.3 ps  67.4-84.3 ps
+``lane_clk1``    108.6-128.3 ps  67.1-83.8 ps
+``lane_clk2``    108.3-128.1 ps  66.6-83.2 ps
+``lane_clk3``    107.9-129.6 ps  66.5-85.6 ps
 ===============  ==============  ==============
 
 The project's clock report (``scripts/clock_report.tcl``) holds the trees to
 the specification's limits. It counts from the clock port with the
 ``BUFx4_ASAP7_75t_L`` that the constraints put at every input and with the
 constraints' 5% late derate, over the register clock pins, and lists the
-SRAM clock pins apart. Its ``clk_core`` maximum, 309.1 ps at SS, is the
-Liberty model's 275.8 ps on the same latest register plus the driver and the
+SRAM clock pins apart. Its ``clk_core`` maximum, 311.7 ps at SS, is the
+Liberty model's 278.5 ps on the same latest register plus the driver and the
 derate. Run full-9 split the same difference (37.3 ps there) into 20.7 ps of
 driver and 16.6 ps of derate. Balanced to the clock report, a top would
 count both twice. The report's figures in functional mode are these.
@@ -233,13 +237,13 @@ count both twice. The report's figures in functional mode are these.
 ======================  =========  ==============  =======  ==============  =======
 Clock pins              Count      SS min-max      SS skew  FF min-max      FF skew
 ======================  =========  ==============  =======  ==============  =======
-``clk_core`` registers  5,854      261.6-309.1 ps  47.5 ps  162.0-204.5 ps  42.5 ps
-``clk_core`` SRAMs      8          268.5-293.2 ps  24.7 ps  167.0-186.1 ps  19.1 ps
-``clk_axi`` registers   110        289.8-295.1 ps  5.4 ps   170.0-175.3 ps  5.3 ps
-``lane_clk0``           313        127.5-136.7 ps  9.2 ps   76.9-86.9 ps    10.0 ps
-``lane_clk1``           313        129.4-139.9 ps  10.6 ps  78.7-89.3 ps    10.6 ps
-``lane_clk2``           313        129.3-137.7 ps  8.4 ps   78.3-86.8 ps    8.5 ps
-``lane_clk3``           313        128.1-141.5 ps  13.5 ps  77.0-92.0 ps    15.0 ps
+``clk_core`` registers  5,880      259.8-311.7 ps  51.9 ps  159.1-201.7 ps  42.6 ps
+``clk_core`` SRAMs      8          267.0-299.8 ps  32.8 ps  163.5-190.0 ps  26.5 ps
+``clk_axi`` registers   110        301.7-307.1 ps  5.4 ps   176.9-182.3 ps  5.4 ps
+``lane_clk0``           313        128.8-141.4 ps  12.7 ps  77.9-91.0 ps    13.2 ps
+``lane_clk1``           313        128.2-140.4 ps  12.2 ps  77.5-90.5 ps    12.9 ps
+``lane_clk2``           313        128.1-140.2 ps  12.1 ps  77.1-89.9 ps    12.8 ps
+``lane_clk3``           313        127.7-141.7 ps  13.9 ps  77.1-92.3 ps    15.2 ps
 ======================  =========  ==============  =======  ==============  =======
 
 The two synchronous trees are compared in the next table, over their
@@ -248,9 +252,9 @@ registers.
 ===================================  ==============  ==============
 Item                                 SS              FF
 ===================================  ==============  ==============
-``clk_core`` and ``clk_axi``         261.6-309.1 ps  162.0-204.5 ps
-Skew of the two together             47.5 ps         42.5 ps
-``clk_axi`` less ``clk_core`` means  +5.0 ps         -9.2 ps
+``clk_core`` and ``clk_axi``         259.8-311.7 ps  159.1-201.7 ps
+Skew of the two together             51.9 ps         42.6 ps
+``clk_axi`` less ``clk_core`` means  +16.0 ps        -1.2 ps
 ===================================  ==============  ==============
 
 The lag of the ``clk_axi`` registers behind ``clk_core`` in the last row is
@@ -258,7 +262,7 @@ timed inside the block (section 7). Each AXI budget is timed from both
 means, so the lag costs the AXI inputs hold margin and the outputs setup
 margin when it is positive, and the reverse when it is negative.
 
-The ``clk_core`` tree has 40.9 ps to spare against the 350 ps limit at SS,
+The ``clk_core`` tree has 38.3 ps to spare against the 350 ps limit at SS,
 after its roots were placed beside the clock mux (block specification,
 section 7.6). A top-level change that moves the block's clock pin, its
 driver or its slew changes the figures above, and the limit holds for the
@@ -271,13 +275,13 @@ are judged in functional mode only.
 ======================  ==============  ==============
 Tree                    SS min-max      FF min-max
 ======================  ==============  ==============
-``clk_core``            391.4-438.9 ps  230.7-273.2 ps
-``clk_axi``             464.0-469.3 ps  258.6-263.9 ps
-``lane_clk0``           437.2-446.4 ps  246.3-256.3 ps
-``lane_clk1``           448.8-459.4 ps  252.9-263.5 ps
-``lane_clk2``           435.3-443.7 ps  245.5-254.0 ps
-``lane_clk3``           445.2-458.6 ps  250.4-265.4 ps
-Every tree              391.4-469.3 ps  230.7-273.2 ps
+``clk_core``            388.9-440.8 ps  227.4-270.0 ps
+``clk_axi``             450.2-455.7 ps  251.9-257.3 ps
+``lane_clk0``           442.4-455.0 ps  249.3-262.4 ps
+``lane_clk1``           446.7-459.0 ps  251.4-264.4 ps
+``lane_clk2``           445.4-457.5 ps  250.5-263.3 ps
+``lane_clk3``           447.1-461.0 ps  251.4-266.7 ps
+Every tree              388.9-461.0 ps  227.4-270.0 ps
 ======================  ==============  ==============
 
 5.3 Clock transition
@@ -291,9 +295,9 @@ their crowded parents.
 ======  ===========================  ========  ==========  ================
 Corner  Pins                         Limit     Worst pin   Pins over limit
 ======  ===========================  ========  ==========  ================
-SS      Every tree pin               80 ps     69.3 ps     0
-FF      Every tree pin               80 ps     69.7 ps     0
-TT      Register clock pins          60 ps     48.5 ps     0
+SS      Every tree pin               80 ps     73.6 ps     0
+FF      Every tree pin               80 ps     68.9 ps     0
+TT      Register clock pins          60 ps     42.4 ps     0
 ======  ===========================  ========  ==========  ================
 
 6. Resets
@@ -372,9 +376,9 @@ moved by the lag of the ``clk_axi`` registers' mean arrival behind that of
 =====  ==========  ==================  ==================
 Mode   Clock       SS early, late      FF early, late
 =====  ==========  ==================  ==================
-func   clk_core    243.865, 287.629    154.948, 182.031
-func   clk_axi     252.345, 292.804    150.087, 172.827
-shift  test_clk    358.581, 423.822    216.090, 251.268
+func   clk_core    244.284, 288.220    154.156, 180.598
+func   clk_axi     262.562, 304.435    155.932, 179.400
+shift  test_clk    359.049, 424.194    215.100, 250.422
 =====  ==========  ==================  ==================
 
 The constraints name each register. The lane crossings keep their
@@ -391,8 +395,8 @@ listed below.
 ================  ======================================================
 Item              Value
 ================  ======================================================
-Chains            ``scan_in[15:0]`` to ``scan_out[15:0]``, 447 or 448
-                  flops each (7,158 in all), every chain
+Chains            ``scan_in[15:0]`` to ``scan_out[15:0]``, 449 flops
+                  each (7,184 in all), every chain
                   from and to a ``clk_core`` flop
 Shift clock       ``test_clk``, 100 MHz, on the west edge
 Mode select       ``test_mode`` high selects ``test_clk`` in all six clock
@@ -450,13 +454,15 @@ the 3% limit is what the block leaves. The figures are in the next table.
 ======  ===============  ====================  ================  ===============
 Rail    Block drop       Limit (3% of 0.63 V)  Left for the top  Worst point
 ======  ===============  ====================  ================  ===============
-VDD     15.4 mV (2.45%)  18.9 mV               3.5 mV (0.55%)    90.18, 60.21
-VSS     18.6 mV (2.95%)  18.9 mV               0.3 mV (0.05%)    90.18, 59.94
+VDD     16.6 mV (2.63%)  18.9 mV               2.3 mV (0.37%)    90.18, 60.21
+VSS     13.4 mV (2.13%)  18.9 mV               5.5 mV (0.87%)    90.18, 78.30
 ======  ===============  ====================  ================  ===============
 
-The worst points are given in um in block coordinates. Both lie at the same
-``clk_core`` tree buffer (``clkbuf_1_0_0_core_clock_regs``) near the middle
-of the die. The block's power on the same workload is 88.6 mW at SS.
+The worst points are given in um in block coordinates. Both lie at
+``clk_core`` tree buffers on the same column, the VDD point at
+``delaybuf_3_clk_core`` and the VSS point at ``clkbuf_sram_1``, the leaf
+buffer of an SRAM clock pin. The block's power on the same workload is
+88.8 mW at SS.
 
 11. Estimates from the SRAM view
 ================================
@@ -532,7 +538,7 @@ It then reads the LEF and both models in OpenROAD. The check is seen to fail
 on a copy of the views whose pin order lacks ``eq_valid``
 (``make handoff-check-negative``, run by ``make handoff``).
 
-The views of release 1.3 were built by ``make signoff`` beside the sign-off
+The views of release 1.4 were built by ``make signoff`` beside the sign-off
 run and the project's own checks, as in the next table.
 
 =====================  ===============================================
@@ -541,7 +547,7 @@ Item                   Value
 ``HANDOFF_RESULTS``    ``build/flow/results/asap7/tru/eco``
 ``HANDOFF_OUT``        ``build/handoff``
 Jobs and threads       ``make``, 2 threads in each OpenROAD session
-Wall time              about 11 minutes
+Wall time              about 7 minutes
 Result                 11 views agree, and the check fails on the copy
                        without ``eq_valid``
 =====================  ===============================================
@@ -552,29 +558,34 @@ Result                 11 views agree, and the check fails on the copy
 Sign-off times the block in both modes at SS, TT and FF on its own extracted
 parasitics, with the uncertainties of the constraints (25 ps setup on
 ``clk_core`` and the lane clocks, 40 ps on ``clk_axi``, 10 ps hold) and 5%
-OCV. Its worst slacks are listed below.
+OCV. Its worst slacks, from the slack items of the sign-off report, are
+listed below.
 
 =====  ======  ==========  =========
 Mode   Corner  Setup (ps)  Hold (ps)
 =====  ======  ==========  =========
-func   SS      -1.6        +20.2
-func   TT      +108.5      +11.4
-func   FF      +147.1      +1.6
-shift  SS      +2,659.9    +7.7
-shift  TT      +3,185.2    +6.2
-shift  FF      +3,466.0    +1.6
+func   SS      +16.1       +17.6
+func   TT      +93.6       +11.2
+func   FF      +129.9      +6.7
+shift  SS      +3,172.5    +7.7
+shift  TT      +3,559.6    +6.9
+shift  FF      +3,767.7    +6.0
 =====  ======  ==========  =========
 
-Release 1.3 does not pass sign-off. Setup fails in functional mode at SS by
-1.6 ps, on one of 14,953 endpoints, from ``u_registers/bandwidth_fixed`` to
-``u_loop_filter/delta_1[27]``. The threshold swap step read the same
--1.6 ps after its swaps. Every other mode and corner meets setup.
+Release 1.4 meets setup and hold in both modes at SS, TT and FF. Sign-off
+passed every check but ``rtl`` (see the README).
 
-Hold closes in both modes, but not by the 5 ps that the block specification
-(section 7.9) keeps for a top's view of the block. At FF the worst path in
-both modes reads 1.6 ps, between the block's own registers, from
-``u_phase_detector/error[7]`` to the scan input of
-``u_decimator/pair_imag[0][6]``. The threshold swap step reached the same
-1.6 ps there and slowed no cell of it. The paths from the input ports to
-their first registers close with at least 6.2 ps in shift mode
-(``s_axi_wstrb[3]`` at TT) and 17.0 ps in functional mode.
+The worst setup path, in functional mode at SS, runs from
+``u_nco/partial_0[8]`` to ``u_nco/correction[23]``. The final check of the
+threshold swap step read the same +16.1 ps.
+
+Hold closes in both modes by more than the 5 ps that the block specification
+(section 7.9) keeps for a top's view of the block. The paths from the input
+ports to their first registers close with at least 6.0 ps in shift mode,
+which is the block's worst hold (``lane1_data[26]`` to
+``g_lane[1].u_lane_capture/capture_data[26]`` at FF), and 17.5 ps in
+functional mode. Between the block's own registers and SRAMs the worst path
+reads 6.7 ps at FF in both modes, from
+``u_delay_line/g_channel[2].input_word[31]`` to the write data of
+``u_delay_line/g_bank[1].g_lane[2].u_sram``, so it rests on the typical SRAM
+view (section 11).

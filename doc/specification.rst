@@ -1066,8 +1066,8 @@ the trunk's resistance, which matters little here, because the trunk is
 short. In run full-9 the wires from the mux to the core's clock gates added
 14.1 ps of the latest register's 348.9 ps at SS, so halving their resistance
 would gain a few picoseconds at most. With double spacing alone, the
-``clk_core`` tree of release 1.3 (run full-14) reaches 309.1 ps with 47.5 ps
-of skew and at most 69.7 ps of transition at any tree pin, against 350 ps,
+``clk_core`` tree of release 1.4 (run full-15) reaches 311.7 ps with 51.9 ps
+of skew and at most 73.6 ps of transition at any tree pin, against 350 ps,
 80 ps and 80 ps. The trunk therefore keeps double spacing only.
 
 The ``clk_axi`` tree has only 110 registers and is about 130 ps shorter than
@@ -1176,7 +1176,7 @@ at its clock pin. Between 20 and 40 ps it grows from 3.4 to 9.0 ps (table of
 section 7.8), so a top that sees the clock pins of a path's capture flop
 20 ps slower than the block does loses up to 5.6 ps. The margin is that
 figure rounded down to 5 ps, since the block's register clock pins stay
-near 50 ps (52.8 ps at SS in run full-14), about the range of that step.
+near 50 ps (46.7 ps at SS in run full-15), about the range of that step.
 
 The margin is sought after the routed repair, on the extracted wires that
 sign-off reads, not by a larger margin in the repair, whose full reroute
@@ -1188,24 +1188,24 @@ is at least 60 ps. The twins share their layout, so no wire changes. RVT
 cells are loaded in every stage but kept from synthesis and repair, so they
 appear only where this step puts them.
 
-Release 1.3 (run full-14) does not reach the margin, and its sign-off fails
-setup by 1.6 ps in functional mode at SS. Its worst slacks at sign-off are
-listed below.
+Release 1.4 (run full-15) meets setup and hold in both modes at SS, TT and
+FF, and its worst hold, 6.0 ps, meets the margin. Its worst slacks at
+sign-off, from the slack items of the sign-off report, are listed below.
 
 =====  ======  ==========  =========
 Mode   Corner  Setup (ps)  Hold (ps)
 =====  ======  ==========  =========
-func   SS      -1.6        +20.2
-func   TT      +108.5      +11.4
-func   FF      +147.1      +1.6
-shift  SS      +2,659.9    +7.7
-shift  TT      +3,185.2    +6.2
-shift  FF      +3,466.0    +1.6
+func   SS      +16.1       +17.6
+func   TT      +93.6       +11.2
+func   FF      +129.9      +6.7
+shift  SS      +3,172.5    +7.7
+shift  TT      +3,559.6    +6.9
+shift  FF      +3,767.7    +6.0
 =====  ======  ==========  =========
 
-Hold falls short of the margin at FF in both modes, on one path between the
-block's own registers (``u_phase_detector/error[7]`` to the scan input of
-``u_decimator/pair_imag[0][6]``), where the swap step also read 1.6 ps and
-slowed no cell. The shift-mode paths from the input ports to their first
-registers, short of the margin in release 1.1, close by at least 6.2 ps
-(integration notes, section 13).
+The swap step slowed 47 cells for hold, and its final check read the same
++16.1 ps of functional setup at SS as sign-off. Paths between the block's own
+registers and SRAMs close by at least 6.7 ps. The worst hold lies on one of
+the shift-mode paths from the input ports to their first registers, which
+were short of the margin in release 1.1 (``lane1_data[26]`` at FF,
+integration notes, section 13).

@@ -468,3 +468,14 @@ area without SRAMs, fill and taps, where the run recorded it.
      - 69,314
      - --
      - ``full13.rst``
+   * - full-15
+     - 8
+     - make eco from an empty build folder (5a96117), then make signoff in that folder (6a3281f); sign-off failed rtl only (a tool row)
+     - +16.1 (sign-off)
+     - 0
+     - +6.0 (shift, FF, input port)
+     - 0
+     - 0
+     - 69,560
+     - 9,254.3
+     - ``full15.rst``

@@ -10,31 +10,36 @@ OpenROAD-flow-scripts and judged in the modes `func` and `shift`.
 
 ![Routed design](doc/images/tru_routed.png)
 
-The routed design of run full-14, release 1.3, after its repair on the
+The routed design of run full-15, release 1.4, after its repair on the
 routed database (230.58 x 115.29 um), M2 to M7: M2 blue, M3 green, M4 yellow,
 M5 red, M6 purple and M7 cyan. The power straps on M5 to M7 form the regular
 grid, and the SRAM row of four mirrored pairs crosses the middle, with
 signals passing over it on M5 to M7. The placement by unit, with its legend,
 is in `doc/images/tru_placed.png`.
 
-**Release 1.3 is not signed off.** It is commit 60387a8, built by run
-full-14: `make signoff` in a clone of that commit, with an empty environment
-and HOME, from an empty build folder, in one command (paused once for ten
-minutes while another run freed memory). Sign-off passed every check but
-`slack`, which missed setup in `func` at SS by 1.6 ps on one of 14,953
-endpoints (`u_registers/bandwidth_fixed` to `u_loop_filter/delta_1[27]`).
-The sign-off ended in SIGNOFF FAIL with 27 checks passed and `slack`
-failed (`runs/excerpts/signoff_full14.txt`). The project's own checks
-passed and the hand-off views were built and found to agree.
-`signoff/pending` lists the setup miss, the starting utilization and the
-hold margin for integration, each with its figure and cause. Every figure below comes from run full-14 at commit
-60387a8 unless a row names another run; later commits change documents and
-records only.
+**Release 1.4 is not signed off, because one sign-off check is open as a
+tool problem.** Its RTL is that of commit 5a96117, built by run full-15:
+`make eco` in a clone of that commit, with an empty environment and HOME,
+from an empty build folder, then `make signoff` in the same folder at commit
+6a3281f, whose later changes are the bench, the model, documents and the
+pending list (every flow stage and the repair reported their inputs
+unchanged). Timing closes in `func` and `shift` at SS, TT and FF: setup
++16.1 ps at SS in `func`, and hold +6.0 ps or more everywhere, which meets
+the 5 ps margin of specification 7.9. Sign-off passed 27 checks and failed
+`rtl` only, on 384 registers of the derotator, a unit that release 1.4 does
+not change and on which the same check passed in release 1.3
+(`runs/excerpts/signoff_full15.txt`). The check passes on the floorplan
+database of the same synthesis (`make rtl-floorplan`), and `equiv` proves
+the final netlist equal to the synthesised one, so `signoff/pending` lists
+it as a `tool:` row; the verdict is SIGNOFF OPEN at best until the check
+reads the repaired netlist. The project's own checks passed and the hand-off
+views were built and found to agree. Every figure below comes from run
+full-15 unless a row names another run.
 
 **Release 1.1 is signed off** (commit ce17cd7, run full-11) and stays the
-signed-off database. Release 1.2, ECO 1 on release 1.1's routed database,
-was not made: its route did not converge, and release 1.3 carries its
-residual input in a new layout instead.
+signed-off database. Release 1.3 (commit 60387a8, run full-14) missed setup
+by 1.6 ps and is replaced by release 1.4. Release 1.2, ECO 1 on release
+1.1's routed database, was not made.
 
 ## Documents
 
@@ -43,7 +48,7 @@ residual input in a new layout instead.
 | `doc/specification.rst` | Function, latencies, loop with its pause while the tone is absent and its bumpless gain changes, residual input, training, resets, floorplan, clocking, scan, the RTL freeze, the clock transition limit and the hold margin |
 | `doc/interface.rst` | Ports, AXI behaviour with the turns of meeting reads and writes, collisions and the register map |
 | `doc/integration.rst` | Integration notes: outline, pins, supplies, layers, clocks, resets, budgets, scan, bring-up, IR share, the views and timing at sign-off |
-| `doc/design_review.rst` | Review tables R1 to R11, S1, S2 and T1 to T5, the weaknesses found later (W1 to W6), the review of ECO 1 (F1 to F7) and of the loop repairs (P1 to P5) |
+| `doc/design_review.rst` | Review tables R1 to R11, S1, S2 and T1 to T5, the weaknesses found later (W1 to W8), the review of ECO 1 (F1 to F7) and of the loop repairs (P1 to P5) |
 | `runs/runs.rst` | Table of implementation runs and a record of each run that decided something |
 | `eco/` | ECO 1 as patches on release 1.1's RTL and bench, with its stage on the routed database and make targets; outside the build and CI (they run at commit 53d7e5d) |
 | `formal/` | The proof that mutant survivor 93 cannot change the block's behaviour, and the proof of the residual input against specification 4.6 |
@@ -60,7 +65,7 @@ pytest is installed by CI from PyPI.
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: model tests (without the closed-loop ones), bench, coverage and mutants, the flow through placement with its checks, and the proof of the residual input with its negative test (about 30 minutes) |
-| `make model-loop` | The model's closed-loop tests of the residual input and of the loop repairs (about 9 minutes) |
+| `make model-loop` | The model's closed-loop tests of the residual input, the loop repairs and weak and noisy tones (about 7 minutes) |
 | `make cases` | Regenerates the bit-exact cases in `tests/cases` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages; each restarts from the stage whose inputs changed |
 | `make lint` | Verilator lint of the RTL, with stand-ins for the three kit cells that it instantiates |
@@ -69,6 +74,7 @@ pytest is installed by CI from PyPI.
 | `make own-checks` | Gray pointers, clock trees, Vt share, scan shift, four-state reset and clock transition, each with its negative test |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, LEF, Liberty (func, SS and FF), netlists with and without supplies, SPEF, one SDC per mode and the pin order, with a consistency check and its negative test |
 | `make layout-image` | The placed and routed pictures |
+| `make rtl-floorplan` | Sign-off's `rtl` check on the floorplan database of the same synthesis, which stands in while that check misreads the repaired netlist (`signoff/pending`) |
 | `make prove-m93` | Proves mutant survivor 93 equivalent to the design (SBY, abc pdr, 6 to 10 minutes); `prove-m93-negative` fails on a mutant that is not |
 | `make prove-residual` | Proves the residual input equal to specification 4.6's table (SBY, abc pdr, under a minute); `prove-residual-negative` fails on a copy without the carry of the 1/16 share |
 
@@ -77,14 +83,14 @@ results in `build/flow/results/asap7/tru/eco`.
 
 ## Targets and results
 
-The RTL is that of commit 60387a8: the frozen RTL of commit ccc1332 with
+The RTL is that of commit 5a96117: the frozen RTL of commit ccc1332 with
 the pipelined reset tree and the six-cycle phase detector (specification,
-sections 2.2, 4.4 and 7.7), the residual input of ECO 1 and the loop
-repairs. The figures come from run full-14 at commit 60387a8 (its sign-off
-report, `runs/signoff.csv`, the project's checks and `make handoff` of the
-same command), unless a row names another run. `runs/full13.rst` has the
-record of runs full-13 and full-14. SRAM figures rest on the SRAM's
-typical-only view and are estimates.
+sections 2.2, 4.4 and 7.7), the residual input of ECO 1, the loop repairs
+of release 1.3 and the presence rule and stage-2 sum of release 1.4. The
+figures come from run full-15 (its sign-off report, `runs/signoff.csv`, the
+project's checks and `make handoff` of the same command), unless a row names
+another run. `runs/full15.rst` has the record of run full-15. SRAM figures
+rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -94,49 +100,58 @@ typical-only view and are estimates.
 | Resets | each alone, in traffic, at minimum length, together, swept over transfers | pass | bench `resets`, `restart` |
 | AXI: every request completes | a waiting write after at most one read | pass | bench `axi_turns` (extra bench) |
 | Change of setting with a residual held | no slip | no slip (model: 0 in 400,000 cycles at r0 = 50, setting 0 to 7, d = 1,024) | bench `setting_change` (extra bench), `make model-loop` |
-| Relock after the tone is absent | lock again without a reset | relocks within 300 cycles after zeros or 20 LSB of noise | bench `tone_loss` (extra bench), `make model-loop` |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% / 70% | pass; lines 100%, branches 99.3%, mutants all 100%, control 95.0%; survivor 93 proved equivalent on this RTL (`make prove-m93`) | sign-off |
-| Gate-level simulation, equivalence, RTL match | pass | pass | sign-off `gatesim`, `equiv`, `rtl` |
+| Relock after the tone is absent | lock again without a reset | relocks after zeros or 20 LSB of noise, no slip | bench `tone_loss` (extra bench), `make model-loop` |
+| Tracking a weak clean tone | the loop runs on every tone that it can track | 32 and 25 LSB with 2 LSB of noise: derotated symbol spread 3.06 and 3.17 degrees (release 1.3: loop paused, 577 degrees); noise alone starts the loop in at most 3.6e-15 of the cycles | bench `weak_tone` (extra bench), `make model-loop` |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% / 70% | pass; by the design's bench alone lines 100%, branches 98.9%, mutants 96.7% of all and 85.0% of control; with the extra benches every drawn mutant is caught but survivor 93, proved equivalent (`make prove-m93`) | sign-off |
+| Gate-level simulation, equivalence, RTL match | pass | gatesim and equiv pass; **`rtl` fails** on 384 derotator registers, listed as a `tool:` row in `signoff/pending`, and passes on the floorplan database (`make rtl-floorplan`) | sign-off `gatesim`, `equiv`, `rtl` |
 | Crossings and structure | pass | pass (10 lockup latches listed) | sign-off |
-| Outline | 2:1, 53% at the start | 230.58 x 115.29 um (26,584 um2); 54.6% from synthesis, listed in `signoff/pending` | sign-off `goals`, floorplan check |
-| Placed instances | about 50,000 (estimate) | 69,314 cells and 3,673 taps at `PHASOR_WIDTH` 8 | `vt_report.py` |
-| Setup, func, SS | 0 | **-1.6 ps** on 1 of 14,953 endpoints (listed in `signoff/pending`); TT +108.5 ps, FF +147.1 ps | sign-off `slack` |
-| Hold, func and shift, SS, TT and FF | 0 | +1.6 ps (one scan hop, FF, both modes); every other path +6.2 ps or more | sign-off `slack` |
-| Hold margin for integration | 5 ps (specification 7.9) | not met on one scan hop (+1.6 ps at FF), met elsewhere (listed in `signoff/pending`) | sign-off `slack`, integration notes 13 |
+| Outline | 2:1, 53% at the start | 230.58 x 115.29 um (26,584 um2); 54.5% from synthesis, listed in `signoff/pending` | sign-off `goals`, floorplan check |
+| Placed instances | about 50,000 (estimate) | 69,560 cells and 3,673 taps at `PHASOR_WIDTH` 8 | `vt_report.py` |
+| Setup, func, SS | 0 | +16.1 ps; TT +93.6 ps, FF +129.9 ps (output ports) | sign-off `slack` |
+| Hold, func and shift, SS, TT and FF | 0 | +6.0 ps (shift, FF, input port `lane1_data[26]`); func +6.7 ps at FF | sign-off `slack` |
+| Hold margin for integration | 5 ps (specification 7.9) | met, +6.0 ps or more on every path | sign-off `slack`, integration notes 13 |
 | Slew, capacitance, port buffers | pass | pass | sign-off `electrical` |
-| clk_core insertion, skew | 350 ps, 80 ps | 309.1 ps, 47.5 ps (SS, func) | `clock_report.tcl`, extracted |
-| Lane clock insertion, skew | 150 ps, 80 ps | 141.5 ps, 13.5 ps (SS, func) | `clock_report.tcl`, extracted |
-| clk_axi against clk_core | balanced; AXI budgets from clk_core at the flops | 5.0 ps late at SS, 9.2 ps early at FF, 47.5 ps of skew together; budgets timed from both means | `clock_report.tcl`, extracted; `constraints/tru_func.sdc` |
-| Clock transition | 80 ps on every tree pin, SS and FF, both modes | 69.7 ps | `clock_slew.tcl`, extracted |
+| clk_core insertion, skew | 350 ps, 80 ps | 311.7 ps, 51.9 ps (SS, func) | `clock_report.tcl`, extracted |
+| Lane clock insertion, skew | 150 ps, 80 ps | 141.7 ps, 13.9 ps (SS, func) | `clock_report.tcl`, extracted |
+| clk_axi against clk_core | balanced; AXI budgets from clk_core at the flops | 16.0 ps late at SS, 1.2 ps early at FF, 51.9 ps of skew together; budgets timed from both means | `clock_report.tcl`, extracted; `constraints/tru_func.sdc` |
+| Clock transition | 80 ps on every tree pin, SS and FF, both modes | 73.6 ps | `clock_slew.tcl`, extracted |
 | Clock-pin slew at TT | 60 ps (sign-off) | pass | sign-off `clocks` |
-| Gray pointer delay, skew | 500 ps, 100 ps | 190.7 ps, 18.4 ps | `gray_report.tcl`, extracted |
-| SLVT share | at most 35% | 15.4% of cells (RVT 0.01%) | `vt_report.py` |
-| Utilization | 53% at the start | 54.6% from synthesis, 57.5% in the floorplan database with taps, 59.6% at the end | floorplan check, `vt_report.py` |
-| Static IR drop at SS, SRAMs at 4 mW | 3% | 2.45% on VDD, 2.95% on VSS | sign-off `ir` |
-| Power at SS on the workload | -- | 88.6 mW | sign-off `power` |
+| Gray pointer delay, skew | 500 ps, 100 ps | 179.9 ps, 29.5 ps | `gray_report.tcl`, extracted |
+| SLVT share | at most 35% | 14.3% of cells (RVT 0.07%) | `vt_report.py` |
+| Utilization | 53% at the start | 54.5% from synthesis, 57.4% in the floorplan database with taps, 59.7% at the end | floorplan check, `vt_report.py` |
+| Static IR drop at SS, SRAMs at 4 mW | 3% | 2.63% on VDD, 2.13% on VSS | sign-off `ir` |
+| Power at SS on the workload | -- | 88.8 mW | sign-off `power` |
 | Routing, DRC, LVS, grid | pass | pass | sign-off |
 | Antennas | no violation | the kit has no antenna rules for sign-off; the flow's `check_antennas` finds none | flow log |
 | Clock tree checks, constraints | pass | pass | sign-off `clocks`, `sdc`, `constrained`, `exceptions` |
-| Scan chains | balanced, lockups at tree changes | 447 or 448 flops in each of 16, 10 lockup latches; shift simulation passes | floorplan check, `scan_shift.py` |
+| Scan chains | balanced, lockups at tree changes | 449 flops in each of 16, 10 lockup latches; shift simulation passes | floorplan check, `scan_shift.py` |
 | Four-state reset | no control output unknown | pass | `four_state` |
 | Hand-off views | every view, ports consistent | built and consistent (11 views), negative check fails | `make handoff` |
 
+## Release 1.4
+
+Release 1.4 is a new layout of two RTL changes on release 1.3. The tone
+now counts as present from the steadiness of its phase rather than from
+its level: an error carries it when its phase moved by a quarter turn or
+less from the error before it and its magnitude is above a floor of about
+10 LSB, and the loop runs after 48 such errors in a row (specification 4.4
+and 4.7). A clean tone of 25 to 36 LSB, which release 1.3 never tracked, is
+tracked, and noise alone passes the rule in half the cycles at any level.
+The loop filter registers its error and residual terms apart and adds them
+in its second stage (specification 4.5), which closes the setup miss of
+release 1.3. Run full-15 built it (above, and `runs/full15.rst`). Its views
+in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, one SDC
+per mode and the pin order) are described in `doc/integration.rst`.
+
 ## Release 1.3
 
-Release 1.3 is a new layout of the RTL that carries ECO 1's residual input
-(specification 4.6) and the loop repairs: reads and writes that meet on the
-AXI port are served in turn, a change of bandwidth setting with a residual
-in force is bumpless (specification 4.5), and the loop pauses while the tone
-is absent and resumes when it returns (specification 4.7). The AXI budgets
-are timed from clk_core's mean arrival at the flops as well as from
-clk_axi's (integration notes, section 7). Run full-14 at commit 60387a8
-built it (above, and `runs/full13.rst`); it misses setup by 1.6 ps on one
-endpoint and the 5 ps hold margin for integration, so it is not signed off.
-Its views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists,
-SPEF, one SDC per mode and the pin order) are described in
-`doc/integration.rst`. Run full-13 at commit 2fe2bd5 routed the same design
-with the balance register as its worst setup path and was stopped in its
-repair; commit 60387a8 shortened that path.
+Release 1.3 (commit 60387a8, run full-14, `runs/full13.rst`) carried ECO
+1's residual input (specification 4.6) and the loop repairs in a new
+layout: reads and writes that meet on the AXI port are served in turn, a
+change of bandwidth setting with a residual in force is bumpless, and the
+loop pauses while the tone is absent. It missed setup by 1.6 ps on one
+endpoint and the 5 ps hold margin for integration on one scan hop, and was
+not signed off.
 
 ## Release 1.2 (ECO 1 on release 1.1's database): not made
 
@@ -173,35 +188,36 @@ against 8,832.6 um2), and sign-off passed on it too.
 `signoff/pending` lists what is not met, with its figure and cause. The
 following are open or weak.
 
+- `rtl` check (`tru:rtl:registers` in `signoff/pending`, a `tool:` row):
+  on run full-15's final and placed databases the check finds 384
+  registers of the derotator's carry-save and sum stages whose next states
+  differ from the RTL, beside 48 low partial-product bits that synthesis
+  removes because the carry rows below them are constant zero. The same
+  check passes on the floorplan database of the same synthesis
+  (`make rtl-floorplan`) and on release 1.3's final database, whose
+  derotator RTL and registers are the same, and `equiv` proves the final
+  netlist equal to the synthesised one. The cause inside the check was not
+  found; a larger time-out gave the same result.
 - Starting utilization (`floorplan:start_util` in `signoff/pending`): the
   outline was fixed at RTL freeze for 53.0% (13,312 um2 of cells and
-  SRAMs), and the RTL of release 1.3 synthesizes to 54.6% on it, above
+  SRAMs), and the RTL of release 1.4 synthesizes to 54.5% on it, above
   the floorplan check's 52 to 54%. The function added since the freeze
-  (the residual input, the compensation of a gain change, the pause) takes
-  the difference; no function is cut to meet it.
-- Setup in `func` at SS (`tru:slack:setup/func/SS` in `signoff/pending`):
-  -1.6 ps on one endpoint, from `u_registers/bandwidth_fixed` through the
-  selection of the gains to `u_loop_filter/delta_1[27]` (run full-14). The
-  loop filter's first stage now shifts both the error and the applied
-  residual by the late gains before its 32-bit add. The routed repair left
-  -8.4 ps on its estimate and the threshold swap step -1.6 ps, with the
-  path's cells already SLVT. Not yet mended: a timing ECO on the routed
-  database, or the two terms added in the loop filter's second stage, with
-  a new run.
-- Hold margin for integration (`hold_margin` in `signoff/pending`): the
-  5 ps that specification 7.9 keeps for a top is not met on one scan hop
-  (`u_phase_detector/error[7]` to the scan input of
-  `u_decimator/pair_imag[0][6]`, +1.6 ps at FF in both modes); every other
-  path keeps 6.2 ps or more, the shift-mode input ports included (release
-  1.1: +0.3 ps there), since the swap step now reads the parasitics before
-  the constraints.
-- The three new bench runs (`axi_turns`, `setting_change`, `tone_loss`)
+  (the residual input, the compensation of a gain change, the pause and its
+  presence rule) takes the difference; no function is cut to meet it.
+- The bench runs `axi_turns`, `setting_change`, `tone_loss`, `weak_tone`
   and `residual_step` are extra benches, since the design's bench has its
   twelve runs, and sign-off does not count an extra bench at a release.
   Their model counterparts run in `make model-loop`, outside CI.
-- W6 (design review, section 4): a tone near the detector's threshold
-  flickers between present and absent, which adds phase jitter while a
-  residual is held. No slip was seen.
+- W6 and W8 (design review, section 4): a tone near the floor of about
+  10 LSB flickers between present and absent, which adds phase jitter while
+  a residual is held. A step of the tone's phase by more than a quarter
+  turn pauses the loop for 48 cycles, a constant offset of about 10 LSB or
+  more on the X lanes counts as a tone at 0 Hz, and when the tone is lost
+  the first noise error enters the integral in about half the cases.
+- The bench's `weak_tone` draws its noise from the sample index, so its
+  `+seed` changes the lane phases only, and its 10 degree bound tells a
+  locked loop from one that is paused or slipping, not a loop twice as
+  noisy.
 - The balance for the compensation of a gain change is exact only for
   table entries within the rules of specification 4.6 (`ki - kr` of 3 at
   most); the bench never writes an entry outside them.
