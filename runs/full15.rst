@@ -109,7 +109,9 @@ same check fails alike on full-15's placed database and passes on its
 floorplan database (``make rtl-floorplan``), and ``equiv`` proves the final
 netlist equal to the synthesised one. A larger time-out (patience 12 in a
 scratch copy of the configuration) gave the same result. The cause inside
-the check was not found. ``signoff/pending`` lists the item as a tool row,
-and the check stands open.
+the check was not found. ``signoff/pending`` lists the item as a tool row.
+A second ``make signoff`` in the same folder at commit 2834bae, with that
+row, ended in SIGNOFF OPEN (27 passed, ``rtl`` open) with the same record,
+own checks passing and the views agreeing.
 
 Not done: ``signoff run --release``, since the run did not sign off.

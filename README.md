@@ -31,9 +31,10 @@ not change and on which the same check passed in release 1.3
 (`runs/excerpts/signoff_full15.txt`). The check passes on the floorplan
 database of the same synthesis (`make rtl-floorplan`), and `equiv` proves
 the final netlist equal to the synthesised one, so `signoff/pending` lists
-it as a `tool:` row; the verdict is SIGNOFF OPEN at best until the check
-reads the repaired netlist. The project's own checks passed and the hand-off
-views were built and found to agree. Every figure below comes from run
+it as a `tool:` row. A second `make signoff` in the same folder at commit
+2834bae, with that row, ended in SIGNOFF OPEN (27 passed, `rtl` open), with
+the same figures. The project's own checks passed and the hand-off views
+were built and found to agree in both. Every figure below comes from run
 full-15 unless a row names another run.
 
 **Release 1.1 is signed off** (commit ce17cd7, run full-11) and stays the
