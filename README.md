@@ -21,8 +21,8 @@ is in `doc/images/tru_placed.png`.
 tool problem.** Its RTL is that of commit 5a96117, built by run full-15:
 `make eco` in a clone of that commit, with an empty environment and HOME,
 from an empty build folder, then `make signoff` in the same folder at commit
-6a3281f, whose later changes are the bench, the model, documents and the
-pending list (every flow stage and the repair reported their inputs
+6a3281f, whose changes since 5a96117 are the bench, the model, documents
+and the pending list (every flow stage and the repair reported their inputs
 unchanged). Timing closes in `func` and `shift` at SS, TT and FF: setup
 +16.1 ps at SS in `func`, and hold +6.0 ps or more everywhere, which meets
 the 5 ps margin of specification 7.9. Sign-off passed 27 checks and failed
@@ -35,7 +35,8 @@ it as a `tool:` row. A second `make signoff` in the same folder at commit
 2834bae, with that row, ended in SIGNOFF OPEN (27 passed, `rtl` open), with
 the same figures. The project's own checks passed and the hand-off views
 were built and found to agree in both. Every figure below comes from run
-full-15 unless a row names another run.
+full-15 unless a row names another run, and the commits after 2834bae
+change documents only.
 
 **Release 1.1 is signed off** (commit ce17cd7, run full-11) and stays the
 signed-off database. Release 1.3 (commit 60387a8, run full-14) missed setup
