@@ -305,10 +305,11 @@ They are listed here with their status.
        than a quarter turn between two errors for an absent tone and pauses
        the loop for 48 cycles. A constant offset of about 10 LSB or more on
        the X lanes counts as a tone at 0 Hz, which the loop follows when
-       the seed lies within its pull-in range of 0 Hz. When the tone is
-       lost, the first noise error passes the rule in about half the cases
-       and enters the integral (at setting 0 a frequency step of up to
-       about 137 kHz), and a run of 48 on noise alone, once in days at the
+       the seed lies within its pull-in range of 0 Hz. When noise replaces
+       the tone, the errors up to the first that moves by more than a
+       quarter turn still pass the rule and enter the integral, about one
+       on average (each at setting 0 a frequency step of up to about
+       137 kHz), and a run of 48 on noise alone, once in days at the
        highest levels, lets about two more in.
      - Low
      - Open. A tracked tone's phase moves by far less than a quarter turn

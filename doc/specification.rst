@@ -740,8 +740,10 @@ ends with the 48th present error. With the first present error in
 cycle *k* and ``hold`` low, the loop is paused up to cycle k + 46 and not in
 cycle k + 47, and the input of cycle k + 47 reaches the integral in cycle
 k + 49. The loop resumes from the integral, setting and residual that it
-held, so it relocks from the frequency that it tracked before the loss, and
-it re-acquires the phase as after a phase step.
+held, so it relocks from the frequency that it tracked before the loss, less
+the errors that still carried the tone when noise replaced it (about one on
+average, each up to about 137 kHz at setting 0), and it re-acquires the
+phase as after a phase step.
 
 A tone near the floor of 10 LSB passes it in some cycles and not in
 others, and each pause zeroes the proportional term of a standing error,

@@ -2307,9 +2307,9 @@
     // noise alone, and returns. While it is absent the loop pauses: the
     // integral keeps its value, no variance window ends and the setting
     // stays. Within RELOCK cycles of its return the loop must have taken it
-    // up again from the frequency that it tracked, with no slip, the
-    // rotation back at its old angle and INTEGRAL within 16,384 (a tracked
-    // frequency of 64 x 2^-24 turn per sample) of its value before.
+    // up again, with no slip from then on, the rotation back at its old
+    // angle and INTEGRAL within 16,384 (a tracked frequency of 64 x 2^-24
+    // turn per sample) of its value before.
     localparam int TONE_SEED = 16777;
     localparam int ABSENT    = 4000;
     localparam int RELOCK    = 2000;

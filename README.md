@@ -102,7 +102,7 @@ rest on the SRAM's typical-only view and are estimates.
 | Resets | each alone, in traffic, at minimum length, together, swept over transfers | pass | bench `resets`, `restart` |
 | AXI: every request completes | a waiting write after at most one read | pass | bench `axi_turns` (extra bench) |
 | Change of setting with a residual held | no slip | no slip (model: 0 in 400,000 cycles at r0 = 50, setting 0 to 7, d = 1,024) | bench `setting_change` (extra bench), `make model-loop` |
-| Relock after the tone is absent | lock again without a reset | relocks after zeros or 20 LSB of noise, no slip | bench `tone_loss` (extra bench), `make model-loop` |
+| Relock after the tone is absent | lock again without a reset | relocks after zeros or 20 LSB of noise; no slip once re-acquired, while a few can occur during re-acquisition after noise | bench `tone_loss` (extra bench), `make model-loop` |
 | Tracking a weak clean tone | the loop runs on every tone that it can track | 32 and 25 LSB with 2 LSB of noise: derotated symbol spread 3.06 and 3.17 degrees (release 1.3: loop paused, 577 degrees); noise alone starts the loop in at most 3.6e-15 of the cycles | bench `weak_tone` (extra bench), `make model-loop` |
 | Bench, coverage, mutants | pass, 90% lines and branches, 85% / 70% | pass; by the design's bench alone lines 100%, branches 98.9%, mutants 96.7% of all and 85.0% of control; with the extra benches every drawn mutant is caught but survivor 93, proved equivalent (`make prove-m93`) | sign-off |
 | Gate-level simulation, equivalence, RTL match | pass | gatesim and equiv pass; **`rtl` fails** on 384 derotator registers, listed as a `tool:` row in `signoff/pending`, and passes on the floorplan database (`make rtl-floorplan`) | sign-off `gatesim`, `equiv`, `rtl` |
@@ -214,8 +214,9 @@ following are open or weak.
   10 LSB flickers between present and absent, which adds phase jitter while
   a residual is held. A step of the tone's phase by more than a quarter
   turn pauses the loop for 48 cycles, a constant offset of about 10 LSB or
-  more on the X lanes counts as a tone at 0 Hz, and when the tone is lost
-  the first noise error enters the integral in about half the cases.
+  more on the X lanes counts as a tone at 0 Hz, and when noise replaces the
+  tone the errors up to the first that moves by more than a quarter turn
+  still enter the integral, about one on average.
 - The bench's `weak_tone` draws its noise from the sample index, so its
   `+seed` changes the lane phases only, and its 10 degree bound tells a
   locked loop from one that is paused or slipping, not a loop twice as
