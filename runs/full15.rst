@@ -102,14 +102,18 @@ Sign-off passed 27 checks and failed ``rtl`` (``runs/excerpts/signoff_full15.txt
 
 The registers named lie in the derotator, whose RTL and register names are
 those of release 1.3, on which the same check of the same ``signoff``
-version passes (rerun on full-14's database in this session: PASS). The 48
+version passes (run again on full-14's database: PASS). The 48
 partial-product bits without partner are low bits that synthesis removes in
 both releases, because the carry rows below them are constant zero. The
 same check fails alike on full-15's placed database and passes on its
 floorplan database (``make rtl-floorplan``), and ``equiv`` proves the final
 netlist equal to the synthesised one. A larger time-out (patience 12 in a
 scratch copy of the configuration) gave the same result. The cause inside
-the check was not found. ``signoff/pending`` lists the item as a tool row.
+the check was not found, and the check run again on the final database
+(``signoff run signoff/tru.toml --only lock,rtl``, signoff 1.6d, at commit
+ed49c93, ``runs/excerpts/rtl_full15_rerun.txt``) gave the same 384
+registers and 57 without partner.
+``signoff/pending`` lists the item as a tool row.
 A second ``make signoff`` in the same folder at commit 2834bae, with that
 row, ended in SIGNOFF OPEN (27 passed, ``rtl`` open) with the same record,
 own checks passing and the views agreeing.

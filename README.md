@@ -199,7 +199,8 @@ following are open or weak.
   (`make rtl-floorplan`) and on release 1.3's final database, whose
   derotator RTL and registers are the same, and `equiv` proves the final
   netlist equal to the synthesised one. The cause inside the check was not
-  found; a larger time-out gave the same result.
+  found; a larger time-out, and a later run of the check alone at commit
+  ed49c93, gave the same result.
 - Starting utilization (`floorplan:start_util` in `signoff/pending`): the
   outline was fixed at RTL freeze for 53.0% (13,312 um2 of cells and
   SRAMs), and the RTL of release 1.4 synthesizes to 54.5% on it, above
